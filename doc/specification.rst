@@ -1,0 +1,196 @@
+Portsoy-RTR transport switch
+============================
+
+The transport switch connects the five adapters of the Portsoy-RTR USB4 dock
+router: the upstream and two downstream USB4 lane adapters, the PCIe/USB3
+tunnel adapter and the DisplayPort adapter. It is one flat block,
+``transport_switch``, on ASAP7, clocked at 1.06 GHz (943 ps) at the slow
+corner (SS, 0.63 V, 100 C). Each port has its own ingress, path table,
+packet queue with a 2 KB packet buffer, and egress, and the five meet in a
+5x5, 128-bit crossbar. What is seen at the pins and registers is specified
+in :doc:`interface`. This page describes how the block is built.
+
+Units
+-----
+
+=================== ====== ====================================================================
+Unit                Copies Content
+=================== ====== ====================================================================
+``port_ingress``    5      rx register, elastic stage, HEC, HopID and length checks, lookup
+                           register, delay line, framing, source selection and request stream,
+                           credit return to the partner
+``path_table``      5      ``sram_64x28`` and the per-path enable flops; lookups first
+``packet_queue``    5      ``sram_64x256`` packet buffer, word assembly, free list, per-path
+                           linked-list queues, buffered candidate selection, one read stream
+``port_egress``     5      credit counters, request registers, credit check, one-cycle arbiter
+                           and lock, HopID and HEC rewrite, tx and skid registers
+``crossbar``        1      five 5:1 multiplexers of 128 data bits and flags, selected by each
+                           egress's lock
+``reg_port``        1      register-port handshake on ``mgmt_clk`` and its crossing into the core
+``switch_config``   1      register map, path-table access, pools, counters
+``sram_64x256``     5      wrapper of ``fakeram7_64x256``
+``sram_64x28``      5      wrapper of ``fakeram7_64x28``
+``clock_gate``      many   wrapper of the ICG cell, with test enable
+``sync_bits``       few    two-flop synchronizer
+``reset_sync``      2      reset synchronizer on ``DFFASRHQNx1``
+=================== ====== ====================================================================
+
+``PATHS``, the number of HopIDs that each port serves, sizes the per-path
+state. It was planned at 48 and is set after the first synthesis, within 32
+to 64, to come nearest to 50,000 cells. The settings tried are recorded in
+the run records.
+
+Cut-through pipeline
+--------------------
+
+Cycle 0 is the cycle in which a packet's first beat is on the rx pins.
+
+===== ================== =====================================================================
+Cycle Where              Work
+===== ================== =====================================================================
+0     ingress            beat captured in the rx register
+1     ingress            HEC, Length and HopID checks; path-table read issued
+2     ingress            entry returned; enable and output-port checks; lookup register
+3     ingress to egress  source check and cut-through decision; request registered at the egress
+4     egress             credit check, registered
+5     egress             arbitration and lock, registered; crossbar select set
+6     crossbar, egress   first beat through the crossbar, HopID and HEC rewritten, tx register
+7     egress             first beat on the tx pins
+===== ================== =====================================================================
+
+The latency is 7 cycles against the limit of 8. Every beat passes the same
+delay line, so the beats of a packet reach the crossbar in cycles 6 onward in
+the order and with the gaps in which they arrived. The spare cycle belongs to
+the elastic stage between the rx register and the delay line. A register
+access to the path table takes a cycle without a first beat in cycle 1. If it
+has waited 16 cycles, it takes the next cycle anyway, and the first beat of
+that cycle, with every beat after it, passes through the elastic stage. The
+stage empties in the first cycle without a valid beat at the rx register.
+
+Ingress
+-------
+
+The ingress checks the header of a first beat in cycle 1. The HEC is a CRC-8
+over bits [31:8], the Length must be at most 256, the HopID must be below
+``PATHS`` and the charge HopID below ``PATHS``. The path-table entry returns
+in cycle 2 with the enable from the flop copy. A packet whose checks fail is
+dropped: its beats leave the delay line to nowhere, and its credits return
+once its last beat is seen. The framing rules are in :doc:`interface`.
+
+Each ingress has one crossbar source, which carries either the delay line's
+output or the packet queue's read stream. The source is in one of four
+states: free, cut-through (streaming packets from the delay line), reserved
+for a buffered request or its read stream, or resuming a stalled packet. In
+cycle 3 a good packet is decided:
+
+- it is sent to the buffer if its path has a packet in the buffer or on its
+  way there, if the source is reserved or resuming, or if a resume or a
+  buffered request is waiting for the source;
+- it is sent to the buffer if the best buffered packet of the ingress has a
+  higher priority, or the same priority and it is the buffer's turn; the
+  buffered packet is then requested as soon as the source is free;
+- otherwise it requests cut-through at its egress.
+
+Cut-through requests are one-shot. The egress grants the request in cycle 5
+or refuses it, and the ingress sees the answer in cycle 6, when the first
+beat is at the end of the delay line. A refused packet is written to the
+buffer. Because requests of one path can be in flight behind a refused one,
+the egress also refuses, for three cycles after a refusal, every cut-through
+request of the same ingress and path. Per-path order is kept that way
+without a round trip to the ingress.
+
+Packet queue
+------------
+
+The packet buffer is a 64-word, 256-bit single-port SRAM. A word holds two
+beats, and every packet starts on a new word, so a packet of n beats uses at
+most ceil(n / 2) words, which is the credit that it was charged. The buffer
+cannot overflow while software keeps allocations and pool within 64 words.
+
+Writes have priority over reads and at most one is needed in a cycle, so no
+beat is lost. A word is written when its second beat, or the packet's last,
+is at the end of the delay line. Free words are kept in a 64-bit map, and
+the lowest free word is taken. Each path has a linked-list queue (head,
+tail, packet count), and each word has a next pointer and flags. The first
+word of each packet also holds the packet's lookup result, its beat count
+and its charge (HopID and pool), so a path-table change never alters a
+packet already queued.
+
+A buffered packet can be requested once all its beats are in the buffer.
+The queue keeps one candidate: the head packet of the highest-priority path
+that is not passed over, chosen round robin among equal priorities with up
+to ``weight`` packets a turn. When the source is free, the ingress fetches
+the candidate's first word, then sends a buffered request to its egress. The
+request waits there until it is granted, or is withdrawn because the egress
+counters can't cover it at all; the path is then passed over until a credit
+grant arrives at that egress.
+
+The read stream presents the beats of one packet with a valid flag. The
+SRAM's output holds the last word read, so the stream reads the next word in
+the cycle in which it presents the second beat of the current one. A read
+that loses its cycle to a write leaves a gap of one cycle in the stream. A
+word is freed when its last beat is accepted by the egress, and the packet's
+credits are returned with its last beat.
+
+Egress
+------
+
+Each egress holds, for each ingress, a two-stage register for cut-through
+requests (checked in cycle 4, arbitrated in cycle 5) and one slot for a
+buffered request. The credit check uses the counters less the credits
+reserved by requests in the arbitration stage, so that a grant in cycle t
+and a check in cycle t never spend the same credits. It chooses the
+dedicated counter when it covers the packet and the shared one otherwise.
+
+The arbiter grants in cycle t if the egress is free, or if the beat that
+enters the egress in cycle t is the last beat of its packet and the skid
+register is empty. The new packet's first beat then follows in cycle t + 1.
+Every packet boundary is a full arbitration among the ingresses, so two
+ingresses sharing an egress alternate without a lost cycle. The grant
+charges the chosen counter in the same cycle, and sets the lock: the source
+ingress, the output HopID and the pool.
+
+The egress accepts a beat when its skid register is empty. A stalled
+``X_tx_ready`` holds the tx register, and the skid register takes the beat
+in flight. A cut-through source whose beat is not accepted writes that beat
+and the rest of its packet to the buffer, and the egress stays locked to the
+packet. The ingress's source is then free for other packets. Once the
+stalled packet's remaining beats are all in the buffer and its egress
+accepts again, the ingress stops requesting cut-through, finishes the
+packets already granted, and resumes the stalled packet from the buffer
+ahead of any other. The egress's lock ends only when the packet's last beat
+is accepted.
+
+Credits
+-------
+
+Credits owed to the partner are in ``port_ingress``: for each path an enable
+flop, a held count (credits granted and not yet returned) and an owed count
+(credits to be granted); for the port a held and an owed count of the shared
+pool. A departing or dropped packet returns its credits to the path or pool
+that its charge names: an enabled path's credits are owed again, a disabled
+path's are retired, and the pool's are owed again up to ``POOL``. The
+sideband drains the owed counts round robin, at most 15 words a grant.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` clocks everything but the management side of ``reg_port``,
+which is on ``mgmt_clk``. The two are asynchronous. The register request
+crosses into the core as a level, synchronized by ``sync_bits``, with the
+address and data held in the management domain while it is high. The
+acknowledge crosses back the same way, with the read data held in the core.
+The request stays high through a core reset, so an interrupted access is
+carried out again after it.
+
+Registers use synchronous reset, from ``reset_sync`` in their domain. Only
+``reset_sync`` uses the asynchronous ``DFFASRHQNx1``, and ``test_mode``
+bypasses it with the reset pin. Every register bank with a write enable is
+clocked through a ``clock_gate``, whose enable includes the synchronized
+reset, so that a gated bank resets.
+
+In shift mode both clocks run at 100 MHz from the tester, ``scan_en`` and
+``test_mode`` are high, and the clock gates pass the clock through their test
+enable. There are 16 balanced scan chains, stitched by placement. The
+management-domain flops head one chain behind a lockup latch (``DLLx1``), and
+no chain ends on a synchronizer's first stage.
