@@ -1,0 +1,278 @@
+Design review
+=============
+
+The transport switch's architecture was reviewed against the requirements
+before any RTL was written. Concrete cases of traffic, limits, errors, mode
+changes and budgets were worked through the plan step by step, and only
+faults that could be shown with a failing case were reported. The plan was
+then fixed, and no requirement was eased. Findings 19 to 24 come from a
+second reading of the fixed plan. Findings 25 and 26 come from reviewing the
+project's later changes to the architecture (the charge fields and framing by
+Length) in the same way. Where the project's fix differs from the plan's,
+the table gives the project's fix.
+
+You select a bench run with ``+test=NAME``. The message model and the
+pipeline model are the Murphi models of the credit protocol and of the
+request pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 38 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - All packets were written to the buffer, each on a new word, and the
+       single port alternated writes and reads. Back-to-back 17-beat packets
+       needed 9 writes in 17 cycles against 8.5 slots, and one-beat packets
+       a write every cycle against 0.5. Beats were then lost, because rx has
+       no ready. A cut-through packet could also free a word before its write
+       had landed.
+     - serious
+     - Only packets that don't cut through, and the rest of a stalled one,
+       are written. Writes have priority and can take any cycle. Each packet
+       starts on a new word (finding 19). A packet of n beats then needs
+       2 ceil(n/2) buffer cycles when it is written and read together, which
+       is 17 beats in 18 cycles, and one-beat packets at one in two cycles.
+       The limit is stated in Interface, section Order and latency.
+     - ``backtoback``, ``workload``, message model
+   * - 2
+     - A 17-beat packet cut through and left its queue in cycle 22. The next
+       packet of its path looked up in cycle 19, found the queue busy and
+       was buffered, so first beats were 20 to 22 cycles apart and the
+       latency passed 8 cycles.
+     - serious
+     - A packet cuts through unless a packet of its path is in the buffer or
+       on its way there. The egress grants the next packet in the cycle in
+       which the previous packet's last beat enters it (finding 23), so packets of
+       one path follow without a gap.
+     - ``workload``, ``latency``, ``backtoback``
+   * - 3
+     - With one request outstanding per ingress and three cycles from
+       request to grant, back-to-back one-beat packets started only once in
+       three or four cycles.
+     - serious
+     - Cut-through requests are one-shot, one per packet and up to one per
+       cycle. Each is granted or refused in cycle 5, and a grant clears it.
+       Buffered requests wait in one persistent slot per ingress at each
+       egress. No sequence bits are needed.
+     - ``backtoback``, pipeline model
+   * - 4
+     - The arbiter combined a credit check made for one request with a
+       newer request, so a packet was sent without credit. A granted request
+       stayed in the check pipeline and was granted again, which duplicated
+       the packet.
+     - serious
+     - A one-shot request passes the check and the arbiter once. The
+       buffered slot holds its request unchanged until it is granted or
+       withdrawn, and a grant clears it in the same cycle. The check counts
+       the credits reserved by requests in arbitration, and a partner grant
+       and a charge on one counter are applied in the same cycle.
+     - pipeline model, ``credits``, ``backtoback``
+   * - 5
+     - A grant in cycle 5 was not yet in the lock register, so a second
+       ingress was granted in cycle 6 and its beats merged into the first
+       packet. A stall before the last beat left a predicted free result
+       standing, and the last beat was lost.
+     - serious
+     - The egress grants only when it is free, or when the beat that enters
+       it in that cycle is its packet's last and the skid register is empty.
+       The grant sets the lock at once, and the lock ends only when the last
+       beat is accepted.
+     - pipeline model, ``stalls``, ``contention``
+   * - 6
+     - An ingress streaming a buffered packet to egress 1 let a new packet
+       of another path request egress 2, which then took the same crossbar
+       source.
+     - serious
+     - Each ingress has one crossbar source, which carries the delay line or
+       one read stream. A packet requests cut-through only while the source
+       carries the delay line, and a buffered packet is requested only when
+       the source is free.
+     - pipeline model, ``contention``
+   * - 7
+     - An ingress kept offering a priority-7 head whose egress had no
+       credit, which stopped the other paths of that ingress. A new packet
+       also always won against a waiting buffered head.
+     - serious
+     - A buffered request that the egress counters can't cover is withdrawn,
+       and its path is passed over until a credit grant reaches that egress.
+       A new packet and the buffered heads of one ingress are chosen by
+       priority, and alternately on a tie.
+     - ``credits``, ``contention``
+   * - 8
+     - With dedicated allocations only, the 64 words of a buffer let at most
+       seven paths of a port carry a 260-byte packet at all.
+     - serious
+     - Each port grants a shared pool beside the dedicated allocations, in
+       both directions. A sender uses the path's dedicated credits when they cover
+       the packet and the pool otherwise, and it names its choice in the
+       charge fields (finding 21).
+     - ``credits``, message model
+   * - 9
+     - During a core reset alone, a partner kept sending beats and grants
+       that the switch could not refuse. After release the path enables,
+       kept in SRAM, showed enabled paths that got no new grants, and the
+       egress counters restarted at zero while partners believed they had
+       granted.
+     - serious
+     - Each port drives ``X_active``, which is low in reset. The partner
+       sends nothing and clears its counts while it is low. Path enables and
+       held counts are flops that reset.
+     - ``reset_core``, ``reset_mgmt``, ``reset_both``
+   * - 10
+     - Disabling and re-enabling a path granted its allocation twice and
+       over-committed the buffer. A packet dropped for a HEC error could not
+       be trusted to name the path whose credits it held.
+     - serious
+     - Enabling a path grants its allocation less the credits that the
+       partner or packets in the switch still hold. A dropped packet returns
+       ceil(b/2) credits for its b received beats to the path or pool that
+       its charge names. There is no lost-credit counter and no credit
+       reset.
+     - ``registers``, ``errors``, message model
+   * - 11
+     - A bank behind a closed clock gate kept stale queue pointers through
+       reset while the free list restarted, so two packets shared a word.
+     - serious
+     - The enable of each ``clock_gate`` includes the synchronized reset.
+       A reset lasts at least 4 cycles, so each gate passes a clock edge.
+     - gate simulation from random and all-ones starts, ``reset_core``,
+       ``reset_mgmt``, ``reset_both``
+   * - 12
+     - An enable grant of up to 64 words and a packet return in every cycle
+       competed for one grant message per cycle, and a dropped return leaked
+       credits.
+     - serious
+     - Owed credits wait in a counter per path and one for the pool. The
+       sideband drains them round robin, one grant of up to 15 words a
+       cycle. A return and an enable grant on one path in the same cycle are
+       added.
+     - ``credits``, ``registers``
+   * - 13
+     - The 56% core was sized on the netlist before scan. Placement sees the
+       scan flops, and the figure would read 59 to 60% before clock tree and
+       repair.
+     - serious
+     - The starting utilization is measured on the floorplan netlist after
+       the scan swap.
+     - CI floorplan check
+   * - 14
+     - Back-to-back one-beat packets look up in every cycle. A register
+       access to a path table then got no cycle, and ``reg_ack`` did not
+       rise.
+     - minor
+     - An access that has waited 16 cycles takes the next cycle. The
+       displaced packet passes through the elastic stage and reaches the tx
+       pins after 8 cycles.
+     - ``registers``
+   * - 15
+     - A partner holding ``tx_ready`` low stopped every path of the ingress
+       that fed it.
+     - minor
+     - The stalled packet is finished through the buffer and the ingress's
+       source is released to other paths. It is resumed ahead of new packets
+       once its egress accepts again.
+     - ``stalls``
+   * - 16
+     - The management domain has about 90 flops against about 1,200 per
+       chain. The chains cannot each keep to one domain and stay balanced.
+     - minor
+     - The management flops head one chain behind a lockup latch
+       (``DLLx1``).
+     - scan shift simulation
+   * - 17
+     - ``ASYNC_DFFHx1`` is not in the kit, and the platform's don't-use list
+       bars all scan flops and clock gates.
+     - minor
+     - ``reset_sync`` uses ``DFFASRHQNx1``, and the block's cell lists
+       replace the platform's.
+     - synthesis and technology setup
+   * - 18
+     - A path with under 9 words can never pass a 260-byte packet, and one
+       with under 18 cannot send them back to back. The width of the egress
+       counters was not given.
+     - minor
+     - Both figures are stated. The egress counters are 8 bits wide, and a
+       grant that would pass 255 is not applied and is counted in
+       ``CREDIT_ERRORS``.
+     - ``credits``
+   * - 19
+     - Four paths have 16 dedicated words each, the pool is 0 and the egress
+       has no credits. Each path receives a one-beat packet and then fifteen
+       2-beat packets, 31 beats in 16 words for 16 credits. The one-beat
+       packets leave and return a credit each while their words still hold
+       the next packets' first beats. One more 2-beat packet per path then
+       needs 17 words each, 68 in a 64-word buffer.
+     - serious
+     - Packets never share a word, so the words that a packet can use equal
+       the credits that it was charged.
+     - ``credits``, ``backtoback``, message model
+   * - 20
+     - A stalled packet may not regain its ingress's source for as long as
+       that ingress keeps receiving priority-7 packets for another egress, and
+       the stalled egress stays locked.
+     - serious
+     - Once the stalled egress accepts again and the rest of the packet is
+       buffered, the ingress stops new cut-through requests and resumes the
+       stalled packet ahead of all others.
+     - ``stalls``, pipeline model
+   * - 21
+     - A credit return that crosses a packet's first beat makes sender and
+       receiver disagree on the pool that the packet used. When 9 dedicated
+       credits are returned in the cycle in which a second packet arrives
+       charged to the pool, the partner ends with 18 dedicated credits and
+       no shared ones.
+     - serious
+     - Charge fields beside the first beat, in both directions, name the
+       path or pool that the sender charged. Credits return to the path or
+       pool named.
+     - message model, ``credits``
+   * - 22
+     - A short packet overtook the previous packet of its path. P1 was
+       refused for credit in cycle 5, and P2's request, already in flight,
+       was granted in cycle 6.
+     - serious
+     - After a refusal the egress refuses, for three cycles, every
+       cut-through request of the same ingress and path. Later packets find
+       the path's buffered packet at the ingress and are buffered behind it.
+     - pipeline model, ``credits``
+   * - 23
+     - An egress shared by two ingresses starved one of them when its lock
+       passed to the same ingress, or lost a cycle per packet when free was
+       registered only after the last beat.
+     - serious
+     - The egress arbitrates among all ingresses at every packet boundary,
+       in the cycle in which the last beat enters it, and counts as free
+       when the skid register is empty.
+     - ``contention``, ``workload``, pipeline model
+   * - 24
+     - A per-path credit reset that recovers HEC-error credits over-grants.
+       A path of 18 words loses 9 to a HEC drop, and the reset grants 18
+       while the partner still holds 9, which makes 27. Credits lost from
+       the shared pool are not restored at all.
+     - serious
+     - With the charge fields a dropped packet returns ceil(b/2) credits to
+       the path or pool named. The lost-credit counter and the credit reset
+       are removed.
+     - ``errors``, message model
+   * - 25
+     - The charge fields add 14 pins per port (7 in, 7 out), which the pin
+       fields and port budgets of the plan do not include.
+     - minor
+     - The charge pins are placed in their port's pin field and constrained
+       with that port's input and output delays.
+     - CI floorplan check, sign-off ``sdc`` check
+   * - 26
+     - A good header arrives with its ``last`` flag early or late. Framed by
+       its flags, the packet would leave with a beat count other than the
+       one its Length gives, and could use buffer words that its charge does not
+       cover.
+     - serious
+     - A good header frames its packet by Length, n = ceil((L+4)/16) beats.
+       The packet leaves with ``first`` and ``last`` on its first and last
+       beats and counts once as a length error.
+     - ``errors``
