@@ -1,7 +1,7 @@
 // Path table
 
 module path_table #(
-    parameter int PATHS = 48
+    parameter int PATHS = 32
 ) (
     input  logic             clk,
     input  logic             rst,

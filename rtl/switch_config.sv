@@ -1,7 +1,7 @@
 // Switch configuration registers
 
 module switch_config #(
-    parameter int PATHS = 48
+    parameter int PATHS = 32
 ) (
     input  logic               clk,
     input  logic               rst,
