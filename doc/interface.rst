@@ -135,18 +135,26 @@ Switch as receiver
 Each port grants its partner:
 
 - for each enabled path h, the path's dedicated allocation (path-table field
-  ``allocation``). Enabling a path grants its allocation less the credits
-  that the partner still holds or that packets in the switch still carry for
-  h. Disabling a path withdraws the grants that have not yet been sent, and
-  credits returned while h is disabled are not granted again.
-- the shared pool (register ``POOL``). Raising ``POOL`` grants the
-  difference. Lowering it withdraws grants not yet sent, and the rest of the
-  excess is kept back from credits as they return.
+  ``allocation``). The switch counts for each path the credits held, which
+  are those granted and not yet returned (held by the partner, or carried by
+  packets in flight or in the switch). It owes an enabled path its
+  allocation less the credits held, or nothing when that is negative, and a
+  disabled path nothing. Enabling a path therefore grants its allocation
+  less the credits still held, disabling it withdraws the grants that have
+  not yet been sent, and a returned credit is granted again only while the
+  path is enabled and below its allocation.
+- the shared pool (register ``POOL``). The switch owes the pool ``POOL`` less
+  the pool credits held, or nothing when that is negative. Raising ``POOL``
+  grants up to the new value, and lowering it withdraws grants not yet sent
+  and keeps back the rest of the excess as credits return.
 
-Software keeps the sum of the enabled allocations and ``POOL`` at 64 words or
-less for each port. The buffer then cannot overflow. Change an enabled path's
-allocation by disabling it first. A write that leaves ``enable`` set does not
-change the credits granted.
+For each port, software keeps the sum of the enabled allocations and
+``POOL`` at 64 words or less. Words of a disabled path, or above a lowered
+allocation or ``POOL``, can be given to another path or to the pool only
+once they have returned, so after disabling a path or lowering ``POOL``
+wait until the port's traffic on it has drained (its packets counted in
+``PACKETS_OUT`` of their egress) before you raise another. The buffer then
+cannot overflow. Change an enabled path's allocation by disabling it first.
 
 Credits owed to the partner wait in one counter for each path and one for
 the pool. The ``credit_tx`` sideband drains them round robin over the paths
@@ -170,7 +178,10 @@ Reset and ``X_active``
 
 ``X_active`` is low while the core logic is in reset, including the cycles
 in which the reset synchronizer releases it. While it is low, the partner
-sends no beat and no grant, and clears its credit counters for the switch.
+sends no beat and no grant, abandons the packet that it is sending, clears
+its credit counters for the switch, and discards a packet that the switch
+was sending to it. Once ``X_active`` rises, the partner grants the switch
+its allocations less the words still held in its own buffer.
 The switch ignores ``rx`` beats and ``credit_rx`` grants while in reset, and
 drives ``tx_valid`` and ``credit_tx_valid`` low. After a core reset every
 path is disabled, ``POOL`` is 0 and the egress credit counters are 0, so the

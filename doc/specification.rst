@@ -111,10 +111,16 @@ Writes have priority over reads and at most one is needed in a cycle, so no
 beat is lost. A word is written when its second beat, or the packet's last,
 is at the end of the delay line. Free words are kept in a 64-bit map, and
 the lowest free word is taken. Each path has a linked-list queue (head,
-tail, packet count), and each word has a next pointer and flags. The first
-word of each packet also holds the packet's lookup result, its beat count
-and its charge (HopID and pool), so a path-table change never alters a
-packet already queued.
+tail, packet count), and each word has a next pointer and flags. A word
+written to a queue and a grant of that queue's head in the same cycle both
+take effect: the new word is linked behind the tail first, and the head
+then moves on. The stored first beat of each packet carries what the
+packet needs later in its own header fields, which the egress rewrites
+anyway: the charge pool and HopID and the output port in the HopID field,
+and the output HopID in the HEC field. The beat count follows from the
+Length. A path-table change therefore never alters a packet already queued.
+The priority and weight that the candidate selection uses are those of the
+last packet queued on the path.
 
 A buffered packet can be requested once all its beats are in the buffer.
 The queue keeps one candidate: the head packet of the highest-priority path
@@ -158,19 +164,27 @@ packet. The ingress's source is then free for other packets. Once the
 stalled packet's remaining beats are all in the buffer and its egress
 accepts again, the ingress stops requesting cut-through, finishes the
 packets already granted, and resumes the stalled packet from the buffer
-ahead of any other. The egress's lock ends only when the packet's last beat
-is accepted.
+ahead of any other. An ingress keeps one stall record for each egress. A
+buffered request that is still waiting when a resume is due is cancelled
+(a grant that arrives in the same cycle wins), because otherwise two
+ingresses, each stalled at the egress that the other waits for, would hold
+each other's source. The egress's lock ends only when the packet's last
+beat is accepted.
 
 Credits
 -------
 
-Credits owed to the partner are in ``port_ingress``: for each path an enable
-flop, a held count (credits granted and not yet returned) and an owed count
-(credits to be granted); for the port a held and an owed count of the shared
-pool. A departing or dropped packet returns its credits to the path or pool
-that its charge names: an enabled path's credits are owed again, a disabled
-path's are retired, and the pool's are owed again up to ``POOL``. The
-sideband drains the owed counts round robin, at most 15 words a grant.
+Credits owed to the partner are kept in ``port_ingress`` as, for each path,
+the enable (in ``path_table``), the allocation and a held count (credits
+granted and not yet returned), and for the port the pool's held count. The
+owed amount is derived rather than stored: allocation less held for an
+enabled path, ``POOL`` less held for the pool, and never below zero. A
+grant raises the held count, and a departing or dropped packet lowers the
+held count of the path or pool that its charge names, so a returned credit
+is owed again only up to the allocation or ``POOL``. The sideband drains
+round robin over the paths and the pool, at most 15 words a grant. A
+dropped packet's return is applied in the cycle after its last beat, one a
+cycle, and the drain skips that cycle.
 
 Clocks, resets and test
 -----------------------

@@ -1,0 +1,125 @@
+# Implementation flow
+
+FLOW_BLOCK ?= transport_switch
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 4
+FLOW_RTL ?=
+export FLOW_BLOCK FLOW_BUILD FLOW_THREADS FLOW_RTL
+export TMPDIR = /tmp
+
+B := $(FLOW_BUILD)
+OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -exit
+YOSYS := yosys
+FLOW_SDC := constraints/func.sdc constraints/shift.sdc
+FLOW_COMMON := flow/lib/common.tcl flow/lib/settings.tcl $(B)/tech/kit.tcl
+RTL_FILES := $(if $(FLOW_RTL),$(FLOW_RTL),$(sort $(wildcard rtl/*.sv)))
+
+# Inputs of each stage, and the groups of block settings that it reads
+# A stage reruns only when their content changes.
+tech_inputs := flow/lib/tech.tcl
+synth_inputs := flow/lib/synth.tcl flow/lib/abc.script flow/lib/settings.tcl $(RTL_FILES) $(B)/tech/kit.tcl
+floorplan_inputs := flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/lib/floorplan_util.tcl \
+	flow/$(FLOW_BLOCK)/floorplan.tcl $(FLOW_COMMON) $(B)/1_synth.v
+pdn_inputs := flow/lib/pdn.tcl $(FLOW_COMMON) $(B)/2_floorplan.odb
+global_place_inputs := flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/scan_enable.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/3_pdn.odb
+place_inputs := flow/lib/place.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/4_global_place.odb
+synth_settings := design synth
+floorplan_settings := design floorplan scan
+pdn_settings := design floorplan power
+global_place_settings := design place scan
+place_settings := design place margin
+
+# Tool versions and run settings count as inputs too
+FLOW_RUN := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null) threads=$(FLOW_THREADS)
+
+.DELETE_ON_ERROR:
+.PHONY: flow flow-clean FORCE
+
+flow: $(B)/5_place.odb
+
+$(B)/hash $(B)/logs:
+	@mkdir -p $@
+
+# Hash a stage's inputs, and touch the hash file only when the hash changes
+define stage_hash
+$(B)/hash/$(1).sha: FORCE $$(filter $(B)/%,$$($(1)_inputs)) | $(B)/hash $(B)/logs
+	@{ sha256sum $$($(1)_inputs); tclsh flow/lib/settings.tcl $$($(1)_settings); echo "$$(FLOW_RUN)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+$(foreach stage,tech synth floorplan pdn global_place place,$(eval $(call stage_hash,$(stage))))
+
+# Run one stage, keeping its log and showing the end of it on failure
+run_stage = $(1) > $(B)/logs/$(2).log 2>&1 || { tail -30 $(B)/logs/$(2).log; exit 1; }
+
+$(B)/tech/kit.tcl: $(B)/hash/tech.sha
+	@echo "flow: technology setup"
+	@$(call run_stage,$(OPENROAD) flow/lib/tech.tcl,0_tech)
+
+$(B)/1_synth.v: $(B)/hash/synth.sha
+	@echo "flow: synthesis"
+	@$(call run_stage,$(YOSYS) -c flow/lib/synth.tcl,1_synth)
+	@grep -m1 -E '^ +[0-9]+ .* cells$$' $(B)/reports/1_synth_cells.rpt
+
+$(B)/2_floorplan.odb: $(B)/hash/floorplan.sha
+	@echo "flow: floorplan"
+	@$(call run_stage,$(OPENROAD) flow/lib/floorplan.tcl,2_floorplan)
+	@grep '^floorplan: cells' $(B)/logs/2_floorplan.log
+
+$(B)/3_pdn.odb: $(B)/hash/pdn.sha
+	@echo "flow: power grid"
+	@$(call run_stage,$(OPENROAD) flow/lib/pdn.tcl,3_pdn)
+
+$(B)/4_global_place.odb: $(B)/hash/global_place.sha
+	@echo "flow: global placement"
+	@$(call run_stage,$(OPENROAD) flow/lib/global_place.tcl,4_global_place)
+
+$(B)/5_place.odb: $(B)/hash/place.sha
+	@echo "flow: detailed placement"
+	@$(call run_stage,$(OPENROAD) flow/lib/place.tcl,5_place)
+	@grep '^place:' $(B)/logs/5_place.log
+
+flow-clean:
+	rm -rf $(B)
+
+# Continuous integration: the flow through global placement, held to its constraints and floorplan
+FLOW_MODES := func shift
+CHECK_STAGE ?= 4_global_place
+.PHONY: ci-flow early floorplan-check floorplan-check-case
+
+ci-flow: $(B)/4_global_place.odb
+	@for mode in $(FLOW_MODES); do \
+	    echo "ci: $$mode constraints and placement"; \
+	    FLOW_MODE=$$mode FLOW_STAGE=4_global_place $(OPENROAD) flow/lib/ci_checks.tcl > $(B)/logs/ci_$$mode.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(ci|FAIL)' $(B)/logs/ci_$$mode.log; \
+	    if grep -E "\[(WARNING|ERROR) STA-[0-9]+\] ([a-z ]+ '[^']*' not found|no valid objects)" $(B)/logs/ci_$$mode.log; then \
+	        echo "FAIL $$mode: a constraint matches nothing"; exit 1; fi; \
+	    if [ $$status -ne 0 ]; then echo "FAIL $$mode: placement checks (see $(B)/logs/ci_$$mode.log)"; exit 1; fi; \
+	done
+
+# Hold the constraints and taps of the placed block to the sign-off limits
+early: $(B)/4_global_place.odb
+	signoff run signoff/$(FLOW_BLOCK).toml --early $<
+
+# Hold the placed block and the flow's settings to the floorplan and scan targets
+floorplan-check: $(B)/$(CHECK_STAGE).odb floorplan-check-case
+	@CHECK_DESIGN=$(B)/$(CHECK_STAGE).odb CHECK_LEGALIZE=$(if $(filter 4_global_place,$(CHECK_STAGE)),1,0) \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|check)' $(B)/logs/check_floorplan.log; exit $$status
+
+# The check must reject a floorplan with a macro turned by 90 degrees
+floorplan-check-case: $(B)/tech/kit.tcl
+	@CHECK_DESIGN=tests/cases/floorplan_turned_macro.def $(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan_case.log 2>&1; \
+	    status=$$?; grep -E '^FAIL orientation' $(B)/logs/check_floorplan_case.log; \
+	    if [ $$status -eq 0 ] || ! grep -q '^FAIL orientation' $(B)/logs/check_floorplan_case.log; then \
+	        echo "floorplan-check-case: the turned macro was not caught"; exit 1; fi; \
+	    echo "floorplan-check-case: the turned macro was caught as expected"
+
+# Layout picture of the placed block
+.PHONY: flow-picture
+
+flow-picture: $(B)/5_place.png
+
+$(B)/5_place.png: $(B)/5_place.odb
+	@FLOW_STAGE=5_place $(OPENROAD) flow/lib/export_def.tcl > $(B)/logs/5_place_def.log 2>&1
+	@klayout -zz -r flow/lib/picture.py -rd design=$(B)/5_place.def -rd "lefs=$$(cat $(B)/5_place.lefs)" -rd picture=$@

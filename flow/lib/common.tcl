@@ -1,0 +1,56 @@
+# Stage set-up
+
+set build $::env(FLOW_BUILD)
+set block_dir flow/$::env(FLOW_BLOCK)
+source $build/tech/kit.tcl
+source $block_dir/setup.tcl
+set_thread_count $::env(FLOW_THREADS)
+file mkdir $build/reports
+
+# Read the kit views of the slow and fast corners
+proc read_kit {} {
+    global kit design
+    foreach file $kit(lef) {
+        read_lef $file
+    }
+    foreach macro $design(macros) {
+        read_lef $kit(dir)/lef/$macro.lef
+    }
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach file $kit(lib,$corner) {
+            read_liberty -corner $corner $file
+        }
+        foreach macro $design(macros) {
+            read_liberty -corner $corner $kit(dir)/lib/NLDM/$macro.lib
+        }
+    }
+}
+
+# Load a stage database with its constraints
+proc load_stage {name {mode ""}} {
+    global build design
+    read_kit
+    read_db $build/$name.odb
+    if {$mode ne ""} {
+        read_sdc [dict get $design(modes) $mode]
+    }
+    set_layer_parasitics
+}
+
+# Restrict routing and set the wire models
+proc set_layer_parasitics {} {
+    global kit
+    source $kit(rc_script)
+    set_wire_rc -clock -layer M5
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_routing_layers -signal [join $kit(signal_layers) -] -clock [join $kit(clock_layers) -]
+    set_dont_use $kit(dont_use)
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    puts "flow: wrote $build/$name.odb"
+}
