@@ -60,4 +60,32 @@ source $block_dir/floorplan.tcl
 tapcell -distance 25 -tapcell_master $kit(tap_cell) -endcap_master $kit(tap_cell) \
     -halo_width_x $floorplan(row_halo) -halo_width_y $floorplan(row_halo)
 
+# Drop row pieces between halos that are too short for an M5 strap to cross, with their end caps
+# Their rails would reach no strap, and the grid check fails on them.
+set shortest [expr {round([dict get $power(straps) M5 pitch] * $dbu)}]
+set caps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {ENDCAP ENDCAP_PRE ENDCAP_POST CORE_WELLTAP}} {
+        lappend caps $inst
+    }
+}
+set dropped 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] >= $shortest} continue
+    set kept {}
+    foreach inst $caps {
+        set cap [$inst getBBox]
+        if {[$cap xMin] >= [$box xMin] && [$cap xMax] <= [$box xMax] && [$cap yMin] >= [$box yMin] && [$cap yMax] <= [$box yMax]} {
+            odb::dbInst_destroy $inst
+        } else {
+            lappend kept $inst
+        }
+    }
+    set caps $kept
+    odb::dbRow_destroy $row
+    incr dropped
+}
+puts "floorplan: dropped $dropped short rows"
+
 save_stage 2_floorplan
