@@ -6,14 +6,14 @@ module crossbar (
     input  logic [4:0]        src_last,
     input  logic [4:0][127:0] src_data,
     input  logic [4:0]        lock_active,
-    input  logic [4:0][2:0]   lock_ingress,
+    input  logic [4:0][4:0]   lock_select,
     output logic [4:0]        xbar_valid,
     output logic [4:0]        xbar_first,
     output logic [4:0]        xbar_last,
     output logic [4:0][127:0] xbar_data
 );
 
-    // Select each egress's locked ingress with a one-hot AND-OR multiplexer
+    // Select each egress's locked ingress with its registered one-hot select
     for (genvar e = 0; e < 5; e++) begin : g_egress
         logic [4:0]        select;
         logic [4:0]        valid_term;
@@ -22,7 +22,7 @@ module crossbar (
         logic [4:0][127:0] data_term;
 
         for (genvar i = 0; i < 5; i++) begin : g_ingress
-            assign select[i]     = lock_ingress[e] == 3'(i);
+            assign select[i]     = lock_select[e][i];
             assign valid_term[i] = select[i] && src_valid[i][e];
             assign first_term[i] = select[i] && src_first[i];
             assign last_term[i]  = select[i] && src_last[i];

@@ -29,6 +29,7 @@ module packet_queue #(
 
     // read stream control
     input  logic         fetch_start,
+    output logic         fetch_taken,
     input  logic         resume_start,
     input  logic [5:0]   resume_path,
     input  logic         resume_first,
@@ -53,6 +54,21 @@ module packet_queue #(
     localparam logic [1:0] FETCH  = 2'd1;
     localparam logic [1:0] HELD   = 2'd2;
     localparam logic [1:0] STREAM = 2'd3;
+
+    // Find the index of the lowest set bit with a tree of pairs
+    function automatic logic [5:0] lowest_set(input logic [63:0] bits);
+        logic [63:0]     found;
+        logic [63:0][5:0] index;
+        found = bits;
+        index = '0;
+        for (int level = 0; level < 6; level++) begin
+            for (int i = 0; i < (32 >> level); i++) begin
+                index[i] = found[2 * i] ? index[2 * i] : (index[2 * i + 1] | 6'(1 << level));
+                found[i] = found[2 * i] || found[2 * i + 1];
+            end
+        end
+        return index[0];
+    endfunction
 
     // per-word state
     logic [5:0]       next_word [64];
@@ -111,13 +127,23 @@ module packet_queue #(
     logic [5:0]       turn_path;
     logic [7:0]       turn_count;
 
-    // Find the lowest free word
-    always_comb begin
-        alloc_word = '0;
-        for (int w = 63; w >= 0; w--) begin
-            if (free_map[w]) begin
-                alloc_word = 6'(w);
-            end
+    // Keep the next free word in a register
+    // A word freed in this cycle is seen one cycle later, which is safe because its credits take
+    // longer than that to bring a new beat to the writer.
+    logic [63:0] free_after_write;
+    logic [5:0]  lowest_free;
+    logic [5:0]  lowest_after_write;
+
+    assign free_after_write = free_map & ~(64'd1 << alloc_word);
+
+    assign lowest_free = lowest_set(free_map);
+    assign lowest_after_write = lowest_set(free_after_write);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            alloc_word <= '0;
+        end else begin
+            alloc_word <= write_now ? lowest_after_write : lowest_free;
         end
     end
 
@@ -346,7 +372,7 @@ module packet_queue #(
     // Report a path that has packets in the buffer or on their way there
     assign check_busy = nonempty[check_path] || (writer_open && writer_path == check_path);
 
-    // Register eligibility, then select by priority and weighted round robin
+    // Register eligibility
     always_ff @(posedge clk) begin
         if (rst) begin
             eligible_q <= '0;
@@ -355,68 +381,86 @@ module packet_queue #(
         end
     end
 
+    // Find the top priority level with an eligible path
+    logic [7:0]       level_any;
+    logic [7:0]       top_level;
     logic [2:0]       top_priority;
     logic [PATHS-1:0] top_mask;
-    logic             turn_stays;
-    logic             pick_valid;
-    logic [5:0]       pick_path;
+
+    always_comb begin
+        level_any = '0;
+        for (int p = 0; p < PATHS; p++) begin
+            level_any = level_any | ({8{eligible_q[p]}} & (8'd1 << path_priority[p]));
+        end
+    end
+
+    always_comb begin
+        top_level    = '0;
+        top_priority = '0;
+        for (int k = 0; k < 8; k++) begin
+            if (level_any[k]) begin
+                top_level    = 8'd1 << k;
+                top_priority = 3'(k);
+            end
+        end
+    end
+
+    for (genvar p = 0; p < PATHS; p++) begin : g_top
+        assign top_mask[p] = eligible_q[p] && (|(top_level & (8'd1 << path_priority[p])));
+    end
+
+    // Keep the selection at two cycles from eligibility, as the buffered requests' arbitration
+    // at the egress depends on it
+    logic [PATHS-1:0] top_mask_q;
+    logic [2:0]       top_priority_q;
+    assign top_mask_q = top_mask;
+    assign top_priority_q = top_priority;
+
+    // Pick round robin among them, staying with the path whose turn it is up to its weight
+    logic [PATHS-1:0] after_turn;
+    logic [PATHS-1:0] after_mask;
     logic             wrap_found;
     logic [5:0]       wrap_path;
     logic             after_found;
     logic [5:0]       after_path;
+    logic             turn_stays;
     logic [7:0]       turn_weight;
 
-    always_comb begin
-        top_priority = '0;
-        for (int p = 0; p < PATHS; p++) begin
-            if (eligible_q[p] && path_priority[p] > top_priority) begin
-                top_priority = path_priority[p];
-            end
-        end
-        for (int p = 0; p < PATHS; p++) begin
-            top_mask[p] = eligible_q[p] && path_priority[p] == top_priority;
-        end
-    end
+    assign after_turn = PATHS'((~64'd0 << turn_path) << 1);
 
-    always_comb begin
-        wrap_found  = 1'b0;
-        wrap_path   = '0;
-        after_found = 1'b0;
-        after_path  = '0;
-        for (int p = PATHS - 1; p >= 0; p--) begin
-            if (top_mask[p]) begin
-                wrap_found = 1'b1;
-                wrap_path  = 6'(p);
-                if (6'(p) > turn_path) begin
-                    after_found = 1'b1;
-                    after_path  = 6'(p);
-                end
-            end
-        end
-    end
+    assign after_mask = top_mask_q & after_turn;
+
+    assign wrap_found = |top_mask_q;
+    assign wrap_path = lowest_set(64'(top_mask_q));
+    assign after_found = |after_mask;
+    assign after_path = lowest_set(64'(after_mask));
 
     assign turn_weight = path_weight[turn_path];
-    assign turn_stays = top_mask[turn_path] && (turn_count < turn_weight);
-    assign pick_valid = wrap_found;
-    assign pick_path = turn_stays ? turn_path : (after_found ? after_path : wrap_path);
+    assign turn_stays = top_mask_q[turn_path] && (turn_count < turn_weight);
 
     always_ff @(posedge clk) begin
         if (rst) begin
             candidate_valid    <= 1'b0;
             candidate_path     <= '0;
             candidate_priority <= '0;
-            candidate_weight   <= '0;
         end else begin
-            candidate_valid    <= pick_valid;
-            candidate_path     <= pick_path;
-            candidate_priority <= top_priority;
-            candidate_weight   <= path_weight[pick_path];
+            candidate_valid    <= wrap_found;
+            candidate_path     <= turn_stays ? turn_path : (after_found ? after_path : wrap_path);
+            candidate_priority <= top_priority_q;
         end
     end
 
+    assign candidate_weight = path_weight[candidate_path];
+
     // Count packets of the path whose turn it is
+    // The candidate is up to two cycles old, so it is checked again against last cycle's
+    // eligibility. A path that was eligible then and is idle now is still eligible, because only its
+    // own stream can empty it, pass it over or advance its head.
     logic fetch_accepted;
-    assign fetch_accepted = fetch_start && stream_state == IDLE && eligible[candidate_path];
+    logic [PATHS-1:0] still_eligible;
+    assign still_eligible = eligible_q & nonempty & ~passed_over & ~resume_head;
+    assign fetch_accepted = fetch_start && stream_state == IDLE && still_eligible[candidate_path];
+    assign fetch_taken = fetch_accepted;
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -16,6 +16,7 @@ module port_egress #(
     input  logic [4:0][3:0]  req_need,
     input  logic [4:0][2:0]  req_priority,
     input  logic [4:0][7:0]  req_weight,
+    input  logic [4:0][7:0]  req_hec,
 
     // answers to the ingresses
     output logic [4:0]       grant_ct,
@@ -26,7 +27,7 @@ module port_egress #(
 
     // crossbar
     output logic             lock_active,
-    output logic [2:0]       lock_ingress,
+    output logic [4:0]       lock_select,
     input  logic             xbar_valid,
     input  logic             xbar_first,
     input  logic             xbar_last,
@@ -51,18 +52,6 @@ module port_egress #(
     output logic             stat_credit_error,
     output logic             stat_packet_out
 );
-
-    // HEC over header bits [31:8], bit 31 first
-    function automatic logic [7:0] header_crc(input logic [23:0] bits);
-        logic [7:0] crc;
-        logic       feedback;
-        crc = 8'd0;
-        for (int b = 23; b >= 0; b--) begin
-            feedback = crc[7] ^ bits[b];
-            crc = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
-        end
-        return crc;
-    endfunction
 
     // credit counters
     logic [7:0]       counter [PATHS];
@@ -90,6 +79,7 @@ module port_egress #(
     logic [3:0]       a_need [5];
     logic [2:0]       a_priority [5];
     logic [7:0]       a_weight [5];
+    logic [7:0]       a_hec [5];
     logic [4:0]       b_valid;
     logic [4:0]       b_buf;
     logic [5:0]       b_path [5];
@@ -97,7 +87,7 @@ module port_egress #(
     logic [3:0]       b_need [5];
     logic [2:0]       b_priority [5];
     logic [7:0]       b_weight [5];
-    logic [5:0]       b_dedicated [5];
+    logic [7:0]       b_hec [5];
 
     // refusal window per ingress
     logic [1:0]       window_count [5];
@@ -114,6 +104,7 @@ module port_egress #(
     logic [7:0]       turn_count;
     logic             lock_shared;
     logic [5:0]       lock_hop;
+    logic [7:0]       lock_hec;
 
     // tx and skid
     logic             skid_valid;
@@ -133,6 +124,16 @@ module port_egress #(
         assign counter_sat[h] = (counter[h][7:5] != 3'd0) ? 5'd31 : counter[h][4:0];
     end
 
+    // Shared credits that the counter holds next cycle, and the charge of last cycle's grant
+    logic [5:0] shared_base;
+    logic [3:0] shared_charge;
+    assign shared_base = 6'((shared_counter[7:5] != 3'd0) ? 5'd31 : shared_counter[4:0])
+                       + ((credit_valid_q && credit_shared_q) ? {2'd0, credit_count_q} : 6'd0);
+    assign shared_charge = (charge_valid && charge_shared) ? charge_need : 4'd0;
+
+    // Arbitration results that the credit check needs in the same cycle
+    logic [4:0] winner_onehot;
+
     // Capture requests
     for (genvar i = 0; i < 5; i++) begin : g_request
         logic [5:0] a_path_q;
@@ -140,32 +141,34 @@ module port_egress #(
         logic [3:0] a_need_q;
         logic [2:0] a_priority_q;
         logic [7:0] a_weight_q;
+        logic [7:0] a_hec_q;
         logic [5:0] b_path_q;
         logic [5:0] b_hop_q;
         logic [3:0] b_need_q;
         logic [2:0] b_priority_q;
         logic [7:0] b_weight_q;
-        logic [5:0] b_dedicated_q;
+        logic [7:0] b_hec_q;
+        logic       covered_q;
+        logic       use_shared_q;
         assign a_path[i] = a_path_q;
         assign a_hop[i] = a_hop_q;
         assign a_need[i] = a_need_q;
         assign a_priority[i] = a_priority_q;
         assign a_weight[i] = a_weight_q;
+        assign a_hec[i] = a_hec_q;
         assign b_path[i] = b_path_q;
         assign b_hop[i] = b_hop_q;
         assign b_need[i] = b_need_q;
         assign b_priority[i] = b_priority_q;
         assign b_weight[i] = b_weight_q;
-        assign b_dedicated[i] = b_dedicated_q;
+        assign b_hec[i] = b_hec_q;
+        assign covered[i] = covered_q;
+        assign use_shared[i] = use_shared_q;
 
         logic a_clk;
         logic b_clk;
         logic a_load;
         logic b_load;
-        logic [5:0] check_hop;
-        logic [5:0] check_dedicated;
-        logic [5:0] now_dedicated;
-        logic [8:0] now_shared;
         logic       in_window;
         logic       granted_here;
 
@@ -186,6 +189,7 @@ module port_egress #(
                 a_need_q     <= '0;
                 a_priority_q <= '0;
                 a_weight_q   <= '0;
+                a_hec_q      <= '0;
             end else begin
                 a_buf[i]      <= req_buf[i];
                 a_path_q     <= req_path[i];
@@ -193,6 +197,7 @@ module port_egress #(
                 a_need_q     <= req_need[i];
                 a_priority_q <= req_priority[i];
                 a_weight_q   <= req_weight[i];
+                a_hec_q      <= req_hec[i];
             end
         end
 
@@ -206,10 +211,46 @@ module port_egress #(
             end
         end
 
-        // Check the new request, or recheck a waiting buffered one
+        // Check the new request, or recheck a waiting buffered one, for the next cycle
+        // Each request in the arbitration stage may be granted in this cycle, so the check is done
+        // once for each of them, and the winner's result is registered.
+        logic [5:0]      check_hop;
+        logic [3:0]      check_need;
+        logic [4:0]      check_counter;
+        logic [3:0]      dedicated_charge;
+        logic [5:0]      dedicated_need;
+        logic [5:0]      shared_need;
+        logic            dedicated_alone;
+        logic            shared_alone;
+        logic [4:0]      dedicated_if;
+        logic [4:0]      shared_if;
+        logic            dedicated_next;
+        logic            shared_next;
+
+        // Add the charges to the need rather than subtract them from the counter, so that the
+        // counter multiplexer meets only the final comparison
         assign check_hop = a_valid[i] ? a_hop[i] : b_hop[i];
-        assign check_dedicated = {1'b0, counter_sat[check_hop]}
-                               - ((charge_valid && !charge_shared && charge_hop == check_hop) ? {2'b00, charge_need} : 6'd0);
+        assign check_need = a_valid[i] ? a_need[i] : b_need[i];
+        assign dedicated_charge = (charge_valid && !charge_shared && charge_hop == check_hop) ? charge_need : 4'd0;
+        assign dedicated_need = {2'd0, check_need} + {2'd0, dedicated_charge};
+        assign shared_need = {2'd0, check_need} + {2'd0, shared_charge};
+        assign check_counter = counter_sat[check_hop];
+        assign dedicated_alone = {1'b0, check_counter} >= dedicated_need;
+        assign shared_alone = shared_base >= shared_need;
+
+        for (genvar w = 0; w < 5; w++) begin : g_winner
+            logic [5:0] dedicated_both;
+            logic [5:0] shared_both;
+            assign dedicated_both = dedicated_need + {2'd0, b_need[w]};
+            assign shared_both = shared_need + {2'd0, b_need[w]};
+            assign dedicated_if[w] = (!use_shared[w] && b_hop[w] == check_hop)
+                                   ? {1'b0, check_counter} >= dedicated_both
+                                   : dedicated_alone;
+            assign shared_if[w] = use_shared[w] ? shared_base >= shared_both : shared_alone;
+        end
+
+        assign dedicated_next = grant_any ? |(winner_onehot & dedicated_if) : dedicated_alone;
+        assign shared_next = grant_any ? |(winner_onehot & shared_if) : shared_alone;
 
         assign b_load = a_valid[i] || (b_valid[i] && b_buf[i]);
 
@@ -228,9 +269,12 @@ module port_egress #(
                 b_need_q      <= '0;
                 b_priority_q  <= '0;
                 b_weight_q    <= '0;
-                b_dedicated_q <= '0;
+                b_hec_q       <= '0;
+                covered_q     <= 1'b0;
+                use_shared_q  <= 1'b0;
             end else begin
-                b_dedicated_q <= check_dedicated;
+                covered_q     <= dedicated_next || shared_next;
+                use_shared_q  <= !dedicated_next;
                 if (a_valid[i]) begin
                     b_buf[i]      <= a_buf[i];
                     b_path_q     <= a_path[i];
@@ -238,19 +282,31 @@ module port_egress #(
                     b_need_q     <= a_need[i];
                     b_priority_q <= a_priority[i];
                     b_weight_q   <= a_weight[i];
+                    b_hec_q      <= a_hec[i];
                 end
             end
         end
 
-        // Count the grant of last cycle, which the counters do not hold yet
-        assign now_dedicated = b_dedicated[i]
-                             - ((charge_valid && !charge_shared && charge_hop == b_hop[i]) ? {2'b00, charge_need} : 6'd0);
-        assign now_shared = {1'b0, shared_counter} - ((charge_valid && charge_shared) ? {5'd0, charge_need} : 9'd0);
-        assign covered[i] = now_dedicated >= {2'b00, b_need[i]} || now_shared >= {5'd0, b_need[i]};
-        assign use_shared[i] = !(now_dedicated >= {2'b00, b_need[i]});
-        assign in_window = window_count[i] != 2'd0 && window_path[i] == b_path[i];
         assign eligible[i] = b_valid[i] && covered[i] && !(!b_buf[i] && in_window) && !cancel_q[i];
-        assign granted_here = grant_any && winner == 3'(i);
+        assign granted_here = grant_any && winner_onehot[i];
+
+        // Register whether the next request falls in its path's refusal window
+        logic [5:0] path_next;
+        logic       refused_now;
+        logic       same_as_refused;
+        logic       same_as_window;
+        assign path_next = a_valid[i] ? a_path[i] : b_path[i];
+        assign refused_now = b_valid[i] && !b_buf[i] && !granted_here;
+        assign same_as_refused = b_path[i] == path_next;
+        assign same_as_window = window_count[i] > 2'd1 && window_path[i] == path_next;
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                in_window <= 1'b0;
+            end else begin
+                in_window <= refused_now ? same_as_refused : same_as_window;
+            end
+        end
 
         // Answer requests: a cut-through request lives one cycle, a buffered one until granted or withdrawn
         always_ff @(posedge clk) begin
@@ -283,51 +339,86 @@ module port_egress #(
     // Free when idle or when the last beat enters this cycle
     assign free_now = !lock_active || (xbar_valid && xbar_last && accept);
 
-    // Arbitrate by priority, then weighted round robin over ingresses
-    logic [2:0] top_priority;
-    logic [4:0] top_mask;
-    logic       turn_stays;
-    logic       after_found;
-    logic [2:0] after_ingress;
-    logic       wrap_found;
-    logic [2:0] wrap_ingress;
+    // Register which request outranks which, for the requests of the next cycle
+    logic [2:0] priority_next [5];
+    logic [4:0] outranked_by [5];
 
-    always_comb begin
-        top_priority = '0;
-        for (int i = 0; i < 5; i++) begin
-            if (eligible[i] && b_priority[i] > top_priority) begin
-                top_priority = b_priority[i];
-            end
-        end
-        for (int i = 0; i < 5; i++) begin
-            top_mask[i] = eligible[i] && b_priority[i] == top_priority;
-        end
-        wrap_found    = 1'b0;
-        wrap_ingress  = '0;
-        after_found   = 1'b0;
-        after_ingress = '0;
-        for (int i = 4; i >= 0; i--) begin
-            if (top_mask[i]) begin
-                wrap_found   = 1'b1;
-                wrap_ingress = 3'(i);
-                if (3'(i) > turn_ingress) begin
-                    after_found   = 1'b1;
-                    after_ingress = 3'(i);
+    for (genvar i = 0; i < 5; i++) begin : g_rank
+        assign priority_next[i] = a_valid[i] ? a_priority[i] : b_priority[i];
+        for (genvar j = 0; j < 5; j++) begin : g_pair
+            always_ff @(posedge clk) begin
+                if (rst) begin
+                    outranked_by[i][j] <= 1'b0;
+                end else begin
+                    outranked_by[i][j] <= priority_next[j] > priority_next[i];
                 end
             end
         end
     end
 
-    assign turn_stays = top_mask[turn_ingress] && turn_count < b_weight[turn_ingress];
-    assign winner = turn_stays ? turn_ingress : (after_found ? after_ingress : wrap_ingress);
-    assign grant_any = free_now && wrap_found;
+    // Keep the eligible requests that no eligible request outranks
+    logic [4:0] top_mask;
+
+    for (genvar i = 0; i < 5; i++) begin : g_top
+        assign top_mask[i] = eligible[i] && !(|(eligible & outranked_by[i]));
+    end
+
+    // Take the ingresses round robin, up to weight packets a turn
+    logic [4:0] turn_onehot;
+    logic [4:0] under_weight;
+    logic [4:0] after_turn;
+    logic [4:0] after_mask;
+    logic [4:0] after_first;
+    logic [4:0] wrap_first;
+    logic       turn_stays;
+
+    assign turn_onehot = 5'(1) << turn_ingress;
+    assign after_turn = 5'(5'h1e << turn_ingress);
+    assign after_mask = top_mask & after_turn;
+    assign after_first = after_mask & ~(after_mask - 5'd1);
+    assign wrap_first = top_mask & ~(top_mask - 5'd1);
+
+    for (genvar i = 0; i < 5; i++) begin : g_weight
+        assign under_weight[i] = turn_count < b_weight[i];
+    end
+
+    assign turn_stays = |(top_mask & turn_onehot & under_weight);
+    assign winner_onehot = turn_stays ? turn_onehot : ((after_mask != 5'd0) ? after_first : wrap_first);
+    assign grant_any = free_now && (top_mask != 5'd0);
+
+    always_comb begin
+        winner = '0;
+        for (int i = 0; i < 5; i++) begin
+            winner = winner | ({3{winner_onehot[i]}} & 3'(i));
+        end
+    end
+
+    // Select the winner's fields
+    logic [5:0] winner_hop;
+    logic [3:0] winner_need;
+    logic [7:0] winner_hec;
+    logic       winner_shared;
+
+    always_comb begin
+        winner_hop    = '0;
+        winner_need   = '0;
+        winner_hec    = '0;
+        winner_shared = 1'b0;
+        for (int i = 0; i < 5; i++) begin
+            winner_hop    = winner_hop | ({6{winner_onehot[i]}} & b_hop[i]);
+            winner_need   = winner_need | ({4{winner_onehot[i]}} & b_need[i]);
+            winner_hec    = winner_hec | ({8{winner_onehot[i]}} & b_hec[i]);
+            winner_shared = winner_shared || (winner_onehot[i] && use_shared[i]);
+        end
+    end
 
     // Lock to the winner and record its charge
     always_ff @(posedge clk) begin
         if (rst) begin
             lock_active     <= 1'b0;
-            lock_ingress    <= '0;
+            lock_select     <= '0;
             lock_hop        <= '0;
+            lock_hec        <= '0;
             lock_shared     <= 1'b0;
             charge_valid    <= 1'b0;
             charge_shared   <= 1'b0;
@@ -341,13 +432,14 @@ module port_egress #(
             stat_packet_out <= grant_any;
             if (grant_any) begin
                 lock_active   <= 1'b1;
-                lock_ingress  <= winner;
-                lock_hop      <= b_hop[winner];
-                lock_shared   <= use_shared[winner];
-                charge_shared <= use_shared[winner];
-                charge_hop    <= b_hop[winner];
-                charge_need   <= b_need[winner];
-                if (winner == turn_ingress) begin
+                lock_select   <= winner_onehot;
+                lock_hop      <= winner_hop;
+                lock_hec      <= winner_hec;
+                lock_shared   <= winner_shared;
+                charge_shared <= winner_shared;
+                charge_hop    <= winner_hop;
+                charge_need   <= winner_need;
+                if (|(winner_onehot & turn_onehot)) begin
                     if (turn_count != 8'hff) begin
                         turn_count <= turn_count + 8'd1;
                     end
@@ -377,12 +469,17 @@ module port_egress #(
     end
 
     // Combine the charge and the partner grant of this cycle
+    // When both name one counter, the grant's sum already holds the charge, so each counter takes
+    // one of two sums. Both grant sums are formed before the counter match is known.
     logic       charge_dedicated;
     logic       credit_dedicated;
     logic       same_counter;
-    logic [8:0] charge_only;
-    logic [8:0] charge_value;
-    logic [8:0] credit_value;
+    logic [4:0] credit_delta;
+    logic [7:0] credit_base;
+    logic [8:0] credit_raw;
+    logic [8:0] credit_charged;
+    logic [7:0] charge_result;
+    logic [7:0] credit_result;
     logic [8:0] shared_charged;
     logic [8:0] shared_value;
     logic       credit_overflow;
@@ -391,9 +488,12 @@ module port_egress #(
     assign charge_dedicated = charge_valid && !charge_shared;
     assign credit_dedicated = credit_valid_q && !credit_shared_q;
     assign same_counter = charge_dedicated && credit_dedicated && charge_hop == credit_hop_q;
-    assign charge_only = {1'b0, counter[charge_hop]} - {5'd0, charge_need};
-    assign charge_value = charge_only + {5'd0, credit_count_q};
-    assign credit_value = {1'b0, counter[credit_hop_q]} + {5'd0, credit_count_q};
+    assign credit_delta = {1'b0, credit_count_q} - {1'b0, charge_need};
+    assign credit_base = counter[credit_hop_q];
+    assign credit_raw = {1'b0, credit_base} + {5'd0, credit_count_q};
+    assign credit_charged = {1'b0, credit_base} + {{4{credit_delta[4]}}, credit_delta};
+    assign credit_result = same_counter ? credit_charged[7:0] : credit_raw[7:0];
+    assign charge_result = counter[charge_hop] - {4'd0, charge_need};
     assign shared_charged = {1'b0, shared_counter} - ((charge_valid && charge_shared) ? {5'd0, charge_need} : 9'd0);
     assign shared_value = shared_charged + {5'd0, credit_count_q};
 
@@ -404,10 +504,8 @@ module port_egress #(
                 credit_overflow = shared_value[8];
             end else if (32'(credit_hop_q) >= PATHS) begin
                 credit_overflow = 1'b1;
-            end else if (same_counter) begin
-                credit_overflow = charge_value[8];
             end else begin
-                credit_overflow = credit_value[8];
+                credit_overflow = same_counter ? credit_charged[8] && !credit_delta[4] : credit_raw[8];
             end
         end
     end
@@ -446,10 +544,10 @@ module port_egress #(
         always_ff @(posedge counter_clk) begin
             if (rst) begin
                 counter_q <= '0;
-            end else if (charge_here) begin
-                counter_q <= (credit_here ? charge_value[7:0] : charge_only[7:0]);
+            end else if (credit_here) begin
+                counter_q <= credit_result;
             end else begin
-                counter_q <= credit_value[7:0];
+                counter_q <= charge_result;
             end
         end
     end
@@ -473,11 +571,9 @@ module port_egress #(
         end
     end
 
-    // Rewrite HopID and HEC on the first beat
-    logic [23:0] new_header;
-    assign new_header = {xbar_data[31:28], 5'd0, lock_hop, xbar_data[16:8]};
+    // Rewrite HopID and HEC on the first beat, with the HEC that the ingress computed for the request
     assign beat_data = xbar_first
-                     ? {xbar_data[127:32], new_header, header_crc(new_header)}
+                     ? {xbar_data[127:28], 5'd0, lock_hop, xbar_data[16:8], lock_hec}
                      : xbar_data;
     assign beat_charge_shared = lock_shared;
     assign beat_charge_hop = lock_hop;

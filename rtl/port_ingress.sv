@@ -51,6 +51,7 @@ module port_ingress #(
     output logic [3:0]       req_need,
     output logic [2:0]       req_priority,
     output logic [7:0]       req_weight,
+    output logic [7:0]       req_hec,
 
     // answers from the egresses
     input  logic [4:0]       grant_ct,
@@ -67,14 +68,18 @@ module port_ingress #(
 );
 
     // HEC over header bits [31:8], bit 31 first
+    // Each CRC bit is written as the parity of the header bits that feed it, which synthesis
+    // builds as a balanced tree rather than the serial chain of the bitwise form.
     function automatic logic [7:0] header_crc(input logic [23:0] bits);
         logic [7:0] crc;
-        logic       feedback;
-        crc = 8'd0;
-        for (int b = 23; b >= 0; b--) begin
-            feedback = crc[7] ^ bits[b];
-            crc = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
-        end
+        crc[0] = ^(bits & 24'had51c1);
+        crc[1] = ^(bits & 24'hf7f243);
+        crc[2] = ^(bits & 24'h42b547);
+        crc[3] = ^(bits & 24'h856a8e);
+        crc[4] = ^(bits & 24'h0ad51c);
+        crc[5] = ^(bits & 24'h15aa38);
+        crc[6] = ^(bits & 24'h2b5470);
+        crc[7] = ^(bits & 24'h56a8e0);
         return crc;
     endfunction
 
@@ -289,8 +294,10 @@ module port_ingress #(
         end
     end
 
-    // Read the path table for a header that passed its checks
-    assign lookup_valid = good_start;
+    // Read the path table for a header whose Length and HopIDs pass
+    // The HEC result is left out of the read request to keep the CRC off the path-table address,
+    // and a header that fails it is dropped from the lookup register as before.
+    assign lookup_valid = start_now && length_ok && hop_ok && charge_ok;
     assign lookup_index = header_hop[5:0];
 
     // Return the credits of a packet dropped in cycle 1 once its end is seen
@@ -349,10 +356,12 @@ module port_ingress #(
     logic [3:0]   d2_words;
     logic [4:0]   d2_beats;
 
+    // Load the lookup register for every header that is looked up, so that the HEC result only
+    // reaches the tag
     logic d2_clk;
     clock_gate u_d2_gate (
         .clk        (clk),
-        .enable     (s1_keep || rst),
+        .enable     (lookup_valid || (continue_counted && s1_keep_open) || rst),
         .test_enable(scan_en),
         .gated_clk  (d2_clk)
     );
@@ -369,7 +378,7 @@ module port_ingress #(
 
     always_ff @(posedge d2_clk) begin
         d2_data <= s1_data;
-        if (good_start) begin
+        if (lookup_valid) begin
             d2_path       <= header_hop[5:0];
             d2_shared     <= s1_shared;
             d2_charge_hop <= s1_hop;
@@ -567,6 +576,7 @@ module port_ingress #(
     logic [127:0] stream_data;
     logic         stream_accept;
     logic         fetch_start;
+    logic         fetch_taken;
     logic         resume_start;
     logic [5:0]   resume_path;
     logic         resume_first;
@@ -627,7 +637,7 @@ module port_ingress #(
             if (compete_now && tie) begin
                 new_turn <= !new_wins;
             end
-            if (fetch_now || !candidate_valid) begin
+            if (fetch_taken || !candidate_valid) begin
                 buffer_wait <= 1'b0;
             end else if (compete_now && !new_wins) begin
                 buffer_wait <= 1'b1;
@@ -692,9 +702,13 @@ module port_ingress #(
         d5_packet <= d4_packet;
     end
 
+    // Keep the output port of the beat at the end of the delay line also as a one-hot code
+    logic [4:0] port_onehot;
+
     always_ff @(posedge d6_clk) begin
-        d6_data   <= d5_data;
-        d6_packet <= d5_packet;
+        d6_data     <= d5_data;
+        d6_packet   <= d5_packet;
+        port_onehot <= 5'(1) << d5_packet.out_port;
     end
 
     // Count cut-through packets until their last beat leaves the delay line
@@ -715,18 +729,15 @@ module port_ingress #(
     localparam logic [1:0] MODE_DIVERT = 2'd2;
 
     logic [1:0]   current_mode;
-    logic [2:0]   current_port;
     logic         d6_granted;
     logic         d6_present;
     logic [1:0]   d6_mode;
     logic         d6_divert_start;
-    logic [4:0]   port_onehot;
     logic         cut_done;
     logic [2:0]   d6_port;
 
-    assign d6_port = d6_tag.start ? d6_packet.out_port : current_port;
-    assign port_onehot = 5'(1) << d6_port;
-    assign d6_granted = |(grant_ct & (5'(1) << d6_packet.out_port));
+    assign d6_port = d6_packet.out_port;
+    assign d6_granted = |(grant_ct & port_onehot);
 
     always_comb begin
         d6_mode = current_mode;
@@ -743,35 +754,15 @@ module port_ingress #(
     always_ff @(posedge clk) begin
         if (rst) begin
             current_mode <= MODE_BUFFER;
-            current_port <= '0;
         end else if (d6_tag.valid) begin
             current_mode <= d6_divert_start ? MODE_DIVERT : d6_mode;
-            if (d6_tag.start) begin
-                current_port <= d6_packet.out_port;
-            end
         end
     end
 
-    // Hold the descriptor of the packet at the end of the delay line
-    packet_t current_packet;
+    // Every valid beat in the delay line carries its own packet's descriptor, because the
+    // descriptor moves with the beats from the lookup register onward
     packet_t d6_current;
-    assign d6_current = d6_tag.start ? d6_packet : current_packet;
-
-    logic current_clk;
-    clock_gate u_current_gate (
-        .clk        (clk),
-        .enable     ((d6_tag.valid && d6_tag.start) || rst),
-        .test_enable(scan_en),
-        .gated_clk  (current_clk)
-    );
-
-    always_ff @(posedge current_clk) begin
-        if (rst) begin
-            current_packet <= '0;
-        end else begin
-            current_packet <= d6_packet;
-        end
-    end
+    assign d6_current = d6_packet;
 
     // Write beats that are not sent, with the queue's fields in the header of a first beat
     logic         write_valid;
@@ -854,7 +845,7 @@ module port_ingress #(
                 stall_valid[e]    <= 1'b1;
                 stall_complete[e] <= d6_tag.last;
             end else begin
-                if (write_valid && d6_tag.last && current_mode == MODE_DIVERT && current_port == 3'(e)) begin
+                if (write_valid && !d6_tag.start && d6_tag.last && current_mode == MODE_DIVERT && d6_port == 3'(e)) begin
                     stall_complete[e] <= 1'b1;
                 end
                 if (stream_done && stream_resume && stream_port == 3'(e)) begin
@@ -892,6 +883,7 @@ module port_ingress #(
     logic [3:0]   request_need;
     logic [2:0]   request_priority;
     logic [7:0]   request_weight;
+    logic [7:0]   request_hec;
     logic         request_shared;
     logic [5:0]   request_charge_hop;
     logic [4:0]   request_onehot;
@@ -914,7 +906,7 @@ module port_ingress #(
 
     clock_gate u_request_gate (
         .clk        (clk),
-        .enable     (request_load || fetch_now || rst),
+        .enable     (request_load || fetch_taken || rst),
         .test_enable(scan_en),
         .gated_clk  (request_clk)
     );
@@ -927,9 +919,10 @@ module port_ingress #(
             request_need       <= '0;
             request_priority   <= '0;
             request_weight     <= '0;
+            request_hec        <= '0;
             request_shared     <= 1'b0;
             request_charge_hop <= '0;
-        end else if (fetch_now) begin
+        end else if (fetch_taken) begin
             request_path     <= candidate_path;
             request_priority <= candidate_priority;
             request_weight   <= candidate_weight;
@@ -937,6 +930,7 @@ module port_ingress #(
             request_port       <= head_data[20:18];
             request_hop        <= head_data[5:0];
             request_need       <= 4'((6'(head_beats) + 6'd1) >> 1);
+            request_hec        <= header_crc({head_data[31:28], 5'd0, head_data[5:0], head_data[16:8]});
             request_shared     <= head_data[27];
             request_charge_hop <= head_data[26:21];
         end
@@ -971,7 +965,7 @@ module port_ingress #(
             if (resume_now) begin
                 stream_port   <= resume_port;
                 stream_resume <= 1'b1;
-            end else if (fetch_now) begin
+            end else if (fetch_taken) begin
                 stream_resume <= 1'b0;
             end else if (request_send) begin
                 stream_port <= request_port;
@@ -988,18 +982,12 @@ module port_ingress #(
     assign stream_done = stream_valid && stream_last && stream_accept;
 
     // Drive the crossbar source
-    always_comb begin
-        src_valid = '0;
-        if (d6_present) begin
-            src_valid = port_onehot;
-        end else if (stream_valid) begin
-            src_valid = 5'(1) << stream_port;
-        end
-    end
-
-    assign src_first = d6_present ? d6_tag.start : stream_first;
-    assign src_last  = d6_present ? d6_tag.last : stream_last;
-    assign src_data  = d6_present ? d6_data : stream_data;
+    // No cut-through beat reaches the source while the stream is busy, and the stream presents
+    // nothing while it is idle, so the two sources are merged by OR and selected by the stream state.
+    assign src_valid = ({5{d6_present}} & port_onehot) | ({5{stream_valid}} & (5'(1) << stream_port));
+    assign src_first = stream_idle ? d6_tag.start : stream_first;
+    assign src_last  = stream_idle ? d6_tag.last : stream_last;
+    assign src_data  = stream_idle ? d6_data : stream_data;
 
     // Drive the request bus
     always_comb begin
@@ -1011,6 +999,7 @@ module port_ingress #(
         req_need     = d3_packet.words;
         req_priority = d3_packet.rank;
         req_weight   = d3_packet.weight;
+        req_hec      = header_crc({d3_data[31:28], 5'd0, d3_packet.out_hop, d3_data[16:8]});
         if (cut_now) begin
             req_ct = 5'(1) << d3_packet.out_port;
         end else if (request_send) begin
@@ -1020,6 +1009,7 @@ module port_ingress #(
             req_need     = request_need;
             req_priority = request_priority;
             req_weight   = request_weight;
+            req_hec      = request_hec;
         end else if (cancel_now) begin
             req_cancel = request_onehot;
         end
@@ -1046,6 +1036,7 @@ module port_ingress #(
         .candidate_priority(candidate_priority),
         .candidate_weight  (candidate_weight),
         .fetch_start       (fetch_start),
+        .fetch_taken       (fetch_taken),
         .resume_start      (resume_start),
         .resume_path       (resume_path),
         .resume_first      (resume_first),
@@ -1168,19 +1159,25 @@ module port_ingress #(
     end
 
     // Grant up to 15 words of the selected count when no drop return takes the port
+    // The held counts take a grant one cycle after it is sent, so a grant still in the
+    // credit_tx register is deducted here.
     logic       select_pool;
     logic [6:0] select_allocation;
     logic [6:0] select_held;
-    logic [6:0] select_owed;
+    logic       select_pending;
+    logic [7:0] select_owed;
     logic [3:0] drain_count;
     logic       drain_valid;
 
     assign select_pool = select_index == 7'(PATHS);
     assign select_allocation = select_pool ? pool : allocation[select_index[5:0]];
     assign select_held = select_pool ? pool_held : held[select_index[5:0]];
-    assign select_owed = (select_pool || path_enable[select_index[5:0]]) && select_allocation > select_held
-                       ? select_allocation - select_held : 7'd0;
-    assign drain_count = select_owed > 7'd15 ? 4'd15 : select_owed[3:0];
+    assign select_pending = credit_tx_valid && (credit_tx_shared ? select_pool
+                                                                 : !select_pool && credit_tx_hopid == select_index[5:0]);
+    assign select_owed = {1'b0, select_allocation} - {1'b0, select_held}
+                       - (select_pending ? {4'd0, credit_tx_count} : 8'd0);
+    assign drain_count = (select_owed[7] || !(select_pool || path_enable[select_index[5:0]])) ? 4'd0
+                       : (select_owed > 8'd15) ? 4'd15 : select_owed[3:0];
     assign drain_valid = select_valid && !drop_return_valid && drain_count != 4'd0;
 
     always_ff @(posedge clk) begin
@@ -1197,26 +1194,63 @@ module port_ingress #(
         end
     end
 
-    // Apply a return on the first port and a drop return or a grant on the second
+    // Register the returns and the grant of this cycle, and apply them to the held counts next cycle
     logic       first_path;
     logic       second_path;
     logic [5:0] second_index;
     logic [7:0] second_delta;
-    logic [7:0] first_value;
-    logic [7:0] second_value;
-    logic [7:0] pool_value;
+    logic [7:0] pool_return;
+    logic       first_path_q;
+    logic [5:0] first_index_q;
+    logic [3:0] first_words_q;
+    logic       second_path_q;
+    logic [5:0] second_index_q;
+    logic [7:0] second_delta_q;
+    logic       pool_change_q;
+    logic [7:0] pool_return_q;
+    logic [3:0] pool_grant_q;
 
     assign first_path = leave_valid && !leave_shared && 32'(leave_hop) < PATHS;
     assign second_path = drop_return_valid ? !drop_return_shared : (drain_valid && !select_pool);
     assign second_index = drop_return_valid ? drop_return_hop : select_index[5:0];
     assign second_delta = drop_return_valid ? -8'(drop_return_words) : 8'(drain_count);
-    assign first_value = {1'b0, held[leave_hop]} - 8'(leave_words)
-                       + ((second_path && second_index == leave_hop) ? second_delta : 8'd0);
-    assign second_value = {1'b0, held[second_index]} + second_delta;
-    assign pool_value = {1'b0, pool_held}
-                      - ((leave_valid && leave_shared) ? 8'(leave_words) : 8'd0)
-                      + ((drop_return_valid && drop_return_shared) ? -8'(drop_return_words) : 8'd0)
-                      + ((!drop_return_valid && drain_valid && select_pool) ? 8'(drain_count) : 8'd0);
+    assign pool_return = ((drop_return_valid && drop_return_shared) ? 8'(drop_return_words) : 8'd0)
+                       + ((leave_valid && leave_shared) ? 8'(leave_words) : 8'd0);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            first_path_q   <= 1'b0;
+            first_index_q  <= '0;
+            first_words_q  <= '0;
+            second_path_q  <= 1'b0;
+            second_index_q <= '0;
+            second_delta_q <= '0;
+            pool_change_q  <= 1'b0;
+            pool_return_q  <= '0;
+            pool_grant_q   <= '0;
+        end else begin
+            first_path_q   <= first_path;
+            first_index_q  <= leave_hop;
+            first_words_q  <= leave_words;
+            second_path_q  <= second_path;
+            second_index_q <= second_index;
+            second_delta_q <= second_delta;
+            pool_change_q  <= (leave_valid && leave_shared) || (drop_return_valid && drop_return_shared)
+                           || (!drop_return_valid && drain_valid && select_pool);
+            pool_return_q  <= pool_return;
+            pool_grant_q   <= (!drop_return_valid && drain_valid && select_pool) ? drain_count : 4'd0;
+        end
+    end
+
+    // Apply a return on the first port and a drop return or a grant on the second
+    logic [7:0] first_value;
+    logic [7:0] second_value;
+    logic [7:0] pool_value;
+
+    assign first_value = {1'b0, held[first_index_q]} - 8'(first_words_q)
+                       + ((second_path_q && second_index_q == first_index_q) ? second_delta_q : 8'd0);
+    assign second_value = {1'b0, held[second_index_q]} + second_delta_q;
+    assign pool_value = {1'b0, pool_held} + 8'(pool_grant_q) - pool_return_q;
 
     for (genvar p = 0; p < PATHS; p++) begin : g_held
         logic [6:0] held_q;
@@ -1226,8 +1260,8 @@ module port_ingress #(
         logic first_here;
         logic second_here;
 
-        assign first_here = first_path && leave_hop == 6'(p);
-        assign second_here = second_path && second_index == 6'(p);
+        assign first_here = first_path_q && first_index_q == 6'(p);
+        assign second_here = second_path_q && second_index_q == 6'(p);
 
         clock_gate u_held_gate (
             .clk        (clk),
@@ -1251,8 +1285,7 @@ module port_ingress #(
     logic pool_clk;
     clock_gate u_pool_gate (
         .clk        (clk),
-        .enable     ((leave_valid && leave_shared) || (drop_return_valid && drop_return_shared)
-                     || (!drop_return_valid && drain_valid && select_pool) || rst),
+        .enable     (pool_change_q || rst),
         .test_enable(scan_en),
         .gated_clk  (pool_clk)
     );

@@ -400,6 +400,7 @@ module transport_switch #(
     logic [PORTS-1:0][3:0]   req_need;
     logic [PORTS-1:0][2:0]   req_priority;
     logic [PORTS-1:0][7:0]   req_weight;
+    logic [PORTS-1:0][7:0]   req_hec;
     logic [PORTS-1:0][4:0]   egress_req_ct;
     logic [PORTS-1:0][4:0]   egress_req_buf;
     logic [PORTS-1:0][4:0]   egress_req_cancel;
@@ -416,7 +417,7 @@ module transport_switch #(
     logic [PORTS-1:0]        src_last;
     logic [PORTS-1:0][127:0] src_data;
     logic [PORTS-1:0]        lock_active;
-    logic [PORTS-1:0][2:0]   lock_ingress;
+    logic [PORTS-1:0][4:0]   lock_select;
     logic [PORTS-1:0]        xbar_valid;
     logic [PORTS-1:0]        xbar_first;
     logic [PORTS-1:0]        xbar_last;
@@ -507,6 +508,7 @@ module transport_switch #(
             .req_need                (req_need[p]),
             .req_priority            (req_priority[p]),
             .req_weight              (req_weight[p]),
+            .req_hec                 (req_hec[p]),
             .grant_ct                (ingress_grant_ct[p]),
             .grant_buf               (ingress_grant_buf[p]),
             .withdraw_buf            (ingress_withdraw_buf[p]),
@@ -532,13 +534,14 @@ module transport_switch #(
             .req_need         (req_need),
             .req_priority     (req_priority),
             .req_weight       (req_weight),
+            .req_hec          (req_hec),
             .grant_ct         (egress_grant_ct[p]),
             .grant_buf        (egress_grant_buf[p]),
             .withdraw_buf     (egress_withdraw_buf[p]),
             .accept           (accept[p]),
             .credit_arrived   (credit_arrived[p]),
             .lock_active      (lock_active[p]),
-            .lock_ingress     (lock_ingress[p]),
+            .lock_select      (lock_select[p]),
             .xbar_valid       (xbar_valid[p]),
             .xbar_first       (xbar_first[p]),
             .xbar_last        (xbar_last[p]),
@@ -565,7 +568,7 @@ module transport_switch #(
         .src_last    (src_last),
         .src_data    (src_data),
         .lock_active (lock_active),
-        .lock_ingress(lock_ingress),
+        .lock_select (lock_select),
         .xbar_valid  (xbar_valid),
         .xbar_first  (xbar_first),
         .xbar_last   (xbar_last),
