@@ -72,8 +72,10 @@ Ingress
 
 The ingress checks the header of a first beat in cycle 1. The HEC is a CRC-8
 over bits [31:8], the Length must be at most 256, the HopID must be below
-``PATHS`` and the charge HopID below ``PATHS``. The path-table entry returns
-in cycle 2 with the enable from the flop copy. A packet whose checks fail is
+``PATHS`` and the charge HopID below ``PATHS``. The path-table read is
+issued for every first beat, whatever the HEC, so that the CRC stays off the
+SRAM's address path. The entry returns in cycle 2 with the enable from the
+flop copy. A packet whose checks fail is
 dropped: its beats leave the delay line to nowhere, and its credits return
 once its last beat is seen. The framing rules are in :doc:`interface`.
 
@@ -143,10 +145,14 @@ Egress
 
 Each egress holds, for each ingress, a two-stage register for cut-through
 requests (checked in cycle 4, arbitrated in cycle 5) and one slot for a
-buffered request. The credit check uses the counters less the credits
-reserved by requests in the arbitration stage, so that a grant in cycle t
-and a check in cycle t never spend the same credits. It chooses the
-dedicated counter when it covers the packet and the shared one otherwise.
+buffered request. The credit check is worked out in parallel for each
+ingress that could win the arbitration in the same cycle, with that
+winner's charge taken off, and the arbiter's one-hot grant picks the
+result. A grant in cycle t and a check in cycle t therefore never spend
+the same credits, and two waiting requests never block each other. The
+check chooses the dedicated counter when it covers the packet and the
+shared one otherwise, and registers that choice with the covered bit, so
+that the arbiter works on registered inputs only.
 
 The arbiter grants in cycle t if the egress is free, or if the beat that
 enters the egress in cycle t is the last beat of its packet and the skid

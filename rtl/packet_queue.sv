@@ -252,9 +252,25 @@ module packet_queue #(
         end
     end
 
+    // Keep last cycle's credit arrivals
+    logic [4:0] arrived_q;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            arrived_q <= '0;
+        end else begin
+            arrived_q <= credit_arrived;
+        end
+    end
+
     // Pad the credit-arrival flags to the port field
+    // A withdrawal answers a credit check made two cycles before it reaches the queue, so a grant
+    // that arrived in the withdrawal's cycle or the one before was not seen by the check. Such a
+    // grant must still end the pass-over, so both cycles' arrivals are kept.
     logic [7:0] arrived_padded;
+    logic [7:0] arrived_recent;
     assign arrived_padded = {3'b000, credit_arrived};
+    assign arrived_recent = {3'b000, credit_arrived | arrived_q};
 
     // Update path queues
     for (genvar p = 0; p < PATHS; p++) begin : g_path
@@ -337,7 +353,7 @@ module packet_queue #(
                 passed_over[p] <= 1'b0;
                 passed_port[p] <= '0;
             end else if (stream_abort && abort_mark && stream_path == 6'(p)) begin
-                passed_over[p] <= 1'b1;
+                passed_over[p] <= !arrived_recent[abort_port];
                 passed_port[p] <= abort_port;
             end else if (arrived_padded[passed_port[p]]) begin
                 passed_over[p] <= 1'b0;

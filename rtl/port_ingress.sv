@@ -437,6 +437,19 @@ module port_ingress #(
     assign d2_packet.rank          = lookup_entry[17:15];
     assign d2_packet.weight        = lookup_entry[14:7];
 
+    // Carry a header HopID error into cycle 2
+    // Every HopID error is counted from cycle 2, so that the drops of two packets in consecutive
+    // cycles never fall into one pulse.
+    logic d2_hop_error;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            d2_hop_error <= 1'b0;
+        end else begin
+            d2_hop_error <= counted_start && !(hop_ok && charge_ok);
+        end
+    end
+
     // Count the events of cycles 1 and 2
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -447,7 +460,7 @@ module port_ingress #(
         end else begin
             stat_hec_error    <= start_now && !hec_ok;
             stat_length_error <= (start_now && hec_ok && !length_ok) || stray_now || framing_error;
-            stat_hopid_error  <= (counted_start && !(hop_ok && charge_ok)) || d2_drop_start;
+            stat_hopid_error  <= d2_hop_error || d2_drop_start;
             stat_packet_in    <= d2_tag.valid && d2_tag.start && d2_path_ok;
         end
     end
