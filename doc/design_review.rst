@@ -37,6 +37,9 @@ request pipeline.
        starts on a new word (finding 19). A packet of n beats then needs
        2 ceil(n/2) buffer cycles when it is written and read together, which
        is 17 beats in 18 cycles, and one-beat packets at one in two cycles.
+       Still open: the contention run measures 18.47 cycles between
+       buffered 17-beat packets, some taking 19, because a read that loses
+       its cycle to a write is not fetched ahead.
        The limit is stated in Interface, section Order and latency.
      - ``backtoback``, ``workload``, message model
    * - 2
@@ -167,7 +170,9 @@ request pipeline.
      - minor
      - An access that has waited 16 cycles takes the next cycle. The
        displaced packet passes through the elastic stage and reaches the tx
-       pins after 8 cycles.
+       pins after 8 cycles. Still open: under uninterrupted one-beat
+       traffic the elastic stage never empties, so a second access waits
+       for the traffic to pause.
      - ``registers``
    * - 15
      - A partner holding ``tx_ready`` low stopped every path of the ingress
@@ -239,7 +244,7 @@ request pipeline.
      - After a refusal the egress refuses, for three cycles, every
        cut-through request of the same ingress and path. Later packets find
        the path's buffered packet at the ingress and are buffered behind it.
-     - pipeline model, ``credits``
+     - pipeline model, ``backtoback``
    * - 23
      - An egress shared by two ingresses starved one of them when its lock
        passed to the same ingress, or lost a cycle per packet when free was

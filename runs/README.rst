@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size block. Timing is setup at
+SS (0.63 V, 100 C) with estimated placement parasitics, ideal clocks, 5%
+OCV (10% on the SRAMs), 30 ps of setup uncertainty and the scan flops and
+clock gates in. Hold, overflow and DRC columns stay empty until a run
+reaches clock tree, global route and detailed route. Cell area excludes the
+8,219 um2 of SRAM. Rows marked with an RTL commit were run on that commit's
+RTL; "working copy" means uncommitted RTL that a later commit took in.
+
+===== ============================ =========== ========== ======== ==== ======== === =========== ===============
+Run   Design                       Stage       WNS (ps)   TNS (ns) Hold Overflow DRC Cells (um2) Utilization
+===== ============================ =========== ========== ======== ==== ======== === =========== ===============
+1     first RTL, PATHS 48          global      -5,112     -4,150   --   --       --  23,095      56.0 / 60.4 %
+2     first RTL, PATHS 48          detailed    -5,136     -3,781   --   --       --  28,098      56.0 / 65 %
+3     first RTL, PATHS 32          detailed    -3,275     -2,464   --   --       --  22,281      56.0 / 63 %
+4     27c834b, PATHS 32            detailed    +17.6      0        --   --       --  23,360      56.0 / 61 %
+===== ============================ =========== ========== ======== ==== ======== === =========== ===============
+
+Utilization is given at the floorplan (on the netlist after the scan swap)
+and after placement. The records below explain the runs that decided
+something.
+
+.. toctree::
+
+   paths_setting
+   placement_first_rtl
+   placement_timing_fixed
