@@ -20,5 +20,9 @@ model:
 
 include flow/flow.mk
 
+# Rebuild the block to GDS, sign it off, and run the project's own checks of the targets that sign-off leaves out
+signoff: flow
+	$(SIGNOFF) run $(CONFIG); status=$$?; $(MAKE) own-checks || status=1; exit $$status
+
 clean:
 	rm -rf build/flow build/signoff

@@ -23,19 +23,41 @@ floorplan_inputs := flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/lib/floor
 pdn_inputs := flow/lib/pdn.tcl $(FLOW_COMMON) $(B)/2_floorplan.odb
 global_place_inputs := flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/scan_enable.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/3_pdn.odb
 place_inputs := flow/lib/place.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/4_global_place.odb
+cts_inputs := flow/lib/cts.tcl flow/lib/clock_util.tcl flow/$(FLOW_BLOCK)/clock.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	$(B)/5_place.odb
+cts_repair_inputs := flow/lib/cts_repair.tcl flow/lib/clock_util.tcl flow/lib/report_paths.tcl \
+	flow/$(FLOW_BLOCK)/clock.tcl flow/$(FLOW_BLOCK)/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/6_0_cts_tree.odb
+shift_hold_inputs := flow/lib/shift_hold.tcl flow/lib/clock_util.tcl flow/$(FLOW_BLOCK)/eco.tcl $(FLOW_COMMON) \
+	$(FLOW_SDC) $(B)/6_1_cts.odb
+global_route_inputs := flow/lib/global_route.tcl flow/lib/clock_util.tcl flow/lib/report_paths.tcl \
+	flow/$(FLOW_BLOCK)/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/6_cts.odb
+detail_route_inputs := flow/lib/detail_route.tcl $(FLOW_COMMON) $(B)/7_global_route.odb
+final_inputs := flow/lib/final.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/8_detail_route.odb
+gds_inputs := flow/lib/stream.mk flow/lib/kit_lefs.tcl $(B)/9_final.odb
 synth_settings := design synth
 floorplan_settings := design floorplan scan power
 pdn_settings := design floorplan power
 global_place_settings := design place scan
 place_settings := design place margin
+cts_settings := design place
+cts_repair_settings := design place margin
+shift_hold_settings := design place
+global_route_settings := design place margin route
+detail_route_settings := design route
+final_settings := design
+gds_settings := design
 
 # Tool versions and run settings count as inputs too
 FLOW_RUN := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null) threads=$(FLOW_THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: flow flow-clean FORCE
+.PHONY: flow place cts global-route detail-route flow-clean FORCE
 
-flow: $(B)/5_place.odb
+flow: $(B)/9_final.gds
+place: $(B)/5_place.odb
+cts: $(B)/6_cts.odb
+global-route: $(B)/7_global_route.odb
+detail-route: $(B)/8_detail_route.odb
 
 $(B)/hash $(B)/logs:
 	@mkdir -p $@
@@ -46,7 +68,7 @@ $(B)/hash/$(1).sha: FORCE $$(filter $(B)/%,$$($(1)_inputs)) | $(B)/hash $(B)/log
 	@{ sha256sum $$($(1)_inputs); tclsh flow/lib/settings.tcl $$($(1)_settings); echo "$$(FLOW_RUN)"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
-$(foreach stage,tech synth floorplan pdn global_place place,$(eval $(call stage_hash,$(stage))))
+$(foreach stage,tech synth floorplan pdn global_place place cts cts_repair shift_hold global_route detail_route final gds,$(eval $(call stage_hash,$(stage))))
 
 # Run one stage, keeping its log and showing the end of it on failure
 run_stage = $(1) > $(B)/logs/$(2).log 2>&1 || { tail -30 $(B)/logs/$(2).log; exit 1; }
@@ -77,6 +99,38 @@ $(B)/5_place.odb: $(B)/hash/place.sha
 	@echo "flow: detailed placement"
 	@$(call run_stage,$(OPENROAD) flow/lib/place.tcl,5_place)
 	@grep '^place:' $(B)/logs/5_place.log
+
+$(B)/6_0_cts_tree.odb: $(B)/hash/cts.sha
+	@echo "flow: clock tree"
+	@$(call run_stage,$(OPENROAD) flow/lib/cts.tcl,6_0_cts_tree)
+	@grep '^cts:' $(B)/logs/6_0_cts_tree.log
+
+$(B)/6_1_cts.odb: $(B)/hash/cts_repair.sha
+	@echo "flow: clock tree repair"
+	@$(call run_stage,$(OPENROAD) flow/lib/cts_repair.tcl,6_1_cts)
+	@grep '^cts:' $(B)/logs/6_1_cts.log
+
+$(B)/6_cts.odb: $(B)/hash/shift_hold.sha
+	@echo "flow: scan shift hold"
+	@$(call run_stage,SHIFT_FROM=6_1_cts SHIFT_TO=6_cts $(OPENROAD) flow/lib/shift_hold.tcl,6_2_shift_hold)
+	@grep '^shift:' $(B)/logs/6_2_shift_hold.log
+
+$(B)/7_global_route.odb: $(B)/hash/global_route.sha
+	@echo "flow: global route"
+	@$(call run_stage,$(OPENROAD) flow/lib/global_route.tcl,7_global_route)
+	@grep '^grt:' $(B)/logs/7_global_route.log
+
+$(B)/8_detail_route.odb: $(B)/hash/detail_route.sha
+	@echo "flow: detailed route"
+	@$(call run_stage,$(OPENROAD) flow/lib/detail_route.tcl,8_detail_route)
+	@grep '^route:' $(B)/logs/8_detail_route.log
+
+$(B)/9_final.odb: $(B)/hash/final.sha
+	@echo "flow: fill and final views"
+	@$(call run_stage,$(OPENROAD) flow/lib/final.tcl,9_final)
+	@grep '^final:' $(B)/logs/9_final.log
+
+include flow/lib/stream.mk
 
 flow-clean:
 	rm -rf $(B)

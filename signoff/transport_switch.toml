@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/5_place.odb"
+odb = "build/flow/9_final.odb"
+gds = "build/flow/9_final.gds"
 
 [[mode]]
 name = "func"

@@ -10,3 +10,9 @@ set clock(sink_cluster_size) 24
 # Clock the packet buffers and path tables from the register tree
 # The tree builder would put them on a macro tree of their own, early against their flops.
 set clock(detach_macros) {fakeram7_64x256 fakeram7_64x28}
+set clock(macro_pin) clk
+set clock(macro_clock) core_clk
+
+# Loads of one gate, and gate sizes by load
+set clock(gate_loads) 32
+set clock(gate_sizes) {8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 32 ICGx5_ASAP7_75t_L}

@@ -5,3 +5,4 @@
 # 4 to 6 ps that flat timing at the chip top adds.
 set eco(hold_margin) 10
 set eco(hold_cells) $kit(hold)
+set eco(setup_margin) 5

@@ -68,3 +68,8 @@ set place(repair_limit) 300
 set margin(place) 60
 set margin(cts) 40
 set margin(grt) 25
+
+# Routing
+set route(adjustments) {M2 0.5 M3 0.45 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
+set route(congestion_iterations) 50
+set route(end_iteration) 64

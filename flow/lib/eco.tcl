@@ -1,0 +1,73 @@
+# Timing ECO on the routed block
+
+source flow/lib/common.tcl
+source flow/lib/report_paths.tcl
+source flow/lib/clock_util.tcl
+source $block_dir/eco.tcl
+set ::clock_tree_built 1
+set mode $::env(ECO_MODE)
+load_stage $::env(ECO_FROM) $mode
+set_propagated_clock [all_clocks]
+
+# Time the routed wires as extracted
+extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on the extracted wires, then legalize only the new and resized cells
+remove_fillers
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+if {$mode eq $design(main_mode)} {
+    repair_timing -setup -setup_margin $eco(setup_margin) -skip_last_gasp
+}
+repair_hold $eco(hold_margin) $eco(hold_cells)
+set changed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    } else {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] cells added or resized"
+detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+
+# Reroute the nets whose pins changed or moved
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $nets] nets to reroute"
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt
+detailed_route -bottom_routing_layer [lindex $kit(signal_layers) 0] \
+    -top_routing_layer [lindex $kit(signal_layers) end] \
+    -droute_end_iter $route(end_iteration) -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -verbose 1
+
+# Fill again and save
+filler_placement $kit(fill_cells)
+global_connect
+check_placement -verbose
+save_stage $::env(ECO_TO)
+extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
+set report $build/reports/$::env(ECO_TO)_timing.rpt
+report_worst_slack -max -digits 1 > $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $report
+report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $report
+puts "eco: [exec head -3 $report]"

@@ -1,0 +1,36 @@
+# Fill and final views
+
+source flow/lib/common.tcl
+source flow/lib/report_paths.tcl
+set ::clock_tree_built 1
+load_stage 8_detail_route $design(main_mode)
+set_propagated_clock [all_clocks]
+
+# Fill every empty site
+filler_placement $kit(fill_cells)
+global_connect
+check_placement -verbose
+save_stage 9_final
+
+# Write the netlist and the DEF for streaming
+write_verilog -remove_cells [lsearch -all -inline $kit(fill_cells) *] $build/9_final.v
+write_def $build/9_final.def
+
+# Extract and report timing at both corners
+extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
+foreach corner {slow fast} {
+    write_spef -corner $corner $build/9_final_$corner.spef
+}
+set report $build/reports/9_final_timing.rpt
+report_tns -digits 1 > $report
+report_wns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_clock_skew -setup -digits 1 >> $report
+report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 1 >> $report
+report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_worst_paths $build/reports/9_final_paths.rpt 50
+report_design_area
+report_flavours
+puts "final: [exec head -3 $report]"
