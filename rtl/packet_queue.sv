@@ -203,13 +203,15 @@ module packet_queue #(
     end
 
     // Store word flags on allocation and next pointers on linking
+    // The per-word and per-path registers keep the complement of their value. The kit's flops
+    // have a QN output only, so the read multiplexers then take QN without an inverter on each bit.
     for (genvar w = 0; w < 64; w++) begin : g_word
-        logic word_end_q;
-        logic word_single_q;
-        logic [5:0] next_word_q;
-        assign word_end[w] = word_end_q;
-        assign word_single[w] = word_single_q;
-        assign next_word[w] = next_word_q;
+        logic word_end_n;
+        logic word_single_n;
+        logic [5:0] next_word_n;
+        assign word_end[w] = !word_end_n;
+        assign word_single[w] = !word_single_n;
+        assign next_word[w] = ~next_word_n;
 
         logic flag_clk;
         logic next_clk;
@@ -228,11 +230,11 @@ module packet_queue #(
 
         always_ff @(posedge flag_clk) begin
             if (rst) begin
-                word_end_q    <= 1'b0;
-                word_single_q <= 1'b0;
+                word_end_n    <= 1'b1;
+                word_single_n <= 1'b1;
             end else begin
-                word_end_q    <= write_last;
-                word_single_q <= !writer_half;
+                word_end_n    <= !write_last;
+                word_single_n <= writer_half;
             end
         end
 
@@ -245,9 +247,9 @@ module packet_queue #(
 
         always_ff @(posedge next_clk) begin
             if (rst) begin
-                next_word_q <= '0;
+                next_word_n <= '1;
             end else begin
-                next_word_q <= alloc_word;
+                next_word_n <= ~alloc_word;
             end
         end
     end
@@ -274,14 +276,14 @@ module packet_queue #(
 
     // Update path queues
     for (genvar p = 0; p < PATHS; p++) begin : g_path
-        logic [5:0] head_q;
-        logic [5:0] tail_q;
-        logic [2:0] path_priority_q;
-        logic [7:0] path_weight_q;
-        assign head[p] = head_q;
-        assign tail[p] = tail_q;
-        assign path_priority[p] = path_priority_q;
-        assign path_weight[p] = path_weight_q;
+        logic [5:0] head_n;
+        logic [5:0] tail_n;
+        logic [2:0] path_priority_n;
+        logic [7:0] path_weight_n;
+        assign head[p] = ~head_n;
+        assign tail[p] = ~tail_n;
+        assign path_priority[p] = ~path_priority_n;
+        assign path_weight[p] = ~path_weight_n;
 
         logic link_here;
         logic done_here;
@@ -305,11 +307,11 @@ module packet_queue #(
 
         always_ff @(posedge head_clk) begin
             if (rst) begin
-                head_q <= '0;
+                head_n <= '1;
             end else if (link_here && link_empty) begin
-                head_q <= alloc_word;
+                head_n <= ~alloc_word;
             end else begin
-                head_q <= stream_next;
+                head_n <= ~stream_next;
             end
         end
 
@@ -322,9 +324,9 @@ module packet_queue #(
 
         always_ff @(posedge tail_clk) begin
             if (rst) begin
-                tail_q <= '0;
+                tail_n <= '1;
             end else begin
-                tail_q <= alloc_word;
+                tail_n <= ~alloc_word;
             end
         end
 
@@ -369,11 +371,11 @@ module packet_queue #(
 
         always_ff @(posedge attribute_clk) begin
             if (rst) begin
-                path_priority_q <= '0;
-                path_weight_q   <= '0;
+                path_priority_n <= '1;
+                path_weight_n   <= '1;
             end else begin
-                path_priority_q <= write_priority;
-                path_weight_q   <= write_weight;
+                path_priority_n <= ~write_priority;
+                path_weight_n   <= ~write_weight;
             end
         end
 

@@ -536,6 +536,12 @@ module port_ingress #(
     logic [127:0] d3_data;
     packet_t      d3_packet;
 
+    // Store cycles 3 and 5 of the delay line inverted
+    // The kit's flops have a QN output only, so a stage that keeps the complement of the stage
+    // before it is fed from that QN and leaves no inverter between the two.
+    logic [127:0] d3_data_n;
+    assign d3_data = ~d3_data_n;
+
     logic d3_clk;
     clock_gate u_d3_gate (
         .clk        (clk),
@@ -555,7 +561,7 @@ module port_ingress #(
     end
 
     always_ff @(posedge d3_clk) begin
-        d3_data <= d2_data;
+        d3_data_n <= ~d2_data;
         if (d2_tag.start) begin
             d3_packet <= d2_packet;
         end
@@ -570,6 +576,10 @@ module port_ingress #(
     logic [127:0] d4_data;
     logic [127:0] d5_data;
     logic [127:0] d6_data;
+    logic [127:0] d5_data_n;
+    logic [$bits(packet_t)-1:0] d5_packet_n;
+    assign d5_data = ~d5_data_n;
+    assign d5_packet = ~d5_packet_n;
 
     // queue interface
     logic         queue_busy;
@@ -711,8 +721,8 @@ module port_ingress #(
     end
 
     always_ff @(posedge d5_clk) begin
-        d5_data   <= d4_data;
-        d5_packet <= d4_packet;
+        d5_data_n   <= ~d4_data;
+        d5_packet_n <= ~d4_packet;
     end
 
     // Keep the output port of the beat at the end of the delay line also as a one-hot code
@@ -1099,9 +1109,10 @@ module port_ingress #(
     logic [PATHS:0] owed_nonzero;
     logic [PATHS:0] owed_nonzero_q;
 
+    // Keep each allocation as its complement, which the flops' QN output turns back for free
     for (genvar p = 0; p < PATHS; p++) begin : g_owed
-        logic [6:0] allocation_q;
-        assign allocation[p] = allocation_q;
+        logic [6:0] allocation_n;
+        assign allocation[p] = ~allocation_n;
 
         logic allocation_clk;
 
@@ -1114,9 +1125,9 @@ module port_ingress #(
 
         always_ff @(posedge allocation_clk) begin
             if (rst) begin
-                allocation_q <= '0;
+                allocation_n <= '1;
             end else begin
-                allocation_q <= enable_change_allocation;
+                allocation_n <= ~enable_change_allocation;
             end
         end
 
