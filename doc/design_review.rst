@@ -37,9 +37,10 @@ request pipeline.
        starts on a new word (finding 19). A packet of n beats then needs
        2 ceil(n/2) buffer cycles when it is written and read together, which
        is 17 beats in 18 cycles, and one-beat packets at one in two cycles.
-       Still open: the contention run measures 18.47 cycles between
-       buffered 17-beat packets, some taking 19, because a read that loses
-       its cycle to a write is not fetched ahead.
+       The read stream keeps the second beat of each word in a register, so
+       it reads the next word in either cycle of the current one and loses
+       a cycle only where writes take both. The contention run measures
+       17.79 cycles between buffered 17-beat packets.
        The limit is stated in Interface, section Order and latency.
      - ``backtoback``, ``workload``, message model
    * - 2

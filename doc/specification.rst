@@ -134,10 +134,15 @@ counters can't cover it at all; the path is then passed over until a credit
 grant arrives at that egress.
 
 The read stream presents the beats of one packet with a valid flag. The
-SRAM's output holds the last word read, so the stream reads the next word in
-the cycle in which it presents the second beat of the current one. A read
-that loses its cycle to a write leaves a gap of one cycle in the stream. A
-word is freed when its last beat is accepted by the egress, and the packet's
+first beat of a word comes from the SRAM's output, which holds the last word
+read, and a register takes the second beat in the same cycle. The stream
+therefore reads the next word in either cycle of the current one: in the
+first once its beat is accepted, or in the second. Only a word whose two
+cycles are both taken by writes leaves a gap of one cycle in the stream.
+Writes fall in consecutive cycles only for a word of one beat, which is the
+last word of a packet with an odd number of beats or a one-beat packet, so a
+17-beat packet written meanwhile costs the stream at most one cycle. A word
+is freed when its last beat is accepted by the egress, and the packet's
 credits are returned with its last beat.
 
 Egress

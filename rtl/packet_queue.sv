@@ -112,6 +112,8 @@ module packet_queue #(
     logic             stream_loaded;
     logic             stream_half;
     logic             stream_first_word;
+    logic             stream_ahead;
+    logic [127:0]     upper_beat;
     logic             presenting;
     logic             taken;
     logic             packet_done;
@@ -494,28 +496,49 @@ module packet_queue #(
         end
     end
 
-    // Present beats from the SRAM output
+    // Present the first beat of a word from the SRAM output and the second from its register
     assign presenting = (stream_state == HELD && stream_go) || (stream_state == STREAM && stream_loaded);
     assign taken = stream_accept;
     assign stream_valid = presenting;
     assign stream_first = stream_with_first && stream_first_word && !stream_half;
     assign stream_last = stream_end && (stream_single || stream_half);
-    assign stream_data = stream_half ? read_data[255:128] : read_data[127:0];
+    assign stream_data = stream_half ? upper_beat : read_data[127:0];
     assign packet_done = presenting && taken && stream_last;
     assign stream_idle = stream_state == IDLE;
     assign head_ready = stream_state == HELD;
     assign head_data = read_data[127:0];
 
+    // Keep the second beat of the word being presented
+    // The next word can then be read in either cycle of the current one, so a read loses the
+    // stream a cycle only when writes take both.
+    logic upper_clk;
+    clock_gate u_upper_gate (
+        .clk        (clk),
+        .enable     ((stream_loaded && !stream_half) || rst),
+        .test_enable(scan_en),
+        .gated_clk  (upper_clk)
+    );
+
+    always_ff @(posedge upper_clk) begin
+        upper_beat <= read_data[255:128];
+    end
+
     // Read when the stream needs a word and no write takes the port
+    logic ahead_allowed;
+    logic ahead_request;
+    assign ahead_allowed = !stream_end && (stream_half ? !stream_ahead : taken);
+    assign ahead_request = presenting && ahead_allowed;
     assign read_request = stream_state == FETCH
                        || (stream_state == STREAM && !stream_loaded)
-                       || (presenting && taken && stream_half && !stream_last);
+                       || ahead_request;
     assign read_now = read_request && !write_now;
-    assign read_word = (stream_state == STREAM && stream_loaded) ? stream_next : stream_word;
+    assign read_word = (stream_state == FETCH || (stream_state == STREAM && !stream_loaded)) ? stream_word : stream_next;
 
     // Word whose next pointer the stream holds after this cycle
     logic [5:0] held_word;
+    logic       next_in_hand;
     assign held_word = (presenting && taken && stream_half && !stream_last) ? stream_next : stream_word;
+    assign next_in_hand = stream_ahead || read_now;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -530,6 +553,7 @@ module packet_queue #(
             stream_loaded     <= 1'b0;
             stream_half       <= 1'b0;
             stream_first_word <= 1'b0;
+            stream_ahead      <= 1'b0;
         end else begin
             case (stream_state)
                 IDLE: begin
@@ -572,6 +596,10 @@ module packet_queue #(
                 end
             endcase
 
+            if (ahead_request && read_now) begin
+                stream_ahead <= 1'b1;
+            end
+
             if (presenting && taken) begin
                 if (stream_last) begin
                     stream_state  <= IDLE;
@@ -581,9 +609,10 @@ module packet_queue #(
                 end else begin
                     stream_half       <= 1'b0;
                     stream_first_word <= 1'b0;
+                    stream_ahead      <= 1'b0;
                     stream_word       <= stream_next;
-                    stream_loaded     <= read_now;
-                    if (read_now) begin
+                    stream_loaded     <= next_in_hand;
+                    if (next_in_hand) begin
                         stream_end    <= word_end[stream_next];
                         stream_single <= word_single[stream_next];
                         stream_next   <= next_word[stream_next];

@@ -49,11 +49,9 @@ What is open:
   accepted `PATHS`. The lever is the register count (per-path attributes that
   duplicate the path table, per-word state in flops), not `PATHS`
   (`runs/paths_setting.rst`).
-- Two bench runs fail and are listed in `tb/pending`. Buffered 17-beat packets
-  are spaced 18.47 cycles apart against the stated 17 beats in 18 cycles,
-  because a read that loses its cycle to a write is not fetched ahead. A
-  second path-table read during uninterrupted one-beat traffic waits for the
-  traffic to pause, because the elastic stage never empties.
+- One bench run fails and is listed in `tb/pending`. A second path-table
+  read during uninterrupted one-beat traffic waits for the traffic to pause,
+  because the elastic stage never empties.
 - Mutants and coverage are not yet in CI, because the bench does not pass
   whole.
 - The planned IR drop is over the 3% limit; the next step is M5 straps at
