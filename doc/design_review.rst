@@ -169,11 +169,15 @@ request pipeline.
        access to a path table then got no cycle, and ``reg_ack`` did not
        rise.
      - minor
-     - An access that has waited 16 cycles takes the next cycle. The
-       displaced packet passes through the elastic stage and reaches the tx
-       pins after 8 cycles. Still open: under uninterrupted one-beat
-       traffic the elastic stage never empties, so a second access waits
-       for the traffic to pause.
+     - A first beat with the HopID of the good header just before it reuses
+       that entry and leaves the table to the access, so back-to-back
+       one-beat packets of one path never hold an access. Otherwise an
+       access that has waited 16 cycles takes the next cycle while the
+       elastic stage is empty, and the displaced packet reaches the tx pins
+       after 8 cycles. A second displacement before the stage empties would
+       make 9, so during uninterrupted one-beat packets with a new HopID in
+       each packet a later access waits for rx to pause. The rule is stated
+       in Interface, section Register port.
      - ``registers``
    * - 15
      - A partner holding ``tx_ready`` low stopped every path of the ingress

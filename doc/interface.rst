@@ -278,8 +278,20 @@ drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises
 ``reg_ack``. A new request may start once ``reg_ack`` is low.
 
 An access takes about 6 management cycles plus a few core cycles. An access
-to a path table waits for a cycle without a lookup, and never more than 16
-core cycles plus one cycle for the elastic stage.
+to a path table waits while the port's ingress reads that table. The ingress
+reads it for each first beat with a Length of at most 256 and a HopID and
+charge HopID below ``PATHS``, except for a first beat that arrives in the
+cycle after a good header (HEC, Length and HopIDs good) with the same HopID.
+That beat reuses the entry, unless an access took the cycle before it. An
+access that has waited 16 core cycles takes the next cycle. The packet whose
+lookup it displaces, with every beat after it, then reaches ``tx`` one cycle
+later (8 cycles of latency), until ``rx`` has a cycle without a valid beat.
+Until then a waiting access takes only a cycle without a read, so that no
+packet is delayed by more than one cycle. Uninterrupted one-beat packets of
+one path therefore never delay an access by more than a cycle. Uninterrupted
+one-beat packets whose HopID changes from each packet to the next delay
+every access after the first displacement until ``rx`` has a cycle without a
+valid beat.
 
 An access is carried out only when both clock domains are out of reset.
 While ``mgmt_rst_n`` is low, ``reg_ack`` is low and ``reg_req`` is ignored.
@@ -338,9 +350,10 @@ Where requests meet
 Requests                                               Outcome
 ====================================================== ==============================================
 path-table lookup and register access, same cycle      the lookup goes first; the access takes the
-                                                       next cycle without a lookup, or after 16
+                                                       next cycle without a table read, or after 16
                                                        cycles displaces one lookup, whose packet is
-                                                       then one cycle later (8 cycles of latency)
+                                                       then one cycle later (8 cycles of latency),
+                                                       unless packets are one cycle later already
 path-table write and a packet of that path             a packet looked up before the write uses the
                                                        old entry, one looked up after it the new one
 enable or disable under traffic                        packets looked up while the path was enabled

@@ -61,11 +61,24 @@ Cycle Where              Work
 The latency is 7 cycles against the limit of 8. Every beat passes the same
 delay line, so the beats of a packet reach the crossbar in cycles 6 onward in
 the order and with the gaps in which they arrived. The spare cycle belongs to
-the elastic stage between the rx register and the delay line. A register
-access to the path table takes a cycle without a first beat in cycle 1. If it
-has waited 16 cycles, it takes the next cycle anyway, and the first beat of
-that cycle, with every beat after it, passes through the elastic stage. The
-stage empties in the first cycle without a valid beat at the rx register.
+the elastic stage between the rx register and the delay line.
+
+A register access to the path table takes a cycle in which cycle 1 does not
+read the table. That is a cycle without a first beat in cycle 1, or one whose
+first beat has the same HopID as the good header that was in cycle 1 in the
+cycle before. Such a beat reuses that header's entry. Its enable and output-
+port checks are taken from the header's, and its entry fields from the cycle
+3 register, which holds the header's packet by then. The first beat after a
+cycle that an access took reads the table again, because the access may have
+changed the entry. If the access has waited 16 cycles while the elastic stage
+is empty, it takes the next cycle anyway, and the first beat of that cycle,
+with every beat after it, passes through the elastic stage. The stage empties
+in the first cycle without a valid beat at the rx register. Until then a
+waiting access takes only a cycle that does not read the table, because a
+second displaced lookup would delay the packets by a second cycle, past the
+limit of 8. During uninterrupted one-beat packets whose HopID changes from
+each packet to the next, an access after the first displacement therefore
+waits until rx has a cycle without a valid beat.
 
 Ingress
 -------

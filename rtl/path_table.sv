@@ -10,6 +10,8 @@ module path_table #(
     input  logic             lookup_valid,
     input  logic [5:0]       lookup_index,
     output logic [27:0]      lookup_entry,
+    input  logic             lookup_same,
+    output logic             entry_reused,
     output logic             cfg_urgent,
 
     input  logic             cfg_req,
@@ -27,6 +29,8 @@ module path_table #(
 );
 
     logic        cfg_pending;
+    logic        lookup_reuse;
+    logic        lookup_read;
     logic        cfg_blocked;
     logic        cfg_go;
     logic        cfg_in_range;
@@ -43,10 +47,22 @@ module path_table #(
     logic        entry_enable;
 
     // Give lookups the table first
+    // A lookup of the entry read in the cycle before takes that entry from the ingress and leaves
+    // the SRAM to a register access, unless an access used that cycle and may have changed it.
     assign cfg_pending  = cfg_req & ~cfg_done;
-    assign cfg_blocked  = cfg_pending & lookup_valid;
-    assign cfg_go       = cfg_pending & ~lookup_valid & ~rst;
+    assign lookup_reuse = lookup_valid & lookup_same & ~cfg_done;
+    assign lookup_read  = lookup_valid & ~lookup_reuse;
+    assign cfg_blocked  = cfg_pending & lookup_read;
+    assign cfg_go       = cfg_pending & ~lookup_read & ~rst;
     assign cfg_in_range = {1'b0, cfg_index} < 7'(PATHS);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            entry_reused <= 1'b0;
+        end else begin
+            entry_reused <= lookup_reuse;
+        end
+    end
 
     // Count cycles lost to lookups
     always_ff @(posedge clk) begin
@@ -75,8 +91,8 @@ module path_table #(
     end
 
     // Share one SRAM port between lookups and register accesses
-    assign sram_enable  = lookup_valid | cfg_go;
-    assign sram_address = lookup_valid ? lookup_index : cfg_index;
+    assign sram_enable  = lookup_read | cfg_go;
+    assign sram_address = lookup_read ? lookup_index : cfg_index;
 
     sram_64x28 u_sram (
         .clk       (clk),

@@ -28,6 +28,8 @@ module port_ingress #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [27:0]      lookup_entry,
     /* verilator lint_on UNUSEDSIGNAL */
+    output logic             lookup_same,
+    input  logic             entry_reused,
     input  logic             cfg_urgent,
     input  logic [PATHS-1:0] path_enable,
     input  logic             enable_change_valid,
@@ -118,12 +120,14 @@ module port_ingress #(
     logic [127:0] rx_q_data;
     logic         rx_q_shared;
     logic [5:0]   rx_q_hop;
+    logic         rx_q_same;
     logic         elastic_valid;
     logic         elastic_first;
     logic         elastic_last;
     logic [127:0] elastic_data;
     logic         elastic_shared;
     logic [5:0]   elastic_hop;
+    logic         elastic_same;
     logic         skip;
     logic         elastic_next;
 
@@ -144,12 +148,14 @@ module port_ingress #(
         end
     end
 
+    // Mark a beat whose HopID bits [5:0] equal those of the beat before it
     always_ff @(posedge rx_clk) begin
         rx_q_first  <= rx_first;
         rx_q_last   <= rx_last;
         rx_q_data   <= rx_data;
         rx_q_shared <= rx_charge_shared;
         rx_q_hop    <= rx_charge_hopid;
+        rx_q_same   <= rx_data[22:17] == rx_q_data[22:17];
     end
 
     // Leave one cycle free for a register access that has waited, while the elastic stage is empty
@@ -179,6 +185,7 @@ module port_ingress #(
         elastic_data   <= rx_q_data;
         elastic_shared <= rx_q_shared;
         elastic_hop    <= rx_q_hop;
+        elastic_same   <= rx_q_same;
     end
 
     //----------------------------------------------------------------
@@ -191,6 +198,7 @@ module port_ingress #(
     logic [127:0] s1_data;
     logic         s1_shared;
     logic [5:0]   s1_hop;
+    logic         s1_same;
 
     assign s1_valid  = skip ? 1'b0 : (elastic_valid || rx_q_valid);
     assign s1_first  = elastic_valid ? elastic_first : rx_q_first;
@@ -198,6 +206,7 @@ module port_ingress #(
     assign s1_data   = elastic_valid ? elastic_data : rx_q_data;
     assign s1_shared = elastic_valid ? elastic_shared : rx_q_shared;
     assign s1_hop    = elastic_valid ? elastic_hop : rx_q_hop;
+    assign s1_same   = elastic_valid ? elastic_same : rx_q_same;
 
     // framing state
     logic       s1_keep;
@@ -355,6 +364,10 @@ module port_ingress #(
     logic [5:0]   d2_charge_hop;
     logic [3:0]   d2_words;
     logic [4:0]   d2_beats;
+    packet_t      d3_packet;
+
+    // Offer the entry of the good header in the cycle before when the HopID is the same
+    assign lookup_same = s1_same && d2_tag.start;
 
     // Load the lookup register for every header that is looked up, so that the HEC result only
     // reaches the tag
@@ -394,7 +407,18 @@ module port_ingress #(
     logic    d2_drop_start;
     packet_t d2_packet;
 
-    assign d2_path_ok = lookup_entry[27] && lookup_entry[26:24] <= 3'd4;
+    // Take a reused entry from the checks of the cycle before and from the lookup register's
+    // successor, which holds that packet's fields by now
+    logic d2_path_ok_q;
+    assign d2_path_ok = entry_reused ? d2_path_ok_q : (lookup_entry[27] && lookup_entry[26:24] <= 3'd4);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            d2_path_ok_q <= 1'b0;
+        end else begin
+            d2_path_ok_q <= d2_path_ok;
+        end
+    end
     assign d2_drop_start = d2_tag.valid && d2_tag.start && !d2_path_ok;
     assign d2_keep = d2_tag.valid && (d2_tag.start ? d2_path_ok : !d2_drop_open);
 
@@ -432,10 +456,10 @@ module port_ingress #(
     assign d2_packet.charge_shared = d2_shared;
     assign d2_packet.charge_hop    = d2_charge_hop;
     assign d2_packet.words         = d2_words;
-    assign d2_packet.out_port      = lookup_entry[26:24];
-    assign d2_packet.out_hop       = lookup_entry[23:18];
-    assign d2_packet.rank          = lookup_entry[17:15];
-    assign d2_packet.weight        = lookup_entry[14:7];
+    assign d2_packet.out_port      = entry_reused ? d3_packet.out_port : lookup_entry[26:24];
+    assign d2_packet.out_hop       = entry_reused ? d3_packet.out_hop : lookup_entry[23:18];
+    assign d2_packet.rank          = entry_reused ? d3_packet.rank : lookup_entry[17:15];
+    assign d2_packet.weight        = entry_reused ? d3_packet.weight : lookup_entry[14:7];
 
     // Carry a header HopID error into cycle 2
     // Every HopID error is counted from cycle 2, so that the drops of two packets in consecutive
@@ -534,7 +558,6 @@ module port_ingress #(
 
     stage_t       d3_tag;
     logic [127:0] d3_data;
-    packet_t      d3_packet;
 
     // Store cycles 3 and 5 of the delay line inverted
     // The kit's flops have a QN output only, so a stage that keeps the complement of the stage

@@ -440,6 +440,8 @@ module transport_switch #(
         logic             lookup_valid;
         logic [5:0]       lookup_index;
         logic [27:0]      lookup_entry;
+        logic             lookup_same;
+        logic             entry_reused;
         logic             cfg_urgent;
         logic [PATHS-1:0] path_enable;
         logic             enable_change_valid;
@@ -456,6 +458,8 @@ module transport_switch #(
             .lookup_valid            (lookup_valid),
             .lookup_index            (lookup_index),
             .lookup_entry            (lookup_entry),
+            .lookup_same             (lookup_same),
+            .entry_reused            (entry_reused),
             .cfg_urgent              (cfg_urgent),
             .cfg_req                 (cfg_req[p]),
             .cfg_write               (cfg_write[p]),
@@ -489,6 +493,8 @@ module transport_switch #(
             .lookup_valid            (lookup_valid),
             .lookup_index            (lookup_index),
             .lookup_entry            (lookup_entry),
+            .lookup_same             (lookup_same),
+            .entry_reused            (entry_reused),
             .cfg_urgent              (cfg_urgent),
             .path_enable             (path_enable),
             .enable_change_valid     (enable_change_valid),

@@ -49,9 +49,11 @@ What is open:
   accepted `PATHS`. The lever is the register count (per-path attributes that
   duplicate the path table, per-word state in flops), not `PATHS`
   (`runs/paths_setting.rst`).
-- One bench run fails and is listed in `tb/pending`. A second path-table
-  read during uninterrupted one-beat traffic waits for the traffic to pause,
-  because the elastic stage never empties.
+- A path-table access during uninterrupted one-beat packets whose HopID
+  changes from each packet to the next waits for the traffic to pause once
+  one lookup has been displaced, because a second displacement would pass the
+  8-cycle latency limit (`doc/interface.rst`, Register port). One-beat
+  packets of one path never delay an access.
 - Mutants and coverage are not yet in CI, because the bench does not pass
   whole.
 - The planned IR drop is over the 3% limit; the next step is M5 straps at
