@@ -17,15 +17,15 @@ and registers are in `doc/interface.rst`, and the review findings in
 
 ## Targets and results
 
-Commit `27c834b` is the RTL of run 4 in `runs/`; `2d23154` added two bench fixes after it.
+Commit `27c834b` is the RTL of run 4 in `runs/`; `2d23154` added two bench fixes after it, and `cc35062` to `c6adc99` changed the RTL again, measured by synthesis and the bench only.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, placed (scan flops, clock gates, 5% OCV, 30 ps uncertainty, ideal clocks) | WNS no worse than -47 ps | +17.6 ps worst slack, TNS 0 | flow run 4, `27c834b` |
 | Setup and hold, routed, both modes, SS and FF | no negative slack | not measured: no clock tree or routing yet | |
-| Sustained throughput, 17-beat packets, all ports loaded | at most 17 cycles | 17 | bench `workload`, `2d23154` |
-| Cut-through latency without contention | at most 8 cycles | 7 | bench `latency`, `2d23154` |
-| Size | about 50,000 cells | 147,947 cells (158,896 with synthesis buffers), 24,289 flops at `PATHS` 32 | flow run 4 synthesis, `27c834b` |
+| Sustained throughput, 17-beat packets, all ports loaded | at most 17 cycles | 17 | bench `workload`, `c6adc99` |
+| Cut-through latency without contention | at most 8 cycles | 7 | bench `latency`, `c6adc99` |
+| Size | about 50,000 cells | 143,255 cells (154,773 with synthesis buffers), 24,968 flops at `PATHS` 32 | flow synthesis, `c6adc99` |
 | Starting utilization, after the scan swap | 56% | 56.0% (20,722 um2 of cells, 8,219 um2 of SRAM) | flow run 4 floorplan, `27c834b` |
 | Aspect ratio | 1.2:1 at most | 1.005 (core 227.88 x 226.80 um) | flow run 4 floorplan, `27c834b` |
 | SLVT share | at most 35% | 1.6% (LVT 94.0%, RVT 4.3%) | flow run 4 placement, `27c834b` |
@@ -33,7 +33,7 @@ Commit `27c834b` is the RTL of run 4 in `runs/`; `2d23154` added two bench fixes
 | Scan | 16 chains, balanced | 16 chains of 1,482 and 1,483 flops, one lockup latch | CI floorplan check, `e52c44c` |
 | Port budgets, uncertainty, derates in the SDC | the limits | pass (`signoff run --early`: sdc, constrained, exceptions) | CI, `2d23154` |
 | Layer RC fit and stage margins | 5% total, 10% a layer; 95% of 1,000 endpoints | not measured: no routed block yet | |
-| Testbench | every run passes | 10 of 12 runs pass; `contention` and `registers` are listed in `tb/pending` | bench, `2d23154` |
+| Testbench | every run passes | 12 of 12 runs pass | bench, `c6adc99` |
 
 ## Closed and open
 
@@ -54,13 +54,15 @@ What is open:
   one lookup has been displaced, because a second displacement would pass the
   8-cycle latency limit (`doc/interface.rst`, Register port). One-beat
   packets of one path never delay an access.
-- Mutants and coverage are not yet in CI, because the bench does not pass
-  whole.
+- Mutants and coverage are not yet in CI. The bench passes whole from
+  `c6adc99` on, so mutants can be added.
 - The planned IR drop is over the 3% limit; the next step is M5 straps at
   half the pitch.
 - Clock tree, routing, GDS, the layer RC fit, the stage margins and a full
   `signoff run` have not been run. The commit after run 4 (`2d23154`) changed
   two RTL files and has been taken through global placement only, in CI.
+  The RTL changes from `cc35062` to `c6adc99` have not been placed, so their
+  timing is not yet measured.
 - Software can't read the credits still held for a path, so it must wait for
   traffic to drain before reusing a disabled path's words (`doc/interface.rst`,
   Credits).
