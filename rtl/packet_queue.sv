@@ -112,6 +112,8 @@ module packet_queue #(
     logic             stream_loaded;
     logic             stream_half;
     logic             stream_first_word;
+    logic             stream_ahead;
+    logic [127:0]     upper_beat;
     logic             presenting;
     logic             taken;
     logic             packet_done;
@@ -203,13 +205,15 @@ module packet_queue #(
     end
 
     // Store word flags on allocation and next pointers on linking
+    // The per-word and per-path registers keep the complement of their value. The kit's flops
+    // have a QN output only, so the read multiplexers then take QN without an inverter on each bit.
     for (genvar w = 0; w < 64; w++) begin : g_word
-        logic word_end_q;
-        logic word_single_q;
-        logic [5:0] next_word_q;
-        assign word_end[w] = word_end_q;
-        assign word_single[w] = word_single_q;
-        assign next_word[w] = next_word_q;
+        logic word_end_n;
+        logic word_single_n;
+        logic [5:0] next_word_n;
+        assign word_end[w] = !word_end_n;
+        assign word_single[w] = !word_single_n;
+        assign next_word[w] = ~next_word_n;
 
         logic flag_clk;
         logic next_clk;
@@ -228,11 +232,11 @@ module packet_queue #(
 
         always_ff @(posedge flag_clk) begin
             if (rst) begin
-                word_end_q    <= 1'b0;
-                word_single_q <= 1'b0;
+                word_end_n    <= 1'b1;
+                word_single_n <= 1'b1;
             end else begin
-                word_end_q    <= write_last;
-                word_single_q <= !writer_half;
+                word_end_n    <= !write_last;
+                word_single_n <= writer_half;
             end
         end
 
@@ -245,9 +249,9 @@ module packet_queue #(
 
         always_ff @(posedge next_clk) begin
             if (rst) begin
-                next_word_q <= '0;
+                next_word_n <= '1;
             end else begin
-                next_word_q <= alloc_word;
+                next_word_n <= ~alloc_word;
             end
         end
     end
@@ -274,14 +278,14 @@ module packet_queue #(
 
     // Update path queues
     for (genvar p = 0; p < PATHS; p++) begin : g_path
-        logic [5:0] head_q;
-        logic [5:0] tail_q;
-        logic [2:0] path_priority_q;
-        logic [7:0] path_weight_q;
-        assign head[p] = head_q;
-        assign tail[p] = tail_q;
-        assign path_priority[p] = path_priority_q;
-        assign path_weight[p] = path_weight_q;
+        logic [5:0] head_n;
+        logic [5:0] tail_n;
+        logic [2:0] path_priority_n;
+        logic [7:0] path_weight_n;
+        assign head[p] = ~head_n;
+        assign tail[p] = ~tail_n;
+        assign path_priority[p] = ~path_priority_n;
+        assign path_weight[p] = ~path_weight_n;
 
         logic link_here;
         logic done_here;
@@ -305,11 +309,11 @@ module packet_queue #(
 
         always_ff @(posedge head_clk) begin
             if (rst) begin
-                head_q <= '0;
+                head_n <= '1;
             end else if (link_here && link_empty) begin
-                head_q <= alloc_word;
+                head_n <= ~alloc_word;
             end else begin
-                head_q <= stream_next;
+                head_n <= ~stream_next;
             end
         end
 
@@ -322,9 +326,9 @@ module packet_queue #(
 
         always_ff @(posedge tail_clk) begin
             if (rst) begin
-                tail_q <= '0;
+                tail_n <= '1;
             end else begin
-                tail_q <= alloc_word;
+                tail_n <= ~alloc_word;
             end
         end
 
@@ -369,11 +373,11 @@ module packet_queue #(
 
         always_ff @(posedge attribute_clk) begin
             if (rst) begin
-                path_priority_q <= '0;
-                path_weight_q   <= '0;
+                path_priority_n <= '1;
+                path_weight_n   <= '1;
             end else begin
-                path_priority_q <= write_priority;
-                path_weight_q   <= write_weight;
+                path_priority_n <= ~write_priority;
+                path_weight_n   <= ~write_weight;
             end
         end
 
@@ -492,28 +496,49 @@ module packet_queue #(
         end
     end
 
-    // Present beats from the SRAM output
+    // Present the first beat of a word from the SRAM output and the second from its register
     assign presenting = (stream_state == HELD && stream_go) || (stream_state == STREAM && stream_loaded);
     assign taken = stream_accept;
     assign stream_valid = presenting;
     assign stream_first = stream_with_first && stream_first_word && !stream_half;
     assign stream_last = stream_end && (stream_single || stream_half);
-    assign stream_data = stream_half ? read_data[255:128] : read_data[127:0];
+    assign stream_data = stream_half ? upper_beat : read_data[127:0];
     assign packet_done = presenting && taken && stream_last;
     assign stream_idle = stream_state == IDLE;
     assign head_ready = stream_state == HELD;
     assign head_data = read_data[127:0];
 
+    // Keep the second beat of the word being presented
+    // The next word can then be read in either cycle of the current one, so a read loses the
+    // stream a cycle only when writes take both.
+    logic upper_clk;
+    clock_gate u_upper_gate (
+        .clk        (clk),
+        .enable     ((stream_loaded && !stream_half) || rst),
+        .test_enable(scan_en),
+        .gated_clk  (upper_clk)
+    );
+
+    always_ff @(posedge upper_clk) begin
+        upper_beat <= read_data[255:128];
+    end
+
     // Read when the stream needs a word and no write takes the port
+    logic ahead_allowed;
+    logic ahead_request;
+    assign ahead_allowed = !stream_end && (stream_half ? !stream_ahead : taken);
+    assign ahead_request = presenting && ahead_allowed;
     assign read_request = stream_state == FETCH
                        || (stream_state == STREAM && !stream_loaded)
-                       || (presenting && taken && stream_half && !stream_last);
+                       || ahead_request;
     assign read_now = read_request && !write_now;
-    assign read_word = (stream_state == STREAM && stream_loaded) ? stream_next : stream_word;
+    assign read_word = (stream_state == FETCH || (stream_state == STREAM && !stream_loaded)) ? stream_word : stream_next;
 
     // Word whose next pointer the stream holds after this cycle
     logic [5:0] held_word;
+    logic       next_in_hand;
     assign held_word = (presenting && taken && stream_half && !stream_last) ? stream_next : stream_word;
+    assign next_in_hand = stream_ahead || read_now;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -528,6 +553,7 @@ module packet_queue #(
             stream_loaded     <= 1'b0;
             stream_half       <= 1'b0;
             stream_first_word <= 1'b0;
+            stream_ahead      <= 1'b0;
         end else begin
             case (stream_state)
                 IDLE: begin
@@ -570,6 +596,10 @@ module packet_queue #(
                 end
             endcase
 
+            if (ahead_request && read_now) begin
+                stream_ahead <= 1'b1;
+            end
+
             if (presenting && taken) begin
                 if (stream_last) begin
                     stream_state  <= IDLE;
@@ -579,9 +609,10 @@ module packet_queue #(
                 end else begin
                     stream_half       <= 1'b0;
                     stream_first_word <= 1'b0;
+                    stream_ahead      <= 1'b0;
                     stream_word       <= stream_next;
-                    stream_loaded     <= read_now;
-                    if (read_now) begin
+                    stream_loaded     <= next_in_hand;
+                    if (next_in_hand) begin
                         stream_end    <= word_end[stream_next];
                         stream_single <= word_single[stream_next];
                         stream_next   <= next_word[stream_next];
