@@ -83,6 +83,26 @@ foreach pin [sta::all_registers -clock_pins] {
         }
     }
 }
+
+# Add memory clock pins that the timer does not count as registers
+set memory_names [lmap pin $memory_pins {get_full_name $pin}]
+set memories 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr memories
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] && [sta::is_clock $pin] && [get_full_name $pin] ni $memory_names} {
+            lappend memory_pins $pin
+            lappend memory_names [get_full_name $pin]
+        }
+    }
+}
+if {$memories && ![llength $memory_pins]} {
+    puts "FAIL memory_latency: $memories memories and no clock pin on a clock network"
+    exit 1
+}
 puts "clock_report: [llength $register_pins] port register clock pins of [llength $flop_pins] flops, [llength $memory_pins] memory clock pins"
 if {[llength $register_pins] == 0} {
     puts "FAIL clock_latency: no register on a port path"

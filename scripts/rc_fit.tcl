@@ -88,9 +88,15 @@ foreach net [$block getNets] {
         continue
     }
 
-    # Estimate the wire as the flow does, clock nets at the clock layer's value
+    # Estimate the wire as the flow does, nets of the clock network at the clock layer's value
     set estimate 0.0
-    set is_clock [expr {[$net getSigType] eq "CLOCK"}]
+    set is_clock 0
+    set pins_of_net [$timing_net pin_iterator]
+    while {[$pins_of_net has_next]} {
+        set pin [$pins_of_net next]
+        if {[$pin is_driver] && [sta::is_clock $pin]} { set is_clock 1 }
+    }
+    $pins_of_net finish
     dict for {layer length} $lengths {
         set cap [expr {$is_clock ? $layer_cap($clock_layer) : ([info exists layer_cap($layer)] ? $layer_cap($layer) : 0.0)}]
         set estimate [expr {$estimate + $cap * $length}]
