@@ -35,6 +35,10 @@ if {[file extension $design_file] eq ".v"} {
 }
 
 # Trace and simulate the chains, with the memories' own models
+if {![dict exists $design(modes) shift] || ![info exists scan(chains)]} {
+    puts "FAIL scan_chains: the block settings name no shift mode or chain count"
+    exit 1
+}
 set models [lmap macro $design(macros) {expr {"models/$macro.sv"}}]
 set command [list $python scripts/scan_shift.py --netlist $netlist --out $out_dir --chains $scan(chains) \
     --sdc [dict get $design(modes) shift] --design design.json --models {*}$models]
