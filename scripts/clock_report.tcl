@@ -67,7 +67,7 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     dict set port_registers [$pin instance] 1
 }
 
-# Sort the clock pins of port registers and memories
+# Sort the clock pins of flops, port registers and memories, leaving out latches and clock gates
 set register_pins {}
 set memory_pins {}
 set flop_pins {}
@@ -76,7 +76,7 @@ foreach pin [sta::all_registers -clock_pins] {
     set master [[ord::get_db] findMaster [[$inst cell] name]]
     if {$master ne "NULL" && [$master isBlock]} {
         lappend memory_pins $pin
-    } elseif {![string match DLL* [[$inst cell] name]]} {
+    } elseif {![regexp {^(DLL|ICG)} [[$inst cell] name]]} {
         lappend flop_pins $pin
         if {[dict exists $port_registers $inst]} {
             lappend register_pins $pin
