@@ -52,7 +52,7 @@ if {[info exists ::env(MARGIN_STAGE)]} {
         foreach file [glob $out_dir/margin_*_estimate.txt] {
             set channel [open $file]
             foreach line [split [string trim [read $channel]] \n] {
-                dict set names [lindex $line 0] 1
+                dict set names [regsub { \S+$} $line {}] 1
             }
             close $channel
         }
@@ -105,7 +105,9 @@ proc read_slacks {file} {
     set slacks {}
     set channel [open $file]
     foreach line [split [string trim [read $channel]] \n] {
-        dict set slacks [lindex $line 0] [lindex $line 1]
+        if {[regexp {^(.*) (\S+)$} $line -> name slack]} {
+            dict set slacks $name $slack
+        }
     }
     close $channel
     return $slacks
