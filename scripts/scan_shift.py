@@ -291,6 +291,8 @@ def main():
         handle.write(text)
     model_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "verilog", "stdcell")
     models = read_models(model_dir)
+    # Delay flop and latch outputs by 50 ps. The kit models have no delays, so a flop behind more clock
+    # buffers than its neighbour would otherwise take the neighbour's new value in the same edge.
     wrappers = os.path.join(args.out, "scan_shift_cells.v")
     write_wrappers(wrappers, masters, models, 0.05)
 
@@ -329,7 +331,8 @@ module scan_shift_bench;
 
     {top} dut ({', '.join(connections)});
 
-    // Shift at 100 MHz: input after the fall, output sampled just before each rise
+    // Shift at 100 MHz, input after the fall and output sampled just before each rise
+    // The clocks start low, so the clock gates' latches and the lockup latch are open before the first rise.
     initial begin
         $readmemb("{pattern_file}", pattern);
         file = $fopen("{output_file}", "w");
