@@ -128,12 +128,12 @@ proc pin_latencies {pin} {
 
 # Group the latencies by set, clock and corner
 set groups {}
-set unclocked 0
+set unclocked {}
 foreach {set pins} [list registers $register_pins memories $memory_pins flops $flop_pins] {
     foreach pin $pins {
         set found [pin_latencies $pin]
         if {![dict size $found]} {
-            incr unclocked
+            lappend unclocked [get_full_name $pin]
             continue
         }
         dict for {key time} $found {
@@ -144,8 +144,8 @@ foreach {set pins} [list registers $register_pins memories $memory_pins flops $f
 
 # Report each group, and judge the port registers against the mean
 set failures 0
-if {$unclocked} {
-    puts "FAIL clock_latency: $unclocked register or memory clock pins have no propagated rising edge"
+if {[llength $unclocked]} {
+    puts "FAIL clock_latency: [llength $unclocked] register or memory clock pins have no propagated rising edge, such as [lindex $unclocked 0]"
     incr failures
 }
 puts "clock_report: latency is the rising edge at the clock pin, midway between early and late arrival,"
