@@ -19,6 +19,7 @@ model:
 	$(MAKE) -C model
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # Rebuild the block to GDS, sign it off, and run the project's own checks of the targets that sign-off leaves out
 signoff: flow

@@ -18,7 +18,7 @@ if {[info exists ::env(CHECK_DESIGN)]} {
     lappend inputs $design_file
     if {$stage eq "9_final"} {
         foreach corner $corners {
-            lappend inputs $build/9_final_$corner.spef
+            lappend inputs $build/9_final.spef
         }
     }
 }
@@ -45,8 +45,8 @@ set_layer_parasitics
 set_propagated_clock [all_clocks]
 if {$stage eq "9_final" && ![info exists ::env(CHECK_DESIGN)]} {
     foreach corner $corners {
-        puts "clock_report: reading $build/9_final_$corner.spef for the $corner corner"
-        read_spef -corner $corner $build/9_final_$corner.spef
+        puts "clock_report: reading $build/9_final.spef for the $corner corner"
+        read_spef -corner $corner $build/9_final.spef
     }
     set parasitics "extracted (SPEF)"
 } else {

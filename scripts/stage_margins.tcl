@@ -39,7 +39,7 @@ if {[info exists ::env(MARGIN_STAGE)]} {
         }
         9_final {
             set_propagated_clock [all_clocks]
-            read_spef -corner slow $build/9_final_slow.spef
+            read_spef -corner slow $build/9_final.spef
             if {[info exists ::env(CHECK_FINAL_SDC)]} {
                 puts "stage_margins: adding $::env(CHECK_FINAL_SDC) to the routed block's constraints"
                 source $::env(CHECK_FINAL_SDC)
@@ -74,7 +74,7 @@ if {[info exists ::env(MARGIN_STAGE)]} {
 }
 
 # Check the inputs
-set inputs [list $build/$final_stage.odb $build/${final_stage}_slow.spef]
+set inputs [list $build/$final_stage.odb $build/${final_stage}.spef]
 if {[info exists ::env(CHECK_FINAL_SDC)]} {
     lappend inputs $::env(CHECK_FINAL_SDC)
 }

@@ -10,6 +10,18 @@ set_propagated_clock [all_clocks]
 filler_placement $kit(fill_cells)
 global_connect
 check_placement -verbose
+
+# Rename nets that share a name with an instance
+# Verilog gives instances and nets one name space, and the scan enable buffers share their nets' names.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed"
 save_stage 9_final
 
 # Write the netlist and the DEF for streaming
@@ -17,10 +29,9 @@ write_verilog -remove_cells [lsearch -all -inline $kit(fill_cells) *] $build/9_f
 write_def $build/9_final.def
 
 # Extract and report timing at both corners
+# The kit has one extraction rule set, so both corners share the one SPEF
 extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
-foreach corner {slow fast} {
-    write_spef -corner $corner $build/9_final_$corner.spef
-}
+write_spef $build/9_final.spef
 set report $build/reports/9_final_timing.rpt
 report_tns -digits 1 > $report
 report_wns -digits 1 >> $report
