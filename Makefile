@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CONFIG := signoff/transport_switch.toml
 
-.PHONY: all test bench model signoff clean
+.PHONY: all test bench coverage mutants xcheck xcheck-case model signoff clean
 
 all: flow
 
@@ -13,6 +13,22 @@ test: bench ci-flow early floorplan-check
 # Check the RTL and the testbench
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+# Measure coverage of the RTL by the bench
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out build/coverage
+
+# Run the mutants against the bench (long)
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/mutants
+
+# Check that no control output is unknown after reset (Icarus)
+xcheck:
+	scripts/xcheck.sh
+
+# Show that the reset check fails on an undriven control output
+xcheck-case:
+	! scripts/xcheck.sh tests/cases/xcheck_undriven_active.sv
 
 # Check the protocol models (outside CI)
 model:
