@@ -1347,6 +1347,7 @@ module tb_transport_switch;
         real spacing;
         send_item first_item;
         send_item second_item;
+        send_item late;
         sizes = '{1, 2, 3, 17};
         start_test();
         for (int p = 0; p < PORTS; p++) begin
@@ -1378,6 +1379,30 @@ module tb_transport_switch;
             end
         end
         wait_idle();
+
+        // A weight-255 turn that ran past its weight gives way at once
+        set_path(3, 6, 1, 2, 6, 0, 255, 24);
+        set_path(4, 6, 1, 2, 16, 0, 1, 8);
+        grant_egress(2, 0, 6, 120);
+        grant_egress(2, 0, 16, 8);
+        wait_cycles(30);
+        arrivals[2].delete();
+        for (int i = 0; i < 300; i++) begin
+            send_packet(3, 6, random_length(1));
+        end
+        wait_cycles(290);
+        late = make_packet(4, 6, random_length(1));
+        send(4, late);
+        wait_idle(3000, 20);
+        foreach (arrivals[2][i]) begin
+            if (arrivals[2][i].ingress == 4) begin
+                $display("weight 255: the other ingress left after %0d packets of the stream, %0d cycles after it arrived",
+                         i, arrivals[2][i].first_cycle - arrivals[2][i].item.first_cycle);
+                if (arrivals[2][i].first_cycle - arrivals[2][i].item.first_cycle > 10) begin
+                    model.fail("egress 2 kept a weight-255 turn past its weight while another ingress waited");
+                end
+            end
+        end
 
         // Case (d): first packet refused for credit, second would pass
         set_path(2, 26, 1, 3, 27, 0, 1, 8);
@@ -2243,42 +2268,149 @@ module tb_transport_switch;
         settle_and_check();
     endtask
 
+    // Fill every egress counter to 255, then one word more, which CREDIT_ERRORS must count
+    // No register shows the counters, so this exposes any word that the switch gained or lost.
+    task automatic audit_egress_credits();
+        wait_idle();
+        for (int e = 0; e < PORTS; e++) begin
+            for (int h = 0; h < model.paths; h++) begin
+                grant_egress(e, 0, h, 255 - model.egress_dedicated[e][h]);
+                grant_egress(e, 0, h, 1);
+            end
+            grant_egress(e, 1, 0, 255 - model.egress_shared[e]);
+            grant_egress(e, 1, 0, 1);
+        end
+        wait_idle();
+        check_counters();
+        $display("egress credit counters audited on %0d HopIDs and the pool of every egress", model.paths);
+    endtask
+
     // Random traffic with random ready, priorities, weights and errors
     task automatic test_random();
-        int egress_of[PORTS][8];
+        int egress_of[PORTS][HOPS];
+        int allocation_of[PORTS][HOPS];
+        int pool_of[PORTS];
+        int most;
+        bit enabled[PORTS][HOPS];
+        int next_out[PORTS];
+        int budget;
         int allocation;
-        int used;
+        int hops[$];
         int hop;
+        int stalled;
         send_item item;
         start_test();
-        for (int p = 0; p < PORTS; p++) begin
-            used = 0;
-            for (int k = 0; k < 6; k++) begin
-                egress_of[p][k] = (p + 1 + rng.range(0, 3)) % PORTS;
-                allocation = rng.range(2, 10);
-                used += allocation;
-                set_path(p, 1 + k, 1, egress_of[p][k], 6 * p + k, rng.range(0, 7), rng.range(0, 3), allocation);
-                grant_egress(egress_of[p][k], 0, 6 * p + k, rng.range(0, 20));
+        for (int round = 0; round < 3; round++) begin
+            $display("random round %0d", round);
+
+            // Enable a third of the HopIDs of every port, loopback included, with unique output HopIDs
+            for (int e = 0; e < PORTS; e++) begin
+                next_out[e] = 0;
             end
-            set_pool(p, 64 - used);
-            grant_egress(p, 1, 0, 60);
-            return_delay[p] = rng.range(1, 8);
-            ready_percent[p] = rng.range(50, 100);
+            for (int p = 0; p < PORTS; p++) begin
+                budget = 64 - rng.range(4, 16);
+                for (int h = 0; h < 32; h++) begin
+                    enabled[p][h] = 0;
+                    if (h % 3 == round && budget > 0) begin
+                        egress_of[p][h] = rng.range(0, PORTS - 1);
+                        if (next_out[egress_of[p][h]] >= 32) begin
+                            continue;
+                        end
+                        allocation = rng.range(1, 9);
+                        if (allocation > budget) begin
+                            allocation = budget;
+                        end
+                        budget -= allocation;
+                        allocation_of[p][h] = allocation;
+                        enabled[p][h] = 1;
+                        set_path(p, h, 1, egress_of[p][h], next_out[egress_of[p][h]], rng.range(0, 7),
+                                 rng.range(0, 9) == 0 ? 255 : rng.range(0, 3), allocation);
+
+                        // Some output HopIDs start without credits, to be granted later
+                        if (rng.range(0, 3) != 0) begin
+                            grant_egress(egress_of[p][h], 0, next_out[egress_of[p][h]], rng.range(1, 20));
+                        end
+                        next_out[egress_of[p][h]]++;
+                    end
+                end
+                pool_of[p] = budget;
+                set_pool(p, budget);
+                grant_egress(p, 1, 0, rng.range(10, 60));
+                return_delay[p] = rng.range(1, 8);
+                ready_percent[p] = rng.range(50, 100);
+            end
+            wait_cycles(30);
+
+            // Traffic on every enabled path, a few headers bad
+            for (int p = 0; p < PORTS; p++) begin
+                hops.delete();
+                for (int h = 0; h < 32; h++) begin
+                    if (enabled[p][h]) begin
+                        hops.push_back(h);
+                    end
+                end
+                if (hops.size() == 0) begin
+                    continue;
+                end
+                for (int i = 0; i < 50; i++) begin
+                    hop = hops[rng.range(0, hops.size() - 1)];
+                    most = 2 * (allocation_of[p][hop] > pool_of[p] ? allocation_of[p][hop] : pool_of[p]);
+                    item = make_packet(p, hop, random_length(rng.range(1, most > 17 ? 17 : most)),
+                                       rng.range(0, 19) != 0);
+                    item.gap[0] = rng.range(0, 4) == 0 ? rng.range(1, 20) : 0;
+                    send(p, item);
+                end
+            end
+
+            // A long stall on one egress, path-table reads on every port, then the missing credits
+            wait_cycles(rng.range(20, 120));
+            stalled = rng.range(0, PORTS - 1);
+            stall_beat[stalled] = rng.range(0, 16);
+            stall_length[stalled] = rng.range(20, 120);
+            for (int p = 0; p < PORTS; p++) begin
+                reg_check(path_address(p, 3 * rng.range(0, 10) + round));
+            end
+            for (int e = 0; e < PORTS; e++) begin
+                for (int o = 0; o < next_out[e]; o++) begin
+                    if (model.egress_dedicated[e][o] < 9) begin
+                        grant_egress(e, 0, o, 18);
+                    end
+                end
+            end
+            settle_and_check();
+            for (int p = 0; p < PORTS; p++) begin
+                stall_beat[p] = -1;
+            end
+
+            // Disable this round's paths once their traffic has drained
+            for (int p = 0; p < PORTS; p++) begin
+                for (int h = 0; h < 32; h++) begin
+                    if (enabled[p][h]) begin
+                        set_path(p, h, 0, egress_of[p][h], 0, 0, 1, 0);
+                    end
+                end
+                set_pool(p, 0);
+            end
+            wait_idle();
+
+            // Packets on the disabled paths are dropped, and their returned credits are not granted again
+            for (int p = 0; p < PORTS; p++) begin
+                for (int h = 0; h < 32; h++) begin
+                    if (enabled[p][h] && model.partner_dedicated[p][h] > 0) begin
+                        send_packet(p, h, random_length(1));
+                    end
+                end
+            end
+            wait_idle();
         end
-        wait_cycles(30);
+
+        // Clear every counter of every port
         for (int p = 0; p < PORTS; p++) begin
-            for (int i = 0; i < 50; i++) begin
-                hop = 1 + rng.range(0, 5);
-                item = make_packet(p, hop, random_length(rng.range(1, 17)), rng.range(0, 19) != 0);
-                item.gap[0] = rng.range(0, 4) == 0 ? rng.range(1, 20) : 0;
-                send(p, item);
+            for (int offset = 4; offset <= 'h18; offset += 4) begin
+                reg_write_word(port_address(p, offset), rng.next());
             end
         end
-        wait_cycles(300);
-        for (int p = 0; p < PORTS; p++) begin
-            reg_check(path_address(p, 1 + rng.range(0, 5)));
-        end
-        settle_and_check();
+        check_counters();
     endtask
 
     // Run selection
@@ -2338,6 +2470,7 @@ module tb_transport_switch;
             "random": test_random();
             default: model.fail($sformatf("unknown test %s", test_name));
         endcase
+        audit_egress_credits();
         finish();
     end
 
