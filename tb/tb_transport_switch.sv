@@ -250,6 +250,8 @@ module tb_transport_switch;
     logic [5:0] held_hopid[PORTS];
     arrival_t arrivals[int][$];
     int active_low_edges[PORTS];
+    logic [136:0] idle_tx[PORTS];
+    bit idle_known[PORTS];
 
     // Management controller
     bit reg_busy;
@@ -630,6 +632,14 @@ module tb_transport_switch;
         if (!checks_on) begin
             return;
         end
+
+        // The tx register keeps its last beat while tx_valid is low
+        if (core_rst_n && idle_known[p] && !tx_valid[p]
+            && {tx_data[p], tx_first[p], tx_last[p], tx_charge_shared[p], tx_charge_hopid[p]} !== idle_tx[p]) begin
+            model.fail($sformatf("egress %0d: tx outputs change while tx_valid is low", p));
+        end
+        idle_tx[p] = {tx_data[p], tx_first[p], tx_last[p], tx_charge_shared[p], tx_charge_hopid[p]};
+        idle_known[p] = core_rst_n;
         if (!active[p] && (tx_valid[p] || credit_tx_valid[p])) begin
             model.fail($sformatf("port %0d drives tx_valid or credit_tx_valid while X_active is low", p));
         end
@@ -1341,12 +1351,25 @@ module tb_transport_switch;
         settle_and_check();
     endtask
 
+    // Two one-beat packets of a path, the first before its egress credit arrives
+    task automatic refuse_first(int ingress, int hopid, int egress, int out_hopid, int gap, int offset);
+        send_item first_item;
+        send_item second_item;
+        first_item = make_packet(ingress, hopid, random_length(1));
+        second_item = make_packet(ingress, hopid, random_length(1));
+        first_item.not_before = cycle + 2;
+        second_item.gap[0] = gap;
+        send(ingress, first_item);
+        send(ingress, second_item);
+        grant_egress(egress, 0, out_hopid, 1, cycle + 2 + offset);
+        grant_egress(egress, 0, out_hopid, 1, cycle + 2 + offset + 12);
+        wait_idle(1000, 16);
+    endtask
+
     // Back-to-back 1-, 2-, 3- and 17-beat packets on one path
     task automatic test_back_to_back();
         int sizes[4];
         real spacing;
-        send_item first_item;
-        send_item second_item;
         send_item late;
         sizes = '{1, 2, 3, 17};
         start_test();
@@ -1410,18 +1433,27 @@ module tb_transport_switch;
         wait_cycles(30);
         for (int gap = 0; gap < 3; gap++) begin
             for (int offset = 2; offset < 10; offset++) begin
-                first_item = make_packet(2, 26, random_length(1));
-                second_item = make_packet(2, 26, random_length(1));
-                first_item.not_before = cycle + 2;
-                second_item.gap[0] = gap;
-                send(2, first_item);
-                send(2, second_item);
-                grant_egress(3, 0, 27, 1, cycle + 2 + offset);
-                grant_egress(3, 0, 27, 1, cycle + 2 + offset + 12);
-                wait_idle(1000, 16);
+                refuse_first(2, 26, 3, 27, gap, offset);
             end
         end
         no_returns[3] = 0;
+
+        // The same on every other ingress and egress, loopback included
+        for (int e = 0; e < PORTS; e++) begin
+            no_returns[e] = 1;
+            for (int i = 0; i < PORTS; i++) begin
+                if (i == 2 && e == 3) begin
+                    continue;
+                end
+                set_path(i, 27, 1, e, 28, 0, 1, 8);
+                wait_cycles(20);
+                for (int offset = 2; offset < 10; offset++) begin
+                    refuse_first(i, 27, e, 28, 0, offset);
+                end
+                set_path(i, 27, 0, e, 28, 0, 1, 8);
+            end
+            no_returns[e] = 0;
+        end
         settle_and_check();
     endtask
 
@@ -1478,13 +1510,25 @@ module tb_transport_switch;
                 send_packet(3, 20 + k, 256);
             end
         end
-        for (int i = 0; i < 60; i++) begin
+        for (int i = 0; i < 200; i++) begin
             send_packet(4, 1, random_length(1));
         end
 
         // Enable a 40-word path while the other path returns credits every cycle
+        // The drain is round robin, so the new path gets every other grant at least.
         wait_cycles(20);
         set_path(4, 2, 1, 1, 31, 0, 1, 40);
+        start = cycle;
+        while (model.partner_dedicated[4][2] < 40 && cycle - start < 40) begin
+            wait_cycles(1);
+        end
+        if (model.partner_dedicated[4][2] < 40) begin
+            model.fail($sformatf("port 4: only %0d of 40 words granted to a new path while another returns every cycle",
+                                 model.partner_dedicated[4][2]));
+        end
+        if (send_queue[4].size() == 0) begin
+            model.fail("port 4: the one-beat stream ended before the new path's grants were checked");
+        end
         wait_idle();
         model.check_settled();
         grant_egress(1, 0, 31, 40);
@@ -2165,6 +2209,12 @@ module tb_transport_switch;
         configure_traffic(2);
         start_traffic(40, 6);
 
+        // Give the entries known contents, since the SRAM starts at any value
+        for (int k = 0; k < 12; k++) begin
+            reg_write_word(path_address(0, 20 + k), rng.next() & 32'h07FF_FFFF);
+        end
+        reg_write_word(path_address(0, 50), rng.next() & 32'h07FF_FFFF);
+
         // Management reset in each cycle of a write, traffic running
         for (int k = 0; k < 12; k++) begin
             hop = 20 + k;
@@ -2300,6 +2350,44 @@ module tb_transport_switch;
         int stalled;
         send_item item;
         start_test();
+
+        // Deep buffers: six paths a port with the rest of the buffer in the pool
+        for (int p = 0; p < PORTS; p++) begin
+            budget = 0;
+            for (int k = 0; k < 6; k++) begin
+                egress_of[p][k] = (p + 1 + rng.range(0, 3)) % PORTS;
+                allocation = rng.range(2, 10);
+                budget += allocation;
+                set_path(p, 1 + k, 1, egress_of[p][k], 6 * p + k, rng.range(0, 7), rng.range(0, 3), allocation);
+                grant_egress(egress_of[p][k], 0, 6 * p + k, rng.range(0, 20));
+            end
+            set_pool(p, 64 - budget);
+            grant_egress(p, 1, 0, 60);
+            return_delay[p] = rng.range(1, 8);
+            ready_percent[p] = rng.range(50, 100);
+        end
+        wait_cycles(30);
+        for (int p = 0; p < PORTS; p++) begin
+            for (int i = 0; i < 50; i++) begin
+                hop = 1 + rng.range(0, 5);
+                item = make_packet(p, hop, random_length(rng.range(1, 17)), rng.range(0, 19) != 0);
+                item.gap[0] = rng.range(0, 4) == 0 ? rng.range(1, 20) : 0;
+                send(p, item);
+            end
+        end
+        wait_cycles(300);
+        for (int p = 0; p < PORTS; p++) begin
+            reg_check(path_address(p, 1 + rng.range(0, 5)));
+        end
+        settle_and_check();
+        for (int p = 0; p < PORTS; p++) begin
+            for (int k = 0; k < 6; k++) begin
+                set_path(p, 1 + k, 0, egress_of[p][k], 0, 0, 1, 0);
+            end
+            set_pool(p, 0);
+        end
+        wait_idle();
+
         for (int round = 0; round < 3; round++) begin
             $display("random round %0d", round);
 
@@ -2311,7 +2399,8 @@ module tb_transport_switch;
                 budget = 64 - rng.range(4, 16);
                 for (int h = 0; h < 32; h++) begin
                     enabled[p][h] = 0;
-                    if (h % 3 == round && budget > 0) begin
+                    // Skip a disabled path whose partner still holds its words
+                    if (h % 3 == round && budget > 0 && model.partner_dedicated[p][h] == 0) begin
                         egress_of[p][h] = rng.range(0, PORTS - 1);
                         if (next_out[egress_of[p][h]] >= 32) begin
                             continue;
@@ -2368,7 +2457,12 @@ module tb_transport_switch;
             stall_beat[stalled] = rng.range(0, 16);
             stall_length[stalled] = rng.range(20, 120);
             for (int p = 0; p < PORTS; p++) begin
-                reg_check(path_address(p, 3 * rng.range(0, 10) + round));
+                for (int h = 3 * rng.range(0, 10) + round; h < 32; h++) begin
+                    if (enabled[p][h]) begin
+                        reg_check(path_address(p, h));
+                        break;
+                    end
+                end
             end
             for (int e = 0; e < PORTS; e++) begin
                 for (int o = 0; o < next_out[e]; o++) begin
@@ -2397,12 +2491,31 @@ module tb_transport_switch;
             for (int p = 0; p < PORTS; p++) begin
                 for (int h = 0; h < 32; h++) begin
                     if (enabled[p][h] && model.partner_dedicated[p][h] > 0) begin
-                        send_packet(p, h, random_length(1));
+                        most = 2 * model.partner_dedicated[p][h];
+                        send_packet(p, h, random_length(rng.range(1, most > 17 ? 17 : most)));
                     end
                 end
             end
             wait_idle();
         end
+
+        // One path-table read on each port during back-to-back one-beat packets
+        all_ready(100);
+        for (int p = 0; p < PORTS; p++) begin
+            set_path(p, 0, 1, (p + 2) % PORTS, 31, 0, 1, 24);
+            grant_egress((p + 2) % PORTS, 0, 31, 200);
+        end
+        wait_cycles(30);
+        for (int p = 0; p < PORTS; p++) begin
+            for (int i = 0; i < 300; i++) begin
+                send_packet(p, 0, random_length(1));
+            end
+        end
+        wait_cycles(20);
+        for (int p = 0; p < PORTS; p++) begin
+            reg_check(path_address((p + 3) % PORTS, 0));
+        end
+        settle_and_check();
 
         // Clear every counter of every port
         for (int p = 0; p < PORTS; p++) begin
