@@ -1491,8 +1491,8 @@ module tb_transport_switch;
             grant_egress(egresses[k % 4], 0, 20 + k, 18);
         end
 
-        // A path that returns credits every cycle
-        set_path(4, 1, 1, 0, 30, 0, 1, 8);
+        // A path that returns credits every cycle, with more words than its credit loop takes
+        set_path(4, 1, 1, 0, 30, 0, 1, 24);
         grant_egress(0, 0, 30, 100);
         wait_cycles(30);
 
