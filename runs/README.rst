@@ -27,3 +27,4 @@ something.
    paths_setting
    placement_first_rtl
    placement_timing_fixed
+   bench_coverage_mutants

@@ -81,6 +81,10 @@ protocol models need Rumur (Debian package `rumur`).
 | `make bench` | the testbench runs through `signoff` |
 | `make flow` | synthesis, floorplan, power grid and placement to `build/flow/5_place.odb` |
 | `make model` | the two Murphi protocol models (outside CI, about four minutes) |
+| `make coverage` | line and branch coverage of the RTL by the bench, through `signoff` (about 6 minutes) |
+| `make mutants` | the mutants check through `signoff` (about 26 minutes on 2 cores) |
+| `make xcheck` | the four-state reset check in Icarus Verilog (`scripts/xcheck.sh`, seconds) |
+| `make xcheck-case` | shows the reset check failing on an undriven control output |
 
 `build/` holds every result. Each flow stage is redone when the content of
 its inputs changes.
