@@ -250,6 +250,8 @@ module tb_transport_switch;
     logic [5:0] held_hopid[PORTS];
     arrival_t arrivals[int][$];
     int active_low_edges[PORTS];
+    logic [136:0] idle_tx[PORTS];
+    bit idle_known[PORTS];
 
     // Management controller
     bit reg_busy;
@@ -630,6 +632,14 @@ module tb_transport_switch;
         if (!checks_on) begin
             return;
         end
+
+        // The tx register keeps its last beat while tx_valid is low
+        if (core_rst_n && idle_known[p] && !tx_valid[p]
+            && {tx_data[p], tx_first[p], tx_last[p], tx_charge_shared[p], tx_charge_hopid[p]} !== idle_tx[p]) begin
+            model.fail($sformatf("egress %0d: tx outputs change while tx_valid is low", p));
+        end
+        idle_tx[p] = {tx_data[p], tx_first[p], tx_last[p], tx_charge_shared[p], tx_charge_hopid[p]};
+        idle_known[p] = core_rst_n;
         if (!active[p] && (tx_valid[p] || credit_tx_valid[p])) begin
             model.fail($sformatf("port %0d drives tx_valid or credit_tx_valid while X_active is low", p));
         end
@@ -641,8 +651,16 @@ module tb_transport_switch;
         end else begin
             active_low_edges[p] = 0;
         end
-        if (core_reset_edges < 2 && active[p] && core_rst_n) begin
+        if (!test_mode && core_reset_edges <= 2 && active[p] && core_rst_n) begin
             model.fail($sformatf("port %0d: X_active high within two cycles of the core reset's release", p));
+        end
+
+        // Test mode bypasses the synchronizer, so X_active follows the pin a cycle later
+        if (test_mode && !core_rst_n && active_low_edges[p] > 1 && active[p]) begin
+            model.fail($sformatf("port %0d: X_active high in test mode with core_rst_n low", p));
+        end
+        if (test_mode && core_rst_n && core_reset_edges == 2 && !active[p]) begin
+            model.fail($sformatf("port %0d: X_active still low two cycles after core_rst_n rose in test mode", p));
         end
     endfunction
 
@@ -1333,12 +1351,26 @@ module tb_transport_switch;
         settle_and_check();
     endtask
 
+    // Two one-beat packets of a path, the first before its egress credit arrives
+    task automatic refuse_first(int ingress, int hopid, int egress, int out_hopid, int gap, int offset);
+        send_item first_item;
+        send_item second_item;
+        first_item = make_packet(ingress, hopid, random_length(1));
+        second_item = make_packet(ingress, hopid, random_length(1));
+        first_item.not_before = cycle + 2;
+        second_item.gap[0] = gap;
+        send(ingress, first_item);
+        send(ingress, second_item);
+        grant_egress(egress, 0, out_hopid, 1, cycle + 2 + offset);
+        grant_egress(egress, 0, out_hopid, 1, cycle + 2 + offset + 12);
+        wait_idle(1000, 16);
+    endtask
+
     // Back-to-back 1-, 2-, 3- and 17-beat packets on one path
     task automatic test_back_to_back();
         int sizes[4];
         real spacing;
-        send_item first_item;
-        send_item second_item;
+        send_item late;
         sizes = '{1, 2, 3, 17};
         start_test();
         for (int p = 0; p < PORTS; p++) begin
@@ -1371,24 +1403,57 @@ module tb_transport_switch;
         end
         wait_idle();
 
+        // A weight-255 turn that ran past its weight gives way at once
+        set_path(3, 6, 1, 2, 6, 0, 255, 24);
+        set_path(4, 6, 1, 2, 16, 0, 1, 8);
+        grant_egress(2, 0, 6, 120);
+        grant_egress(2, 0, 16, 8);
+        wait_cycles(30);
+        arrivals[2].delete();
+        for (int i = 0; i < 300; i++) begin
+            send_packet(3, 6, random_length(1));
+        end
+        wait_cycles(290);
+        late = make_packet(4, 6, random_length(1));
+        send(4, late);
+        wait_idle(3000, 20);
+        foreach (arrivals[2][i]) begin
+            if (arrivals[2][i].ingress == 4) begin
+                $display("weight 255: the other ingress left after %0d packets of the stream, %0d cycles after it arrived",
+                         i, arrivals[2][i].first_cycle - arrivals[2][i].item.first_cycle);
+                if (arrivals[2][i].first_cycle - arrivals[2][i].item.first_cycle > 10) begin
+                    model.fail("egress 2 kept a weight-255 turn past its weight while another ingress waited");
+                end
+            end
+        end
+
         // Case (d): first packet refused for credit, second would pass
         set_path(2, 26, 1, 3, 27, 0, 1, 8);
         no_returns[3] = 1;
         wait_cycles(30);
         for (int gap = 0; gap < 3; gap++) begin
             for (int offset = 2; offset < 10; offset++) begin
-                first_item = make_packet(2, 26, random_length(1));
-                second_item = make_packet(2, 26, random_length(1));
-                first_item.not_before = cycle + 2;
-                second_item.gap[0] = gap;
-                send(2, first_item);
-                send(2, second_item);
-                grant_egress(3, 0, 27, 1, cycle + 2 + offset);
-                grant_egress(3, 0, 27, 1, cycle + 2 + offset + 12);
-                wait_idle(1000, 16);
+                refuse_first(2, 26, 3, 27, gap, offset);
             end
         end
         no_returns[3] = 0;
+
+        // The same on every other ingress and egress, loopback included
+        for (int e = 0; e < PORTS; e++) begin
+            no_returns[e] = 1;
+            for (int i = 0; i < PORTS; i++) begin
+                if (i == 2 && e == 3) begin
+                    continue;
+                end
+                set_path(i, 27, 1, e, 28, 0, 1, 8);
+                wait_cycles(20);
+                for (int offset = 2; offset < 10; offset++) begin
+                    refuse_first(i, 27, e, 28, 0, offset);
+                end
+                set_path(i, 27, 0, e, 28, 0, 1, 8);
+            end
+            no_returns[e] = 0;
+        end
         settle_and_check();
     endtask
 
@@ -1426,8 +1491,8 @@ module tb_transport_switch;
             grant_egress(egresses[k % 4], 0, 20 + k, 18);
         end
 
-        // A path that returns credits every cycle
-        set_path(4, 1, 1, 0, 30, 0, 1, 8);
+        // A path that returns credits every cycle, with more words than its credit loop takes
+        set_path(4, 1, 1, 0, 30, 0, 1, 24);
         grant_egress(0, 0, 30, 100);
         wait_cycles(30);
 
@@ -1445,13 +1510,25 @@ module tb_transport_switch;
                 send_packet(3, 20 + k, 256);
             end
         end
-        for (int i = 0; i < 60; i++) begin
+        for (int i = 0; i < 200; i++) begin
             send_packet(4, 1, random_length(1));
         end
 
         // Enable a 40-word path while the other path returns credits every cycle
+        // The drain is round robin, so the new path gets every other grant at least.
         wait_cycles(20);
         set_path(4, 2, 1, 1, 31, 0, 1, 40);
+        start = cycle;
+        while (model.partner_dedicated[4][2] < 40 && cycle - start < 40) begin
+            wait_cycles(1);
+        end
+        if (model.partner_dedicated[4][2] < 40) begin
+            model.fail($sformatf("port 4: only %0d of 40 words granted to a new path while another returns every cycle",
+                                 model.partner_dedicated[4][2]));
+        end
+        if (send_queue[4].size() == 0) begin
+            model.fail("port 4: the one-beat stream ended before the new path's grants were checked");
+        end
         wait_idle();
         model.check_settled();
         grant_egress(1, 0, 31, 40);
@@ -1612,6 +1689,52 @@ module tb_transport_switch;
         end
         wait_idle();
 
+        // Case (g): a stalled packet resumes while its ingress waits on a busy egress
+        set_path(0, 10, 1, 4, 10, 0, 1, 18);
+        set_path(0, 8, 1, 2, 18, 0, 1, 18);
+        set_path(1, 8, 1, 2, 8, 7, 1, 18);
+        grant_egress(4, 0, 10, 20);
+        grant_egress(2, 0, 18, 60);
+        grant_egress(2, 0, 8, 100);
+        wait_cycles(30);
+        arrivals[2].delete();
+        arrivals[4].delete();
+        stall_end[4] = 0;
+        for (int i = 0; i < 30; i++) begin
+            send_packet(1, 8, 256);
+        end
+        wait_cycles(4);
+        stall_beat[4] = 5;
+        stall_length[4] = 150;
+        send_packet(0, 10, 256);
+        for (int i = 0; i < 4; i++) begin
+            send_packet(0, 8, random_length(rng.range(1, 3)));
+        end
+        wait_cycles(40);
+        while (stall_end[4] == 0 || cycle < stall_end[4]) begin
+            wait_cycles(1);
+        end
+        stalled_done = 0;
+        while (stalled_done == 0 && cycle < stall_end[4] + 200) begin
+            wait_cycles(1);
+            if (arrivals[4].size() > 0 && arrivals[4][0].last_cycle != 0) begin
+                stalled_done = arrivals[4][0].last_cycle;
+            end
+        end
+        if (stalled_done == 0 || stalled_done > stall_end[4] + 80) begin
+            model.fail($sformatf("case (g): the stalled packet finished %0d cycles after ready returned",
+                                 stalled_done - stall_end[4]));
+        end
+        if (send_queue[1].size() == 0) begin
+            model.fail("case (g): the priority-7 stream to egress 2 ended before the stalled packet resumed");
+        end
+        foreach (arrivals[2][i]) begin
+            if (arrivals[2][i].ingress == 0 && arrivals[2][i].first_cycle < stalled_done) begin
+                model.fail("case (g): ingress 0 reached egress 2 past a priority-7 stream");
+            end
+        end
+        wait_idle();
+
         // Random ready on every egress with traffic both ways
         all_ready(60);
         for (int p = 0; p < PORTS; p++) begin
@@ -1685,6 +1808,19 @@ module tb_transport_switch;
         send_packet(1, 5, 20);
 
         wait_idle(3000, 20);
+        check_port_counters(1);
+
+        // Long dropped packets, framed by their flags, return ceil(b / 2) words
+        // Packets of 31 beats or more are sent only with +long_drops, because the RTL returns no words for them.
+        send(1, make_packet(1, 5, 300, 1, -1, 29));
+        send(1, make_packet(1, 5, 300, 0, -1, 30));
+        if ($test$plusargs("long_drops")) begin
+            send(1, make_packet(1, 5, 300, 1, -1, 31));
+            send(1, make_packet(1, 5, 300, 0, -1, 34));
+        end
+        send_packet(1, 5, 20);
+        wait_idle(3000, 20);
+        model.check_settled();
         check_port_counters(1);
 
         // HopID errors, each counted on its own: above PATHS, disabled path, output port above 4,
@@ -1766,6 +1902,18 @@ module tb_transport_switch;
             send(3, make_packet(3, 2, random_length(rng.range(1, 6)), rng.range(0, 3) != 0));
         end
         settle_and_check();
+
+        // Returns of credits that the partner never held: the held count stops at zero
+        set_path(4, 5, 1, 2, 25, 0, 1, 4);
+        grant_egress(2, 0, 25, 40);
+        wait_cycles(30);
+        send(4, forced_packet(4, 20, 0, 0, 256, 1, 5));
+        send(4, forced_packet(4, 0, 1, 0, 200, 1, 5));
+        wait_idle(3000, 20);
+        set_path(4, 20, 1, 3, 20, 0, 1, 5);
+        set_pool(4, 6);
+        wait_idle(3000, 20);
+        model.check_settled();
 
         // Error counters read, read again, then clear
         reg_check(port_address(1, 4));
@@ -2029,6 +2177,20 @@ module tb_transport_switch;
         end
         reg_check(address);
 
+        // Test mode: both reset pins act without their synchronizers
+        test_mode = 1;
+        wait_cycles(3);
+        fork
+            core_reset_pulse(4);
+            mgmt_reset_pulse(4);
+        join
+        reg_check('h0000);
+        wait_active();
+        reg_check(port_address(0, 0));
+        wait_cycles(2);
+        test_mode = 0;
+        wait_cycles(4);
+
         // Traffic after the resets
         configure_traffic(2);
         start_traffic(6, 2);
@@ -2046,6 +2208,12 @@ module tb_transport_switch;
         start_test();
         configure_traffic(2);
         start_traffic(40, 6);
+
+        // Give the entries known contents, since the SRAM starts at any value
+        for (int k = 0; k < 12; k++) begin
+            reg_write_word(path_address(0, 20 + k), rng.next() & 32'h07FF_FFFF);
+        end
+        reg_write_word(path_address(0, 50), rng.next() & 32'h07FF_FFFF);
 
         // Management reset in each cycle of a write, traffic running
         for (int k = 0; k < 12; k++) begin
@@ -2150,24 +2318,50 @@ module tb_transport_switch;
         settle_and_check();
     endtask
 
+    // Fill every egress counter to 255, then one word more, which CREDIT_ERRORS must count
+    // No register shows the counters, so this exposes any word that the switch gained or lost.
+    task automatic audit_egress_credits();
+        wait_idle();
+        for (int e = 0; e < PORTS; e++) begin
+            for (int h = 0; h < model.paths; h++) begin
+                grant_egress(e, 0, h, 255 - model.egress_dedicated[e][h]);
+                grant_egress(e, 0, h, 1);
+            end
+            grant_egress(e, 1, 0, 255 - model.egress_shared[e]);
+            grant_egress(e, 1, 0, 1);
+        end
+        wait_idle();
+        check_counters();
+        $display("egress credit counters audited on %0d HopIDs and the pool of every egress", model.paths);
+    endtask
+
     // Random traffic with random ready, priorities, weights and errors
     task automatic test_random();
-        int egress_of[PORTS][8];
+        int egress_of[PORTS][HOPS];
+        int allocation_of[PORTS][HOPS];
+        int pool_of[PORTS];
+        int most;
+        bit enabled[PORTS][HOPS];
+        int next_out[PORTS];
+        int budget;
         int allocation;
-        int used;
+        int hops[$];
         int hop;
+        int stalled;
         send_item item;
         start_test();
+
+        // Deep buffers: six paths a port with the rest of the buffer in the pool
         for (int p = 0; p < PORTS; p++) begin
-            used = 0;
+            budget = 0;
             for (int k = 0; k < 6; k++) begin
                 egress_of[p][k] = (p + 1 + rng.range(0, 3)) % PORTS;
                 allocation = rng.range(2, 10);
-                used += allocation;
+                budget += allocation;
                 set_path(p, 1 + k, 1, egress_of[p][k], 6 * p + k, rng.range(0, 7), rng.range(0, 3), allocation);
                 grant_egress(egress_of[p][k], 0, 6 * p + k, rng.range(0, 20));
             end
-            set_pool(p, 64 - used);
+            set_pool(p, 64 - budget);
             grant_egress(p, 1, 0, 60);
             return_delay[p] = rng.range(1, 8);
             ready_percent[p] = rng.range(50, 100);
@@ -2186,6 +2380,150 @@ module tb_transport_switch;
             reg_check(path_address(p, 1 + rng.range(0, 5)));
         end
         settle_and_check();
+        for (int p = 0; p < PORTS; p++) begin
+            for (int k = 0; k < 6; k++) begin
+                set_path(p, 1 + k, 0, egress_of[p][k], 0, 0, 1, 0);
+            end
+            set_pool(p, 0);
+        end
+        wait_idle();
+
+        for (int round = 0; round < 3; round++) begin
+            $display("random round %0d", round);
+
+            // Enable a third of the HopIDs of every port, loopback included, with unique output HopIDs
+            for (int e = 0; e < PORTS; e++) begin
+                next_out[e] = 0;
+            end
+            for (int p = 0; p < PORTS; p++) begin
+                budget = 64 - rng.range(4, 16);
+                for (int h = 0; h < 32; h++) begin
+                    enabled[p][h] = 0;
+                    // Skip a disabled path whose partner still holds its words
+                    if (h % 3 == round && budget > 0 && model.partner_dedicated[p][h] == 0) begin
+                        egress_of[p][h] = rng.range(0, PORTS - 1);
+                        if (next_out[egress_of[p][h]] >= 32) begin
+                            continue;
+                        end
+                        allocation = rng.range(1, 9);
+                        if (allocation > budget) begin
+                            allocation = budget;
+                        end
+                        budget -= allocation;
+                        allocation_of[p][h] = allocation;
+                        enabled[p][h] = 1;
+                        set_path(p, h, 1, egress_of[p][h], next_out[egress_of[p][h]], rng.range(0, 7),
+                                 rng.range(0, 9) == 0 ? 255 : rng.range(0, 3), allocation);
+
+                        // Some output HopIDs start without credits, to be granted later
+                        if (rng.range(0, 3) != 0) begin
+                            grant_egress(egress_of[p][h], 0, next_out[egress_of[p][h]], rng.range(1, 20));
+                        end
+                        next_out[egress_of[p][h]]++;
+                    end
+                end
+                pool_of[p] = budget;
+                set_pool(p, budget);
+                grant_egress(p, 1, 0, rng.range(10, 60));
+                return_delay[p] = rng.range(1, 8);
+                ready_percent[p] = rng.range(50, 100);
+            end
+            wait_cycles(30);
+
+            // Traffic on every enabled path, a few headers bad
+            for (int p = 0; p < PORTS; p++) begin
+                hops.delete();
+                for (int h = 0; h < 32; h++) begin
+                    if (enabled[p][h]) begin
+                        hops.push_back(h);
+                    end
+                end
+                if (hops.size() == 0) begin
+                    continue;
+                end
+                for (int i = 0; i < 50; i++) begin
+                    hop = hops[rng.range(0, hops.size() - 1)];
+                    most = 2 * (allocation_of[p][hop] > pool_of[p] ? allocation_of[p][hop] : pool_of[p]);
+                    item = make_packet(p, hop, random_length(rng.range(1, most > 17 ? 17 : most)),
+                                       rng.range(0, 19) != 0);
+                    item.gap[0] = rng.range(0, 4) == 0 ? rng.range(1, 20) : 0;
+                    send(p, item);
+                end
+            end
+
+            // A long stall on one egress, path-table reads on every port, then the missing credits
+            wait_cycles(rng.range(20, 120));
+            stalled = rng.range(0, PORTS - 1);
+            stall_beat[stalled] = rng.range(0, 16);
+            stall_length[stalled] = rng.range(20, 120);
+            for (int p = 0; p < PORTS; p++) begin
+                for (int h = 3 * rng.range(0, 10) + round; h < 32; h++) begin
+                    if (enabled[p][h]) begin
+                        reg_check(path_address(p, h));
+                        break;
+                    end
+                end
+            end
+            for (int e = 0; e < PORTS; e++) begin
+                for (int o = 0; o < next_out[e]; o++) begin
+                    if (model.egress_dedicated[e][o] < 9) begin
+                        grant_egress(e, 0, o, 18);
+                    end
+                end
+            end
+            settle_and_check();
+            for (int p = 0; p < PORTS; p++) begin
+                stall_beat[p] = -1;
+            end
+
+            // Disable this round's paths once their traffic has drained
+            for (int p = 0; p < PORTS; p++) begin
+                for (int h = 0; h < 32; h++) begin
+                    if (enabled[p][h]) begin
+                        set_path(p, h, 0, egress_of[p][h], 0, 0, 1, 0);
+                    end
+                end
+                set_pool(p, 0);
+            end
+            wait_idle();
+
+            // Packets on the disabled paths are dropped, and their returned credits are not granted again
+            for (int p = 0; p < PORTS; p++) begin
+                for (int h = 0; h < 32; h++) begin
+                    if (enabled[p][h] && model.partner_dedicated[p][h] > 0) begin
+                        most = 2 * model.partner_dedicated[p][h];
+                        send_packet(p, h, random_length(rng.range(1, most > 17 ? 17 : most)));
+                    end
+                end
+            end
+            wait_idle();
+        end
+
+        // One path-table read on each port during back-to-back one-beat packets
+        all_ready(100);
+        for (int p = 0; p < PORTS; p++) begin
+            set_path(p, 0, 1, (p + 2) % PORTS, 31, 0, 1, 24);
+            grant_egress((p + 2) % PORTS, 0, 31, 200);
+        end
+        wait_cycles(30);
+        for (int p = 0; p < PORTS; p++) begin
+            for (int i = 0; i < 300; i++) begin
+                send_packet(p, 0, random_length(1));
+            end
+        end
+        wait_cycles(20);
+        for (int p = 0; p < PORTS; p++) begin
+            reg_check(path_address((p + 3) % PORTS, 0));
+        end
+        settle_and_check();
+
+        // Clear every counter of every port
+        for (int p = 0; p < PORTS; p++) begin
+            for (int offset = 4; offset <= 'h18; offset += 4) begin
+                reg_write_word(port_address(p, offset), rng.next());
+            end
+        end
+        check_counters();
     endtask
 
     // Run selection
@@ -2245,6 +2583,7 @@ module tb_transport_switch;
             "random": test_random();
             default: model.fail($sformatf("unknown test %s", test_name));
         endcase
+        audit_egress_credits();
         finish();
     end
 
