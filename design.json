@@ -60,7 +60,7 @@
       "+test=backtoback",
       "+test=credits",
       "+test=stalls",
-      "+test=errors",
+      "+test=errors +long_drops",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_mgmt",

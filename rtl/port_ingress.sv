@@ -215,7 +215,7 @@ module port_ingress #(
     logic       frame_counted;
     logic [4:0] frame_remaining;
     logic       frame_error_seen;
-    logic [4:0] drop_beats;
+    logic [7:0] drop_beats;
     logic       drop_shared;
     logic [5:0] drop_hop;
 
@@ -279,25 +279,25 @@ module port_ingress #(
                 frame_counted    <= 1'b1;
                 frame_remaining  <= header_beats - 5'd1;
                 frame_error_seen <= framing_error;
-                drop_beats       <= 5'd1;
+                drop_beats       <= 8'd1;
                 drop_shared      <= s1_shared;
                 drop_hop         <= s1_hop;
             end else if (flagged_start) begin
                 frame_open       <= !s1_last;
                 frame_counted    <= 1'b0;
                 frame_error_seen <= 1'b0;
-                drop_beats       <= 5'd1;
+                drop_beats       <= 8'd1;
                 drop_shared      <= s1_shared;
                 drop_hop         <= s1_hop;
             end else if (continue_counted) begin
                 frame_open       <= frame_remaining != 5'd1;
                 frame_remaining  <= frame_remaining - 5'd1;
                 frame_error_seen <= frame_error_seen || framing_error;
-                drop_beats       <= drop_beats + 5'd1;
+                drop_beats       <= drop_beats + 8'd1;
             end else if (continue_dropped) begin
                 frame_open <= !s1_last;
-                if (drop_beats != 5'd31) begin
-                    drop_beats <= drop_beats + 5'd1;
+                if (drop_beats != 8'd255) begin
+                    drop_beats <= drop_beats + 8'd1;
                 end
             end
         end
@@ -313,7 +313,7 @@ module port_ingress #(
     logic       natural_valid;
     logic       natural_shared;
     logic [5:0] natural_hop;
-    logic [4:0] natural_beats;
+    logic [7:0] natural_beats;
     logic       counted_dropped;
 
     always_ff @(posedge clk) begin
@@ -328,12 +328,12 @@ module port_ingress #(
         natural_valid  = 1'b0;
         natural_shared = drop_shared;
         natural_hop    = drop_hop;
-        natural_beats  = drop_beats + 5'd1;
+        natural_beats  = drop_beats + 8'd1;
         if ((flagged_start && s1_last) || (counted_start && header_beats == 5'd1 && !(hop_ok && charge_ok))) begin
             natural_valid  = 1'b1;
             natural_shared = s1_shared;
             natural_hop    = s1_hop;
-            natural_beats  = 5'd1;
+            natural_beats  = 8'd1;
         end else if ((continue_dropped && s1_last) || (continue_counted && frame_remaining == 5'd1 && counted_dropped)) begin
             natural_valid = 1'b1;
         end
@@ -494,15 +494,15 @@ module port_ingress #(
     logic       natural_valid_q;
     logic       natural_shared_q;
     logic [5:0] natural_hop_q;
-    logic [4:0] natural_beats_q;
+    logic [7:0] natural_beats_q;
     logic       drop_return_valid;
     logic       drop_return_shared;
     logic [5:0] drop_return_hop;
-    logic [3:0] drop_return_words;
+    logic [7:0] drop_return_words;
     logic       merged_valid;
     logic       merged_shared;
     logic [5:0] merged_hop;
-    logic [4:0] merged_beats;
+    logic [7:0] merged_beats;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -534,7 +534,7 @@ module port_ingress #(
             merged_valid  = 1'b1;
             merged_shared = d2_drop_start ? d2_shared : d2_drop_shared;
             merged_hop    = d2_drop_start ? d2_charge_hop : d2_drop_hop;
-            merged_beats  = d2_drop_start ? d2_beats : d2_drop_beats;
+            merged_beats  = 8'(d2_drop_start ? d2_beats : d2_drop_beats);
         end
     end
 
@@ -548,7 +548,7 @@ module port_ingress #(
             drop_return_valid  <= merged_valid && (merged_shared || 32'(merged_hop) < PATHS);
             drop_return_shared <= merged_shared;
             drop_return_hop    <= merged_hop;
-            drop_return_words  <= 4'((6'(merged_beats) + 6'd1) >> 1);
+            drop_return_words  <= 8'((9'(merged_beats) + 9'd1) >> 1);
         end
     end
 
@@ -1260,8 +1260,8 @@ module port_ingress #(
     assign first_path = leave_valid && !leave_shared && 32'(leave_hop) < PATHS;
     assign second_path = drop_return_valid ? !drop_return_shared : (drain_valid && !select_pool);
     assign second_index = drop_return_valid ? drop_return_hop : select_index[5:0];
-    assign second_delta = drop_return_valid ? -8'(drop_return_words) : 8'(drain_count);
-    assign pool_return = ((drop_return_valid && drop_return_shared) ? 8'(drop_return_words) : 8'd0)
+    assign second_delta = drop_return_valid ? -drop_return_words : 8'(drain_count);
+    assign pool_return = ((drop_return_valid && drop_return_shared) ? drop_return_words : 8'd0)
                        + ((leave_valid && leave_shared) ? 8'(leave_words) : 8'd0);
 
     always_ff @(posedge clk) begin

@@ -1811,7 +1811,7 @@ module tb_transport_switch;
         check_port_counters(1);
 
         // Long dropped packets, framed by their flags, return ceil(b / 2) words
-        // Packets of 31 beats or more are sent only with +long_drops, because the RTL returns no words for them.
+        // Packets of 31 beats or more are sent with +long_drops, which the errors run sets.
         send(1, make_packet(1, 5, 300, 1, -1, 29));
         send(1, make_packet(1, 5, 300, 0, -1, 30));
         if ($test$plusargs("long_drops")) begin
