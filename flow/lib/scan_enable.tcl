@@ -30,7 +30,7 @@ set flops [lmap item [lsort -index 1 -integer [lsort -index 0 -integer $keyed]] 
 proc drive_group {name master input loads pin} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     if {$input ne ""} {
         [$buffer findITerm A] connect $input
     }
