@@ -8,11 +8,11 @@ CONFIG := signoff/transport_switch.toml
 all: flow
 
 # Run what CI runs
-test: bench ci-flow early floorplan-check
+test: bench xcheck xcheck-case ci-flow early floorplan-check
 
 # Check the RTL and the testbench
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Measure coverage of the RTL by the bench
 coverage:
