@@ -31,7 +31,7 @@ proc attach_clock_pins {detached} {
         set inst [$block findInst $name]
         set iterm [$inst findITerm $pin]
         set net [$block findNet $net_name]
-        lassign [$inst getLocation] x y
+        lassign [$iterm getAvgXY] - x y
         set best $net
         set best_distance inf
         set leaves [tree_leaves $net]
@@ -41,7 +41,7 @@ proc attach_clock_pins {detached} {
         foreach leaf $leaves {
             set driver [$leaf getFirstOutput]
             if {$driver eq "NULL"} continue
-            lassign [[$driver getInst] getLocation] leaf_x leaf_y
+            lassign [$driver getAvgXY] - leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$distance < $best_distance} {
                 set best $leaf

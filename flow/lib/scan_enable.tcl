@@ -24,7 +24,7 @@ foreach inst $flops {
     set row [expr {int(($y - [$core yMin]) / $band)}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
 }
-set flops [lmap item [lsort -index 1 -integer [lsort -index 0 -integer $keyed]] {lindex $item 2}]
+set flops [lmap item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $item 2}]
 
 # Place a buffer at the centre of its loads and drive them from a new net
 proc drive_group {name master input loads pin} {

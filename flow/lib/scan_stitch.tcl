@@ -59,7 +59,7 @@ proc serpentine {insts core band} {
         set along [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $along $inst]
     }
-    return [lmap item [lsort -index 1 -integer [lsort -index 0 -integer $keyed]] {lindex $item 2}]
+    return [lmap item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $item 2}]
 }
 set head [serpentine $head $core $band]
 set body [serpentine $body $core $band]
