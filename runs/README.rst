@@ -16,10 +16,16 @@ Run   Design                       Stage       WNS (ps)   TNS (ns) Hold Overflow
 2     first RTL, PATHS 48          detailed    -5,136     -3,781   --   --       --  28,098      56.0 / 65 %
 3     first RTL, PATHS 32          detailed    -3,275     -2,464   --   --       --  22,281      56.0 / 63 %
 4     27c834b, PATHS 32            detailed    +17.6      0        --   --       --  23,360      56.0 / 61 %
+5     d72fec9, PATHS 32            detailed    0.0        0        --   --       --  23,631      56.0 / 61 %
+5     d72fec9, PATHS 32            clock tree  -14.4      -0.01    +3.2 --       --  24,978      56.0 / 64 %
+5     d72fec9, PATHS 32            global      stopped    --       --   1.23 M   --  --          --
 ===== ============================ =========== ========== ======== ==== ======== === =========== ===============
 
 Utilization is given at the floorplan (on the netlist after the scan swap)
-and after placement. The records below explain the runs that decided
+and after placement. From run 5 on, the clock tree row has propagated
+clocks, and its hold column is the worst hold slack at FF in func (shift:
++9.7 ps). Run 5's global route was stopped in its overflow iterations, and
+its overflow is that of a single routing pass without them. The records below explain the runs that decided
 something.
 
 .. toctree::
@@ -28,3 +34,5 @@ something.
    placement_first_rtl
    placement_timing_fixed
    bench_coverage_mutants
+   clock_tree
+   global_route_scan_order

@@ -1,0 +1,71 @@
+Global route and the scan order
+===============================
+
+Run 5 (RTL of commit d72fec9, flow of 1e34759, 8 threads) reached global
+route after the clock tree (see the clock tree record) with setup at SS of
+-14.4 ps and hold of +3.2 ps in func and +9.7 ps in shift. Global route
+did not converge, so it was stopped before detailed routing.
+
+What the router reported
+------------------------
+
+The stage's own run spent 30 minutes in the router's overflow iterations and
+had reached the seventh of fifty, each slower than the last, when it was
+stopped. Two side runs from the same tree database, one with the flow's layer
+adjustments and one with lower ones (0.3 on M2 and M3, 0.2 on M4 and M5, 0.1
+above), both needed a second round of iterations after ten and were stopped
+too. A third side run routed once with no overflow iterations, to give the
+demand on each layer:
+
+::
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              737354        385615           52.30%             1 /  2 / 63
+   M3             1076367       1903140          176.81%             0 / 45 / 980101
+   M4             1082419        455474           42.08%             3 /  1 / 148
+   M5             1126476       1103562           97.97%             0 / 13 / 177344
+   M6              997594        162659           16.31%             2 /  1 / 34
+   M7             1010268        844573           83.60%             0 / 13 / 75585
+   Total          6030478       4855023           80.51%             6 / 75 / 1233275
+
+The vertical layers carried four times the demand of the horizontal ones.
+Summed over every signal net of the tree database, the bounding boxes were
+2.13 M um tall and 0.45 M um wide, and 1.50 M um of the height came from nets
+more than 50 um tall. Those were almost all scan flop outputs with three to
+six loads, 60 to 120 um tall and about 1 um wide, and the buffers that
+placement's repair had put on them. The vertical overflow covered the whole
+core outside the memories (overflow by 19 um square, first 10,000 markers of
+the report, north at the top):
+
+::
+
+       0     0     0     0     0     0     0     0     0     0     0     0
+       0     2    38   167    81     6    62   463   221    50    18     0
+       0    18   242  1151   473    31   678  1225   946   270    72     0
+       0    99   735  1750  1757   647  1332  2156  1869  1002   739   205
+       0   159  1284  2428  2492  1388  1686  2628  1745  1654   807   258
+       3   319  1208  2340  3145  1375  2599  3963  1930  1793   993   575
+      54   602  1511  2149  3080  1802  2447  4323  2257  1930   424   251
+      12   534   966  2078  2545  1829  2223  3200  2381  1720   480   732
+       0   118   943  2278  2345  1603  2420  3746  2089  1267   414   679
+       0     9   597  1799  1151  1007  1424  2890  1478    27    16   252
+       0     1   139   704   646   511   726  1860   391     1     0    17
+       0     0     0    10     2     0     2   130     3     0     0     0
+
+Cause and fix
+-------------
+
+The scan stitch orders flops along a serpentine of 16 horizontal bands, one
+band a chain. It sorted by band first and by position along the band last,
+and Tcl's sort is stable, so the flops came out ordered by position alone.
+Every scan connection then jumped between bands, and global placement, which
+sees the scan wires, pulled connected flops into tall columns. The scan
+enable groups used the same sort. Commit f1a50ba sorts by position first and
+by band last, so each chain runs along its own band.
+
+Run 6 takes the fix, with the RTL of main at that commit, from synthesis on.
+
+Not run in run 5: detailed routing, fill, GDS, extraction and a full
+sign-off run, and the layer RC fit and stage margins, which need a routed
+block.

@@ -9,7 +9,7 @@ egress is free and their credits cover them, and are otherwise queued per
 path. It is built for ASAP7 at 1.06 GHz (943 ps) at the slow corner (SS,
 0.63 V, 100 C), with full scan in 16 chains and clock gating throughout.
 
-![Placed block](runs/images/placed.png)
+![Block after the clock tree, run 5](runs/images/cts_run5.png)
 
 The specification is in `doc/` (start with `doc/specification.rst`, the pins
 and registers are in `doc/interface.rst`, and the review findings in
@@ -17,52 +17,64 @@ and registers are in `doc/interface.rst`, and the review findings in
 
 ## Targets and results
 
-Commit `27c834b` is the RTL of run 4 in `runs/`; `2d23154` added two bench fixes after it, and `cc35062` to `c6adc99` changed the RTL again, measured by synthesis and the bench only.
+Run 5 in `runs/` took the RTL of commit `d72fec9` through the clock tree; its
+global route was stopped (see below). The RTL has changed since, in the
+bench fixes of `cc35062` to `c6adc99` and the drop-credit fix of `944fc33`,
+and those commits are measured by synthesis and the bench only, until run 6
+reaches placement.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, placed (scan flops, clock gates, 5% OCV, 30 ps uncertainty, ideal clocks) | WNS no worse than -47 ps | +17.6 ps worst slack, TNS 0 | flow run 4, `27c834b` |
-| Setup and hold, routed, both modes, SS and FF | no negative slack | not measured: no clock tree or routing yet | |
-| Sustained throughput, 17-beat packets, all ports loaded | at most 17 cycles | 17 | bench `workload`, `c6adc99` |
-| Cut-through latency without contention | at most 8 cycles | 7 | bench `latency`, `c6adc99` |
+| Setup at SS, placed (scan flops, clock gates, 5% OCV, 30 ps uncertainty, ideal clocks) | WNS no worse than -47 ps | 0.0 ps worst slack, TNS 0 | flow run 5, `d72fec9` |
+| Setup and hold at the clock tree (propagated clocks, estimated wires) | no negative slack | setup -14.4 ps (TNS -0.01 ns) at SS; hold +3.2 ps at FF in func, +9.7 ps in shift | flow run 5, `d72fec9` |
+| Setup and hold, routed, both modes, SS and FF | no negative slack | not measured: global route did not converge | flow run 5 |
+| Sustained throughput, 17-beat packets, all ports loaded | at most 17 cycles | 17 | bench `workload`, `944fc33` |
+| Cut-through latency without contention | at most 8 cycles | 7 | bench `latency`, `944fc33` |
 | Size | about 50,000 cells | 143,255 cells (154,773 with synthesis buffers), 24,968 flops at `PATHS` 32 | flow synthesis, `c6adc99` |
-| Starting utilization, after the scan swap | 56% | 56.0% (20,722 um2 of cells, 8,219 um2 of SRAM) | flow run 4 floorplan, `27c834b` |
-| Aspect ratio | 1.2:1 at most | 1.005 (core 227.88 x 226.80 um) | flow run 4 floorplan, `27c834b` |
-| SLVT share | at most 35% | 1.6% (LVT 94.0%, RVT 4.3%) | flow run 4 placement, `27c834b` |
-| Static IR drop | 3% per rail | 6.7% VDD, 6.9% VSS, planning estimate on an earlier placement, not met | flow run 2 |
-| Scan | 16 chains, balanced | 16 chains of 1,482 and 1,483 flops, one lockup latch | CI floorplan check, `e52c44c` |
-| Port budgets, uncertainty, derates in the SDC | the limits | pass (`signoff run --early`: sdc, constrained, exceptions) | CI, `2d23154` |
+| Starting utilization, after the scan swap | 56% | 56.0% (20,849 um2 of cells, 8,219 um2 of SRAM) | flow run 5 floorplan, `d72fec9` |
+| Aspect ratio | 1.2:1 at most | 1.009 (core 228.85 x 226.80 um) | flow run 5 floorplan, `d72fec9` |
+| SLVT share | at most 35% | 2.7% of 176,152 cells (LVT 88.6%, RVT 8.7%) | `make vt-share` on the clock tree, run 5 |
+| Clock skew at port registers | 5% of the period (47.2 ps) from the mean | 34.5 ps at SS, 26.0 ps at FF (core_clk, 1,536 registers, estimated wires) | `make clock-report` on the clock tree, run 5 |
+| Static IR drop | 3% per rail | not measured on this grid; an earlier planning estimate gave 6.7% VDD and 6.9% VSS | flow run 2 |
+| Scan | 16 chains, balanced, shift through every chain | 16 chains of 1,518 and 1,519 flops, one lockup latch; every bit shifted out after its chain length | `make scan-shift` on placement, run 5 |
+| Port budgets, uncertainty, derates in the SDC | the limits | pass (`signoff run --early`: sdc, constrained, exceptions) | CI, `f2176fb` |
+| No control output unknown after reset (Icarus, four-state) | none | none of 36 | `make xcheck`, CI, `f2176fb` |
 | Layer RC fit and stage margins | 5% total, 10% a layer; 95% of 1,000 endpoints | not measured: no routed block yet | |
-| Testbench | every run passes | 12 of 12 runs pass | bench, `c6adc99` |
+| Testbench | every run passes | 12 of 12 runs pass | bench, `944fc33` |
+| Coverage | 90% of lines and of branches | 100% of lines (1,111), 99.6% of branches (479 of 481) | CI, `f2176fb` |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 23 of 30 (76.7%, listed in `signoff/pending`), 15 of 20 (75%) | CI, `f2176fb` |
 
 ## Closed and open
 
-The block is not signed off. What is closed: the specification and
-interface, the review table, the two protocol models (no error at the sizes
-in `model/README.rst`), the RTL at full size with `PATHS` 32, the testbench
-with its reference model, the constraints of both modes, and the flow through
-detailed placement, where setup at SS closes with the scan flops in.
+The block is not signed off, and the RTL is not frozen. What is closed: the
+specification and interface, the review table, the two protocol models (no
+error at the sizes in `model/README.rst`), the RTL at full size with `PATHS`
+32, the testbench with its reference model, coverage, the four-state reset
+check, the constraints of both modes, and the flow through the clock tree.
+The flow's later stages (global and detailed route, fill, GDS and the timing
+ECO) are written, but only global route has been run.
 
 What is open:
 
+- Routing. Run 5's global route overflowed on the vertical layers (M3 at
+  177% of its tracks), because the scan stitch ordered flops by position
+  alone and every scan connection crossed the block's rows
+  (`runs/global_route_scan_order.rst`). Commit `f1a50ba` fixes the order,
+  and run 6 takes it from synthesis. Until a routed block exists, the full
+  `signoff run`, the layer RC fit, the stage margins, IR drop and RTL
+  freeze (with the outline derived from its netlist) remain open.
 - Size. The RTL is about three times the planned 50,000 cells at the lowest
   accepted `PATHS`. The lever is the register count (per-path attributes that
   duplicate the path table, per-word state in flops), not `PATHS`
   (`runs/paths_setting.rst`).
+- Mutants. Seven mutants of the all-module draw survive the bench
+  (`runs/bench_coverage_mutants.rst`), so that check stands in
+  `signoff/pending`.
 - A path-table access during uninterrupted one-beat packets whose HopID
   changes from each packet to the next waits for the traffic to pause once
   one lookup has been displaced, because a second displacement would pass the
   8-cycle latency limit (`doc/interface.rst`, Register port). One-beat
   packets of one path never delay an access.
-- Mutants and coverage are not yet in CI. The bench passes whole from
-  `c6adc99` on, so mutants can be added.
-- The planned IR drop is over the 3% limit; the next step is M5 straps at
-  half the pitch.
-- Clock tree, routing, GDS, the layer RC fit, the stage margins and a full
-  `signoff run` have not been run. The commit after run 4 (`2d23154`) changed
-  two RTL files and has been taken through global placement only, in CI.
-  The RTL changes from `cc35062` to `c6adc99` have not been placed, so their
-  timing is not yet measured.
 - Software can't read the credits still held for a path, so it must wait for
   traffic to drain before reusing a disabled path's words (`doc/interface.rst`,
   Credits).
@@ -70,7 +82,7 @@ What is open:
 ## Tools
 
 The repository needs the installed tools only: Yosys (with `read_slang`),
-OpenROAD, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
+OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
 under `$FLOW_HOME/platforms/asap7`, and the sign-off command `signoff`, which
 is the project's sign-off. Only its `SIGNOFF PASS` counts as signed off. The
 protocol models need Rumur (Debian package `rumur`).
@@ -79,14 +91,17 @@ protocol models need Rumur (Debian package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): lock, design and bench checks by `signoff`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make bench` | the testbench runs through `signoff` |
-| `make flow` | synthesis, floorplan, power grid and placement to `build/flow/5_place.odb` |
+| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants by `signoff`, the four-state reset check and its failing case, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check (about 25 minutes) |
+| `make bench` | the `signoff` checks of CI's first step |
+| `make flow` | the whole flow to `build/flow/9_final.gds`: synthesis, floorplan, power grid, placement with scan, clock tree, scan shift hold, global and detailed route, fill, and GDS (threads by `FLOW_THREADS`, 8 for the recorded runs) |
+| `make place`, `make cts`, `make global-route`, `make detail-route` | the flow up to that stage |
+| `make signoff` | `make flow`, then the whole `signoff run`, then `make own-checks` |
+| `make own-checks` | the project's own checks on the final block: scan shift through every chain, clock skew and insertion at port registers and memories, SLVT share, layer RC fit against OpenRCX, and stage margins (`scripts/checks.mk`; each has a `-case` target that shows it failing on a bad input) |
 | `make model` | the two Murphi protocol models (outside CI, about four minutes) |
-| `make coverage` | line and branch coverage of the RTL by the bench, through `signoff` (about 6 minutes) |
-| `make mutants` | the mutants check through `signoff` (about 26 minutes on 2 cores) |
+| `make coverage` | line and branch coverage of the RTL by the bench, through `signoff` (about 5 minutes) |
+| `make mutants` | the mutants check through `signoff` (about 10 minutes) |
 | `make xcheck` | the four-state reset check in Icarus Verilog (`scripts/xcheck.sh`, seconds) |
 | `make xcheck-case` | shows the reset check failing on an undriven control output |
 
 `build/` holds every result. Each flow stage is redone when the content of
-its inputs changes.
+its inputs, its settings, the tool versions or the thread count change.
