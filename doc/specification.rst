@@ -232,3 +232,16 @@ In shift mode both clocks run at 100 MHz from the tester, ``scan_en`` and
 enable. There are 16 balanced scan chains, stitched by placement. The
 management-domain flops head one chain behind a lockup latch (``DLLx1``), and
 no chain ends on a synchronizer's first stage.
+
+Each chain runs along one of 16 horizontal bands of the core, in a
+serpentine, so that a scan connection joins neighbouring flops.
+
+The clock tree is built from the two clock ports with LVT buffers alone, and
+its sinks are the clock gates and the ungated flops. A gate drives its
+registers directly, with no tree of its own, so a gate is clocked only its
+own delay (about 45 ps at SS) ahead of the flops behind it, and its enable
+keeps nearly a whole period. A gate with more than 32 registers is split over
+copies of itself by placement, and each gate is sized by its load (``ICGx2``
+up to 8 registers, ``ICGx3`` up to 16, ``ICGx5`` up to 32). The memories are
+clocked from the register leaf of ``core_clk`` nearest their clock pin, so
+that they are timed like flops rather than on an early tree of their own.

@@ -171,10 +171,11 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# Refuse a routed database, whose wires the sign-off routing check holds to the layers
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high [$net getName] }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend high "[$net getName] (routed: this check reads placed databases only)"
+        break
     }
 }
 check layers [expr {[llength $high] == 0 && $top_signal eq "M7"}] "signals on $kit(signal_layers), supply pins on $power(pin_layer)[expr {[llength $high] ? ", not [lrange $high 0 3]" : ""}]"
