@@ -226,6 +226,7 @@ module tb_transport_switch;
     int last_charge_kind[PORTS][HOPS];
     longint grant_seen[PORTS][HOPS];
     int race_cover;
+    int drain_watch[PORTS];
 
     // tx partners
     packet receiving[PORTS];
@@ -354,6 +355,12 @@ module tb_transport_switch;
             if (credit_tx_shared[p]) begin
                 model.partner_shared[p] += int'(credit_tx_count[p]);
             end else begin
+                // A watched path is owed alongside one other counter only, so it takes every other grant
+                if (int'(credit_tx_hopid[p]) == drain_watch[p] && grant_seen[p][credit_tx_hopid[p]] >= 0
+                    && cycle - grant_seen[p][credit_tx_hopid[p]] > 2) begin
+                    model.fail($sformatf("port %0d: path %0d granted %0d cycles after its last grant, with one other counter owed",
+                                         p, drain_watch[p], cycle - grant_seen[p][credit_tx_hopid[p]]));
+                end
                 model.partner_dedicated[p][credit_tx_hopid[p]] += int'(credit_tx_count[p]);
                 grant_seen[p][credit_tx_hopid[p]] = cycle;
             end
@@ -1036,6 +1043,15 @@ module tb_transport_switch;
         mgmt_rst_n = 1;
     endtask
 
+    // Drain, then a core reset, so that the next case starts from empty credit counts
+    task automatic restart_core();
+        wait_idle();
+        model.check_settled();
+        check_counters();
+        core_reset_pulse(6);
+        wait_active();
+    endtask
+
     // Read ID and learn PATHS
     task automatic read_id();
         logic [31:0] data;
@@ -1467,6 +1483,79 @@ module tb_transport_switch;
         egresses = '{0, 1, 2, 4};
         start_test();
 
+        // Case (a) on every port, four paths of 16 words with pool 0 and no egress credits, then credits
+        // Every packet has one or two beats, so each of the 64 buffer words ends a packet.
+        for (int p = 0; p < PORTS; p++) begin
+            for (int k = 0; k < 4; k++) begin
+                set_path(p, 10 + k, 1, (p + 4) % PORTS, 10 + k, 0, 1, 16);
+            end
+        end
+        wait_cycles(30);
+        for (int p = 0; p < PORTS; p++) begin
+            for (int k = 0; k < 4; k++) begin
+                send_packet(p, 10 + k, random_length(1));
+                for (int i = 0; i < 15; i++) begin
+                    send_packet(p, 10 + k, random_length(2));
+                end
+            end
+        end
+        start = cycle;
+        for (int p = 0; p < PORTS; p++) begin
+            while (send_queue[p].size() > 0 || sending[p] != null) begin
+                wait_cycles(1);
+                if (cycle - start > 2000) begin
+                    model.fail($sformatf("case (a): port %0d ran out of credits with the buffer allocated", p));
+                    finish();
+                end
+            end
+        end
+        wait_cycles(60);
+        for (int p = 0; p < PORTS; p++) begin
+            if (arrivals[(p + 4) % PORTS].size() != 0) begin
+                model.fail($sformatf("case (a): egress %0d sent without credits", (p + 4) % PORTS));
+            end
+            for (int k = 0; k < 4; k++) begin
+                grant_egress((p + 4) % PORTS, 0, 10 + k, 16);
+            end
+        end
+        restart_core();
+
+        // Round robin drain while another path returns a word every cycle
+        // Path 17 is disabled with a word returned to it, which must not take a turn.
+        for (int p = 0; p < PORTS; p++) begin
+            set_path(p, 17, 1, (p + 1) % PORTS, 17, 0, 1, 4);
+        end
+        wait_cycles(20);
+        for (int p = 0; p < PORTS; p++) begin
+            set_path(p, 17, 0, (p + 1) % PORTS, 17, 0, 1, 4);
+            send_packet(p, 17, random_length(1));
+            set_path(p, 1, 1, (p + 1) % PORTS, 30, 0, 1, 24);
+            grant_egress((p + 1) % PORTS, 0, 30, 200);
+        end
+        wait_cycles(30);
+        for (int p = 0; p < PORTS; p++) begin
+            for (int i = 0; i < 120; i++) begin
+                send_packet(p, 1, random_length(1));
+            end
+            wait_cycles(40);
+            drain_watch[p] = 2;
+            grant_seen[p][2] = -1;
+            set_path(p, 2, 1, (p + 1) % PORTS, 29, 0, 1, 36);
+            start = cycle;
+            while (model.partner_dedicated[p][2] < 36 && cycle - start < 40) begin
+                wait_cycles(1);
+            end
+            drain_watch[p] = -1;
+            if (model.partner_dedicated[p][2] < 36) begin
+                model.fail($sformatf("port %0d: only %0d of 36 words granted to a new path while another returns every cycle",
+                                     p, model.partner_dedicated[p][2]));
+            end
+            if (send_queue[p].size() == 0) begin
+                model.fail($sformatf("port %0d: the one-beat stream ended before the new path's grants were checked", p));
+            end
+        end
+        restart_core();
+
         // Exact credits both ways: one word for each one-beat packet
         set_path(0, 2, 1, 1, 3, 0, 1, 1);
         grant_egress(1, 0, 3, 1);
@@ -1539,32 +1628,6 @@ module tb_transport_switch;
         if (race_cover == 0) begin
             model.fail("no packet was charged to the pool right after a dedicated send on a returned credit");
         end
-
-        // Case (a): four paths of 16 words, pool 0, no egress credits, then credits
-        set_path(0, 2, 0, 1, 3, 0, 1, 1);
-        for (int k = 0; k < 4; k++) begin
-            set_path(0, 10 + k, 1, 4, 10 + k, 0, 1, 16);
-        end
-        wait_cycles(30);
-        for (int k = 0; k < 4; k++) begin
-            send_packet(0, 10 + k, random_length(1));
-            for (int i = 0; i < 15; i++) begin
-                send_packet(0, 10 + k, random_length(2));
-            end
-        end
-        start = cycle;
-        while (send_queue[0].size() > 0 || sending[0] != null) begin
-            wait_cycles(1);
-            if (cycle - start > 2000) begin
-                model.fail("case (a): the sender ran out of credits with the buffer allocated");
-                finish();
-            end
-        end
-        wait_cycles(60);
-        for (int k = 0; k < 4; k++) begin
-            grant_egress(4, 0, 10 + k, 16);
-        end
-        wait_idle();
 
         // Finding 7: a credit-starved priority-7 path does not block another path
         set_path(2, 14, 1, 3, 14, 7, 1, 4);
@@ -2562,6 +2625,7 @@ module tb_transport_switch;
             stall_left[p] = 0;
             held_valid[p] = 0;
             active_low_edges[p] = 0;
+            drain_watch[p] = -1;
             for (int h = 0; h < HOPS; h++) begin
                 last_charge_kind[p][h] = 0;
                 grant_seen[p][h] = -1;
