@@ -1249,7 +1249,79 @@ module tb_transport_switch;
         int count;
         string order;
         real spacing;
+        longint start;
         start_test();
+
+        // A buffered packet and new packets of equal priority take turns at their ingress
+        // Path 29's packet waits passed over until its credit arrives, while path 17 streams
+        // two-beat packets through back to back. A tie that always went to the new packet would
+        // hold path 29 back until the stream ends, about 50 cycles after the credit.
+        for (int i = 0; i < PORTS; i++) begin
+            set_path(i, 29, 1, (i + 1) % PORTS, 16, 7, 1, 1);
+            set_path(i, 17, 1, (i + 2) % PORTS, 17, 7, 1, 24);
+            grant_egress((i + 2) % PORTS, 0, 17, 200);
+            wait_cycles(30);
+            arrivals[(i + 1) % PORTS].delete();
+            send_packet(i, 29, random_length(1));
+            wait_cycles(40);
+            for (int k = 0; k < 40; k++) begin
+                send_packet(i, 17, random_length(2));
+            end
+            wait_cycles(30);
+            grant_egress((i + 1) % PORTS, 0, 16, 1);
+            start = cycle;
+            while (arrivals[(i + 1) % PORTS].size() == 0 && cycle - start < 30) begin
+                wait_cycles(1);
+            end
+            if (arrivals[(i + 1) % PORTS].size() == 0) begin
+                model.fail($sformatf("ingress %0d: a buffered packet waited %0d cycles beside a stream of equal priority",
+                                     i, cycle - start));
+            end else begin
+                $display("ingress %0d: buffered packet out %0d cycles after its credit, beside a stream of equal priority",
+                         i, arrivals[(i + 1) % PORTS][0].first_cycle - start);
+            end
+            if (send_queue[i].size() == 0) begin
+                model.fail($sformatf("ingress %0d: the stream ended before the buffered packet was checked", i));
+            end
+            wait_idle();
+        end
+        restart_core();
+
+        // A packet that its ingress's read stream kept from cut-through, and the next packet of its
+        // path three cycles behind it, which meets a free source
+        // The read stream's end is swept across the pair. The second packet must not pass the first
+        // while the first is still on its way into the buffer.
+        for (int p = 0; p < PORTS; p++) begin
+            set_path(p, 18, 1, (p + 1) % PORTS, 18, 0, 1, 9);
+            set_path(p, 19, 1, (p + 1) % PORTS, 19, 0, 1, 4);
+            grant_egress((p + 1) % PORTS, 0, 19, 200);
+        end
+        for (int e = 0; e < PORTS; e++) begin
+            no_returns[e] = 1;
+        end
+        wait_cycles(30);
+        for (int offset = 18; offset <= 28; offset++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                send_packet(p, 18, 256);
+            end
+            wait_cycles(40);
+            for (int p = 0; p < PORTS; p++) begin
+                send_item first_item;
+                send_item second_item;
+                grant_egress((p + 1) % PORTS, 0, 18, 9);
+                first_item = make_packet(p, 19, random_length(1));
+                first_item.not_before = cycle + offset;
+                second_item = make_packet(p, 19, random_length(1));
+                second_item.gap[0] = 2;
+                send(p, first_item);
+                send(p, second_item);
+            end
+            wait_idle(2000, 16);
+        end
+        for (int e = 0; e < PORTS; e++) begin
+            no_returns[e] = 0;
+        end
+        restart_core();
 
         // Case (e): ingresses 1 and 3 stream 17-beat packets to egress 0
         set_path(1, 11, 1, 0, 11, 0, 1, 18);
