@@ -1750,7 +1750,41 @@ module tb_transport_switch;
         int lasts[3];
         int during;
         longint stalled_done;
+        int source;
+        int winner;
+        int loser;
         start_test();
+
+        // A waiting buffered request is checked again when another ingress's grant spends its credits
+        // Both one-beat packets wait behind a stalled packet with one shared word between them.
+        // The priority-7 one takes it, and the other must be withdrawn until a second word arrives.
+        for (int e = 0; e < PORTS; e++) begin
+            source = (e + 1) % PORTS;
+            loser = (e + 3) % PORTS;
+            winner = (e + 4) % PORTS;
+            set_path(source, 20, 1, e, 20, 0, 1, 9);
+            set_path(winner, 21, 1, e, 21, 7, 1, 2);
+            set_path(loser, 22, 1, e, 22, 0, 1, 2);
+            grant_egress(e, 0, 20, 9);
+            grant_egress(e, 1, 0, 1);
+            wait_cycles(30);
+            stall_beat[e] = 3;
+            stall_length[e] = 40;
+            stall_end[e] = 0;
+            send_packet(source, 20, 256);
+            wait_cycles(14);
+            send_packet(winner, 21, random_length(1));
+            send_packet(loser, 22, random_length(1));
+            while (stall_end[e] == 0 || cycle < stall_end[e] + 30) begin
+                wait_cycles(1);
+            end
+            grant_egress(e, 1, 0, 1);
+            wait_idle(2000, 16);
+            set_path(source, 20, 0, e, 20, 0, 1, 9);
+            set_path(winner, 21, 0, e, 21, 7, 1, 2);
+            set_path(loser, 22, 0, e, 22, 0, 1, 2);
+        end
+        restart_core();
         set_path(0, 3, 1, 1, 3, 0, 1, 18);
         set_path(2, 4, 1, 1, 4, 0, 1, 18);
         grant_egress(1, 0, 3, 100);
