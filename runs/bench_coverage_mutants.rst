@@ -1,9 +1,16 @@
 Bench coverage and mutants
 ==========================
 
-The coverage and mutants checks of ``signoff`` run only when every bench run
-passes. Two runs, ``contention`` and ``registers``, are listed in
-``tb/pending``, so both checks stop at their first step today:
+The coverage and mutants checks of ``signoff`` run the twelve bench runs
+and pass only when each of them passes with no mutant on. The bench was
+improved in two rounds, each on fixed RTL, so that each round's checks drew
+the same mutants before and after the bench changes.
+
+First round
+-----------
+
+In the first round two runs, ``contention`` and ``registers``, did not pass
+yet, and both checks stopped at their first step:
 
 .. code-block:: text
 
@@ -12,14 +19,13 @@ passes. Two runs, ``contention`` and ``registers``, are listed in
    ERROR mutants      0 of 1 items passed, 287 s
            error run: with no mutant on, run test=contention of tb_transport_switch does not pass on the RTL as Yosys reads it
 
-The figures below were therefore taken with the same checks on a copy of the
-configuration, kept in the build folder, whose bench has the ten passing
-runs only. They are estimates for the full bench, which can only catch more
-mutants and cover more once the two runs pass. The RTL was the same in every
-run (``d72fec9``), so every run drew the same 50 mutants.
+The figures of this round were therefore taken with the same checks on a
+copy of the configuration whose bench had the ten passing runs only. The
+RTL was the same in every run (``d72fec9``), so every run drew the same 50
+mutants.
 
-Results
--------
+Results of the first round
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ========================= ============================== ==============================
 Figure                    Before (``d72fec9``)           After (``0c42445``)
@@ -36,8 +42,8 @@ The coverage check took 331 s before and 375 s after, on one core. Both
 checks together fit well under 180 minutes, but mutants alone take longer
 than the 20 minutes that CI aims at, so they suit a nightly run.
 
-What changed in the bench
--------------------------
+What changed in the first round
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Most survivors sat in one port, one path or one ingress-egress pair that no
 run used: the mutants are drawn per instance, and the runs kept to a few
@@ -60,11 +66,12 @@ The remaining uncovered branches are a queue's turn counter saturating after
 255 fetches of one path, and a dropped packet of more than 31 beats. Neither
 is excluded, because inputs can reach both.
 
-Survivors left
---------------
+Survivors of the first round
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The all-module draw stays one short of its bar, and the control draw meets
-its bar. Each survivor was run against every passing run.
+its bar. Each survivor was run against every passing run. The numbers are
+those of this round's draw, which the second round's RTL changed.
 
 ======== ================================================ =================================================
 Mutant   Change                                           Why no run catches it
@@ -92,20 +99,126 @@ Mutant   Change                                           Why no run catches it
 ======== ================================================ =================================================
 
 
+Second round
+------------
+
+The second round started from ``16ac43e``, on which all twelve runs pass.
+Coverage passed, and the mutants check met the control bar but caught 23 of
+the 30 all-module mutants against a bar of 26. The RTL did not change in
+this round, so both mutant checks drew the same 50 mutants. The bench
+figure is the sum of the twelve runs' simulation times that the bench check
+reports.
+
+Results of the second round
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+========================= ============================== ==============================
+Figure                    Before (``16ac43e``)           After (``2a7a88c``)
+========================= ============================== ==============================
+Lines covered             100 % (1111 of 1111)           100 % (1111 of 1111)
+Branches covered          99.58 % (479 of 481)           99.58 % (479 of 481)
+Mutants caught, all       23 of 30 (bar 26)              27 of 30
+Mutants caught, control   15 of 20 (bar 14)              18 of 20
+Mutants check time        593 s                          904 s with 4 cores
+Coverage check time       254 s                          347 s with 2 cores
+Bench, 12 runs            19.8 s                         23.0 s
+========================= ============================== ==============================
+
+The cores of the checks before were not recorded, and the coverage check
+after shared the machine with a bench check, so the check times compare
+only roughly. The two branches still not covered are a queue's turn
+counter saturating after 255 fetches of one path and the drop beat count
+stopping at 255, which no run reaches.
+
+What changed in the second round
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Mutants 20, 21, 31 and 91 changed the order or the timing in which the
+switch serves packets or grants credits, which the reference model does
+not predict. The bench now checks four scheduling rules of the Interface
+and Specification documents in directed cases on every port, as the
+testbench document describes. Mutants 24, 92 and 108 sat in a buffer word,
+a path and an egress slot that no run used in the way that shows them, and
+the new cases reach them on every port. A core reset separates each new
+case from the rest of its run, so that the credit rules for software hold
+throughout.
+
+======== ================================================ ============== ==================================================
+Mutant   Change                                           Run            Case that catches it
+======== ================================================ ============== ==================================================
+20       disabled path 17 of port 2 counted as owed       ``credits``    the drain takes a turn on the disabled path, so
+                                                                         the new path waits 3 cycles between grants
+21       port 4's drain always takes the lowest owed      ``credits``    the new path gets no grant while path 1 returns
+         path                                                            a word every cycle
+24       buffer word 36 of port 3 reads its one-beat      ``credits``    case (a) on every port fills all 64 words with
+         flag inverted                                                   packets that end in them
+31       ingress 1 takes a tie with an odd priority for   ``contention`` the buffered priority-7 packet waits for the
+         the new packet                                                  end of the stream
+91       port 2 misses a start at the end of the delay    ``contention`` the second packet of a path passes the first
+         line in its path-busy check                                     at one point of the sweep
+92       port 4's path 29 stays passed over after the     ``contention`` the passed-over packet never leaves
+         credit arrives
+108      egress 3 does not check again ingress 1's        ``stalls``     the loser is sent on an empty shared pool
+         waiting buffered request
+======== ================================================ ============== ==================================================
+
+Mutants that change no output
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three all-module survivors change no output for any input, with
+``scan_en`` low as the sign-off holds it. The proof of the check did not
+finish for them within its time, so they still count as survivors.
+
+Mutant 2 sets bit 2 of ingress 3's ``request_path``, which reaches the
+egresses only as the path of a buffered request. The egress reads a
+request's path only for the refusal window, and that window only makes a
+cut-through request in the second stage ineligible. A cut-through request
+stays there one cycle and enters it from the first stage in the cycle
+before, so the path that the window compares is then always that of a
+cut-through request. The refused path and the window's path are also
+taken only from cut-through requests.
+
+Mutant 23 drops the reset of egress 0's refusal window count for ingress 4,
+which then keeps its old value, at most 3. The count only matters above 1
+and falls by one a cycle after the reset, so it is at most 1 from the third
+cycle after the reset's release. In the two cycles before that the second
+request stage is still empty, because no ingress sends a request in the
+first two cycles after the release.
+
+Mutant 28 makes ingress 4 see a cut-through grant from egress 4 for any
+packet at the end of its delay line. A cut-through grant from egress 4
+reaches the ingress exactly three cycles after its request, and the delay
+line moves the requesting packet from cycle 3 to cycle 6 in those same
+three cycles. A grant from egress 4 therefore only arrives while a packet
+for egress 4 is at the end of the delay line, and then both forms agree.
+
+Survivors left
+^^^^^^^^^^^^^^
+
+Both control survivors change outputs only in narrow cases, and the bench
+does not reach them.
+
+======== ================================================ =================================================
+Mutant   Change                                           Why no run catches it
+======== ================================================ =================================================
+97       port 4 takes a reused lookup's priority from     a register access that takes the reuse cycle
+         the path-table output                            changes one packet's priority; only an
+                                                          arbitration at that moment shows it, and no
+                                                          check predicts the order there
+102      port 3 path 30 loads its priority and weight     the extra loads repeat the last queued packet of
+         from every beat at the end of the delay line     path 30, unless a path-table write moves the
+                                                          path to another egress while its packets wait
+======== ================================================ =================================================
+
 Finding
 -------
 
 A dropped packet framed by its flags must return ceil(b / 2) credits
-(Interface, Credits). The RTL returns none for a packet of 31 beats or more:
-``drop_return_words`` is 4 bits wide, so 16 words wrap to 0, and the drop
-beat count stops at 31. ``errors`` shows it with ``+long_drops``:
-
-.. code-block:: text
-
-   BENCH FAIL at 1428 ns, cycle 1512: port 1 path 5: partner holds 2 words after traffic, allocation 18
-
-Those packets stay out of the default run until the RTL is fixed, so that
-the run keeps counting for coverage and mutants.
+(Interface, Credits). The first round found that the RTL returned none for
+a packet of 31 beats or more, because ``drop_return_words`` was 4 bits wide
+and the drop beat count stopped at 31. The RTL now counts to 255 and
+returns eight bits, and ``errors`` sends 31- and 34-beat drops with
+``+long_drops``, which its entry in ``design.json`` sets. It passes.
 
 Four-state reset check
 ----------------------
