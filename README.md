@@ -42,7 +42,7 @@ reaches placement.
 | Layer RC fit and stage margins | 5% total, 10% a layer; 95% of 1,000 endpoints | not measured: no routed block yet | |
 | Testbench | every run passes | 12 of 12 runs pass | bench, `944fc33` |
 | Coverage | 90% of lines and of branches | 100% of lines (1,111), 99.6% of branches (479 of 481) | CI, `f2176fb` |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 23 of 30 (76.7%, listed in `signoff/pending`), 15 of 20 (75%) | CI, `f2176fb` |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | `signoff --only mutants`, `a6c51ed` |
 
 ## Closed and open
 
@@ -67,9 +67,9 @@ What is open:
   accepted `PATHS`. The lever is the register count (per-path attributes that
   duplicate the path table, per-word state in flops), not `PATHS`
   (`runs/paths_setting.rst`).
-- Mutants. Seven mutants of the all-module draw survive the bench
-  (`runs/bench_coverage_mutants.rst`), so that check stands in
-  `signoff/pending`.
+- Mutants. Three mutants of the all-module draw and two of the control draw
+  survive; the bench's reasoning that three of them change no output is
+  written down in `runs/bench_coverage_mutants.rst` but not proved.
 - A path-table access during uninterrupted one-beat packets whose HopID
   changes from each packet to the next waits for the traffic to pause once
   one lookup has been displaced, because a second displacement would pass the
@@ -99,7 +99,7 @@ protocol models need Rumur (Debian package `rumur`).
 | `make own-checks` | the project's own checks on the final block: scan shift through every chain, clock skew and insertion at port registers and memories, SLVT share, layer RC fit against OpenRCX, and stage margins (`scripts/checks.mk`; each has a `-case` target that shows it failing on a bad input) |
 | `make model` | the two Murphi protocol models (outside CI, about four minutes) |
 | `make coverage` | line and branch coverage of the RTL by the bench, through `signoff` (about 5 minutes) |
-| `make mutants` | the mutants check through `signoff` (about 10 minutes) |
+| `make mutants` | the mutants check through `signoff` (about 15 minutes) |
 | `make xcheck` | the four-state reset check in Icarus Verilog (`scripts/xcheck.sh`, seconds) |
 | `make xcheck-case` | shows the reset check failing on an undriven control output |
 
