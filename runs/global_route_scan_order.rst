@@ -66,6 +66,54 @@ by band last, so each chain runs along its own band.
 
 Run 6 takes the fix, with the RTL of main at that commit, from synthesis on.
 
+Run 6
+-----
+
+Run 6 (commit f1a50ba, 8 threads) ran from synthesis to global route. Its
+RTL has the bench fixes of c6adc99 and the drop-credit fix of 944fc33.
+
+======================================== ============= =============
+Figure                                   Run 5         Run 6
+======================================== ============= =============
+Synthesized cells (without buffers)      149,623       144,630
+Net bounding boxes, height (M um)        2.13 (tree)   0.51 (global)
+Net bounding boxes, width (M um)         0.45 (tree)   0.41 (global)
+Placed setup at SS, worst / total        0.0 / 0       0.0 / 0
+Placed cell area (um2, SRAM aside)       23,631        22,069
+Tree setup at SS, worst / total          -14.4 / -0.01 0.0 / 0
+Tree hold at FF, func / shift (ps)       +3.2 / +9.7   -20.1 / +9.8
+One routing pass, total overflow         1,233,275     147
+One routing pass, M3 / M5 / M7 usage     177 / 98 / 84 % 56 / 37 / 5 %
+======================================== ============= =============
+
+The single routing pass of run 6 was taken on its placed database, before
+the tree, and that of run 5 on its tree database. The func hold figure of
+run 6 is the tree stage's own, before the shift session repaired the scan
+inputs, and its worst endpoints are scan inputs (``SI``).
+
+Run 6's global route converged with no overflow on any layer and 1.50 M um of
+wire, so the scan order was the cause of run 5's overflow:
+
+::
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              737388        386410           52.40%             0 /  0 /  0
+   M3             1084011        642608           59.28%             0 /  0 /  0
+   M4             1088807        426910           39.21%             0 /  0 /  0
+   M5             1133634        392215           34.60%             0 /  0 /  0
+   M6              999726        116752           11.68%             0 /  0 /  0
+   M7             1017240         62534            6.15%             0 /  0 /  0
+   [INFO RSZ-0099] Repairing 468 out of 2343 (20.00%) violating endpoints...
+          0* | ... |  -57.515 |   -17084.4 |    -5650.7 |   2343 | g_port\[2\].u_egress.g_request\[0\].covered_q$_SDFF_PP0_/D
+
+Setup on the global-route estimate was -57.5 ps before the stage's repair
+(TNS -5.65 ns), against 0.0 ps at the tree. The repair had not ended when
+this record was written, so the stage's final slack, its hold and the
+detailed route are not recorded here. Not run in run 6: detailed routing,
+fill, GDS, extraction, the full sign-off run, the layer RC fit, the stage
+margins and IR drop.
+
 Not run in run 5: detailed routing, fill, GDS, extraction and a full
 sign-off run, and the layer RC fit and stage margins, which need a routed
 block.

@@ -17,32 +17,31 @@ and registers are in `doc/interface.rst`, and the review findings in
 
 ## Targets and results
 
-Run 5 in `runs/` took the RTL of commit `d72fec9` through the clock tree; its
-global route was stopped (see below). The RTL has changed since, in the
-bench fixes of `cc35062` to `c6adc99` and the drop-credit fix of `944fc33`,
-and those commits are measured by synthesis and the bench only, until run 6
-reaches placement.
+Run 6 in `runs/` took commit `f1a50ba` (the RTL of `944fc33`) from synthesis
+through global route; run 5 took the RTL of `d72fec9` to the clock tree, and
+its global route was stopped (see below).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, placed (scan flops, clock gates, 5% OCV, 30 ps uncertainty, ideal clocks) | WNS no worse than -47 ps | 0.0 ps worst slack, TNS 0 | flow run 5, `d72fec9` |
-| Setup and hold at the clock tree (propagated clocks, estimated wires) | no negative slack | setup -14.4 ps (TNS -0.01 ns) at SS; hold +3.2 ps at FF in func, +9.7 ps in shift | flow run 5, `d72fec9` |
-| Setup and hold, routed, both modes, SS and FF | no negative slack | not measured: global route did not converge | flow run 5 |
-| Sustained throughput, 17-beat packets, all ports loaded | at most 17 cycles | 17 | bench `workload`, `944fc33` |
-| Cut-through latency without contention | at most 8 cycles | 7 | bench `latency`, `944fc33` |
-| Size | about 50,000 cells | 143,255 cells (154,773 with synthesis buffers), 24,968 flops at `PATHS` 32 | flow synthesis, `c6adc99` |
-| Starting utilization, after the scan swap | 56% | 56.0% (20,849 um2 of cells, 8,219 um2 of SRAM) | flow run 5 floorplan, `d72fec9` |
-| Aspect ratio | 1.2:1 at most | 1.009 (core 228.85 x 226.80 um) | flow run 5 floorplan, `d72fec9` |
-| SLVT share | at most 35% | 2.7% of 176,152 cells (LVT 88.6%, RVT 8.7%) | `make vt-share` on the clock tree, run 5 |
+| Setup at SS, placed (scan flops, clock gates, 5% OCV, 30 ps uncertainty, ideal clocks) | WNS no worse than -47 ps | 0.0 ps worst slack, TNS 0 | flow run 6, `f1a50ba` |
+| Setup and hold at the clock tree (propagated clocks, estimated wires) | no negative slack | setup 0.0 ps, TNS 0, at SS; hold -20.1 ps at FF in func before the shift session (scan inputs), +9.8 ps in shift | flow run 6, `f1a50ba` |
+| Global route | no overflow | 0 on every layer, 1.50 M um of wire; setup -57.5 ps before the stage's repair, which had not ended | flow run 6, `f1a50ba` |
+| Setup and hold, routed, both modes, SS and FF | no negative slack | not measured: no detailed route yet | |
+| Sustained throughput, 17-beat packets, all ports loaded | at most 17 cycles | 17 | bench `workload`, `a6c51ed` |
+| Cut-through latency without contention | at most 8 cycles | 7 | bench `latency`, `a6c51ed` |
+| Size | about 50,000 cells (sign-off bar 150,000) | 144,630 cells by the sign-off count (156,202 with synthesis buffers), 25,038 flops at `PATHS` 32 | `signoff --only size` on run 6 synthesis, `f1a50ba` |
+| Starting utilization, after the scan swap | 56% | 56.0% (21,006 um2 of cells, 8,219 um2 of SRAM) | flow run 6 floorplan, `f1a50ba` |
+| Aspect ratio | 1.2:1 at most | 1.005 (core 227.93 x 228.96 um) | flow run 6 floorplan, `f1a50ba` |
+| SLVT share | at most 35% | 1.3% of 167,293 cells (LVT 91.2%, RVT 7.5%) | flow run 6 clock tree report; `make vt-share` gave 2.7% on run 5's tree |
 | Clock skew at port registers | 5% of the period (47.2 ps) from the mean | 34.5 ps at SS, 26.0 ps at FF (core_clk, 1,536 registers, estimated wires) | `make clock-report` on the clock tree, run 5 |
 | Static IR drop | 3% per rail | not measured on this grid; an earlier planning estimate gave 6.7% VDD and 6.9% VSS | flow run 2 |
-| Scan | 16 chains, balanced, shift through every chain | 16 chains of 1,518 and 1,519 flops, one lockup latch; every bit shifted out after its chain length | `make scan-shift` on placement, run 5 |
-| Port budgets, uncertainty, derates in the SDC | the limits | pass (`signoff run --early`: sdc, constrained, exceptions) | CI, `f2176fb` |
-| No control output unknown after reset (Icarus, four-state) | none | none of 36 | `make xcheck`, CI, `f2176fb` |
+| Scan | 16 chains, balanced, shift through every chain | 16 chains of 1,564 and 1,565 flops, one lockup latch (CI floorplan check, `cbeabb5`); every bit shifted out after its chain length on run 5's placement | CI; `make scan-shift`, run 5 |
+| Port budgets, uncertainty, derates in the SDC | the limits | pass (`signoff run --early`: sdc, constrained, exceptions) | CI, `cbeabb5` |
+| No control output unknown after reset (Icarus, four-state) | none | none of 36 | `make xcheck`, CI, `cbeabb5` |
 | Layer RC fit and stage margins | 5% total, 10% a layer; 95% of 1,000 endpoints | not measured: no routed block yet | |
-| Testbench | every run passes | 12 of 12 runs pass | bench, `944fc33` |
-| Coverage | 90% of lines and of branches | 100% of lines (1,111), 99.6% of branches (479 of 481) | CI, `f2176fb` |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | `signoff --only mutants`, `a6c51ed` |
+| Testbench | every run passes | 12 of 12 runs pass | CI, `cbeabb5` |
+| Coverage | 90% of lines and of branches | 100% of lines (1,111), 99.6% of branches (479 of 481) | CI, `cbeabb5` |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | CI, `cbeabb5` |
 
 ## Closed and open
 
@@ -51,18 +50,22 @@ specification and interface, the review table, the two protocol models (no
 error at the sizes in `model/README.rst`), the RTL at full size with `PATHS`
 32, the testbench with its reference model, coverage, the four-state reset
 check, the constraints of both modes, and the flow through the clock tree.
-The flow's later stages (global and detailed route, fill, GDS and the timing
-ECO) are written, but only global route has been run.
+The flow's later stages (detailed route, fill, GDS and the timing ECO) are
+written but have not been run.
 
 What is open:
 
 - Routing. Run 5's global route overflowed on the vertical layers (M3 at
   177% of its tracks), because the scan stitch ordered flops by position
   alone and every scan connection crossed the block's rows
-  (`runs/global_route_scan_order.rst`). Commit `f1a50ba` fixes the order,
-  and run 6 takes it from synthesis. Until a routed block exists, the full
-  `signoff run`, the layer RC fit, the stage margins, IR drop and RTL
-  freeze (with the outline derived from its netlist) remain open.
+  (`runs/global_route_scan_order.rst`). Commit `f1a50ba` fixed the order,
+  and run 6 routed globally with no overflow. Its detailed route has not
+  been run, so the full `signoff run`, the layer RC fit, the stage margins,
+  IR drop and RTL freeze (with the outline derived from its netlist) remain
+  open. The `make signoff` target and the own checks are in place for it.
+- Hold at the tree. In func, the tree stage left scan inputs at -20.1 ps
+  (11,316 endpoints before repair); the shift session repairs the same paths
+  to +9.8 ps, and global route repairs hold again.
 - Size. The RTL is about three times the planned 50,000 cells at the lowest
   accepted `PATHS`. The lever is the register count (per-path attributes that
   duplicate the path table, per-word state in flops), not `PATHS`
