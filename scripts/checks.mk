@@ -81,3 +81,10 @@ stage-margins: $(foreach stage,$(MARGIN_STAGES),$(FLOW_BUILD)/$(stage).odb)
 # A routed block a third slower than every estimate
 stage-margins-case: $(foreach stage,$(MARGIN_STAGES),$(FLOW_BUILD)/$(stage).odb)
 	@$(call run_case,stage_margins_case,CHECK_FINAL_SDC=tests/cases/stage_margins_slow_routing.sdc CHECK_OUT=$(CHECK_OUT)/stage_margins_case,scripts/stage_margins.tcl,^FAIL stage_margin)
+
+# Static IR drop estimate before routing (not a pass or fail: sign-off's ir check judges)
+.PHONY: ir-estimate
+IR_STAGE ?= 6_cts
+ir-estimate: $(FLOW_BUILD)/$(IR_STAGE).odb
+	mkdir -p $(CHECK_OUT) && CHECK_STAGE=$(IR_STAGE) $(CHECK_OPENROAD) scripts/ir_estimate.tcl > $(CHECK_OUT)/ir_estimate.log 2>&1
+	grep -E '^(ir_estimate|Worstcase IR drop|Percentage drop)' $(CHECK_OUT)/ir_estimate.log

@@ -34,7 +34,7 @@ its global route was stopped (see below).
 | Aspect ratio | 1.2:1 at most | 1.005 (core 227.93 x 228.96 um) | flow run 6 floorplan, `f1a50ba` |
 | SLVT share | at most 35% | 1.3% of 167,293 cells (LVT 91.2%, RVT 7.5%) | flow run 6 clock tree report; `make vt-share` gave 2.7% on run 5's tree |
 | Clock skew at port registers | 5% of the period (47.2 ps) from the mean | 34.5 ps at SS, 26.0 ps at FF (core_clk, 1,536 registers, estimated wires) | `make clock-report` on the clock tree, run 5 |
-| Static IR drop | 3% per rail | not measured on this grid; an earlier planning estimate gave 6.7% VDD and 6.9% VSS | flow run 2 |
+| Static IR drop | 3% per rail | estimate 2.46% VDD, 2.43% VSS at 125 mW (20% toggle rate, analyzer's default feed on the top straps, SRAM power from their typical-only views); sign-off's ir check not yet run | `scripts/ir_estimate.tcl` on run 6's tree |
 | Scan | 16 chains, balanced, shift through every chain | 16 chains of 1,564 and 1,565 flops, one lockup latch (CI floorplan check, `cbeabb5`); every bit shifted out after its chain length on run 5's placement | CI; `make scan-shift`, run 5 |
 | Port budgets, uncertainty, derates in the SDC | the limits | pass (`signoff run --early`: sdc, constrained, exceptions) | CI, `cbeabb5` |
 | No control output unknown after reset (Icarus, four-state) | none | none of 36 | `make xcheck`, CI, `cbeabb5` |
@@ -63,6 +63,9 @@ What is open:
   been run, so the full `signoff run`, the layer RC fit, the stage margins,
   IR drop and RTL freeze (with the outline derived from its netlist) remain
   open. The `make signoff` target and the own checks are in place for it.
+  The IR figure in the table is an estimate before routing; an earlier
+  estimate in flow run 2 gave 6.7% with another feed, whose script was not
+  kept, so the two are not comparable.
 - Hold at the tree. In func, the tree stage left scan inputs at -20.1 ps
   (11,316 endpoints before repair); the shift session repairs the same paths
   to +9.8 ps, and global route repairs hold again.
@@ -100,6 +103,7 @@ protocol models need Rumur (Debian package `rumur`).
 | `make place`, `make cts`, `make global-route`, `make detail-route` | the flow up to that stage |
 | `make signoff` | `make flow`, then the whole `signoff run`, then `make own-checks` |
 | `make own-checks` | the project's own checks on the final block: scan shift through every chain, clock skew and insertion at port registers and memories, SLVT share, layer RC fit against OpenRCX, and stage margins (`scripts/checks.mk`; each has a `-case` target that shows it failing on a bad input) |
+| `make ir-estimate` | a static IR drop estimate of the tree database (`scripts/ir_estimate.tcl`) |
 | `make model` | the two Murphi protocol models (outside CI, about four minutes) |
 | `make coverage` | line and branch coverage of the RTL by the bench, through `signoff` (about 5 minutes) |
 | `make mutants` | the mutants check through `signoff` (about 15 minutes) |
