@@ -21,7 +21,7 @@ Run   Design                       Stage       WNS (ps)   TNS (ns) Hold Overflow
 5     d72fec9, PATHS 32            global      stopped    --       --   1.23 M   --  --          --
 6     f1a50ba, PATHS 32            detailed    0.0        0        --   --       --  22,069      56.0 / 58 %
 6     f1a50ba, PATHS 32            clock tree  0.0        0        -20.1 --      --  23,846      56.0 / 61 %
-6     f1a50ba, PATHS 32            global      -57.5      -5.65    --   0        --  --          --
+6     f1a50ba, PATHS 32            global      -15.5      -0.02    +8.3 0        --  24,001      56.0 / 62 %
 ===== ============================ =========== ========== ======== ==== ======== === =========== ===============
 
 Utilization is given at the floorplan (on the netlist after the scan swap)
@@ -29,8 +29,7 @@ and after placement. From run 5 on, the clock tree row has propagated
 clocks, and its hold column is the worst hold slack at FF in func (shift:
 +9.7 ps). Run 5's global route was stopped in its overflow iterations, and
 its overflow is that of a single routing pass without them. Run 6's global
-route row is before the stage's own repair, which had not ended when the run
-was recorded. The records below explain the runs that decided
+route row is after the stage's own repair, with global-route parasitics. The records below explain the runs that decided
 something.
 
 .. toctree::

@@ -108,12 +108,23 @@ wire, so the scan order was the cause of run 5's overflow:
           0* | ... |  -57.515 |   -17084.4 |    -5650.7 |   2343 | g_port\[2\].u_egress.g_request\[0\].covered_q$_SDFF_PP0_/D
 
 Setup on the global-route estimate was -57.5 ps before the stage's repair
-(TNS -5.65 ns), against 0.0 ps at the tree. The repair had not ended when
-this record was written, so the stage's final slack, its hold and the
-detailed route are not recorded here. Not run in run 6: detailed routing,
-fill, GDS, extraction, the full sign-off run, the layer RC fit, the stage
-margins and IR drop.
+(TNS -5.65 ns), against 0.0 ps at the tree. After the repair (1,312 cells
+resized, 70 buffers, then 1,337 hold buffers) one endpoint is left:
 
-Not run in run 5: detailed routing, fill, GDS, extraction and a full
-sign-off run, and the layer RC fit and stage margins, which need a routed
-block.
+::
+
+   grt: tns max -15.5
+   worst slack min 8.3
+   slack      depth  startpoint                  endpoint
+   -15.5      5      tunnel_rx_data[20]          g_port[3].u_ingress.rx_q_same$_DFF_P_/D
+   1.4        3      tunnel_rx_valid             g_port[3].u_ingress.u_rx_gate.u_icg_copy3/ENA
+
+The failing path runs from a tunnel rx pin, with its 470 ps input budget,
+through the comparison of the arriving HopID with the previous beat's
+(the same-HopID flag that c6adc99 added at the rx register). The flag can
+be computed a cycle later from the registered beat, which is the RTL change
+this path calls for. Hold is +8.3 ps at FF in func, and the cells grew to
+24,001 um2 (62%) with 1.9% SLVT.
+
+Not run in run 6: detailed routing, fill, GDS, extraction, the full sign-off
+run, the layer RC fit, the stage margins and sign-off's IR drop.

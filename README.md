@@ -25,7 +25,7 @@ its global route was stopped (see below).
 |---|---|---|---|
 | Setup at SS, placed (scan flops, clock gates, 5% OCV, 30 ps uncertainty, ideal clocks) | WNS no worse than -47 ps | 0.0 ps worst slack, TNS 0 | flow run 6, `f1a50ba` |
 | Setup and hold at the clock tree (propagated clocks, estimated wires) | no negative slack | setup 0.0 ps, TNS 0, at SS; hold -20.1 ps at FF in func before the shift session (scan inputs), +9.8 ps in shift | flow run 6, `f1a50ba` |
-| Global route | no overflow | 0 on every layer, 1.50 M um of wire; setup -57.5 ps before the stage's repair, which had not ended | flow run 6, `f1a50ba` |
+| Global route | no overflow | 0 on every layer, 1.50 M um of wire; after repair, setup -15.5 ps at SS on one endpoint (TNS -0.02 ns), hold +8.3 ps at FF | flow run 6, `f1a50ba` |
 | Setup and hold, routed, both modes, SS and FF | no negative slack | not measured: no detailed route yet | |
 | Sustained throughput, 17-beat packets, all ports loaded | at most 17 cycles | 17 | bench `workload`, `a6c51ed` |
 | Cut-through latency without contention | at most 8 cycles | 7 | bench `latency`, `a6c51ed` |
@@ -66,9 +66,11 @@ What is open:
   The IR figure in the table is an estimate before routing; an earlier
   estimate in flow run 2 gave 6.7% with another feed, whose script was not
   kept, so the two are not comparable.
-- Hold at the tree. In func, the tree stage left scan inputs at -20.1 ps
-  (11,316 endpoints before repair); the shift session repairs the same paths
-  to +9.8 ps, and global route repairs hold again.
+- Setup at global route misses by 15.5 ps on one path, from a tunnel rx
+  pin through the same-HopID comparison into the rx register; computing
+  that flag a cycle later, from the registered beat, is the RTL change that
+  it calls for. Hold at the tree left scan inputs at -20.1 ps in func; the
+  shift session and global route repaired them (+8.3 ps at global route).
 - Size. The RTL is about three times the planned 50,000 cells at the lowest
   accepted `PATHS`. The lever is the register count (per-path attributes that
   duplicate the path table, per-word state in flops), not `PATHS`
