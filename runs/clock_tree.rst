@@ -58,3 +58,6 @@ The memories remain the latest sinks (441 ps mean against 403 ps for the
 flops at SS), because the nearest register leaf lies 13 to 80 um from each
 memory's clock pin. The distance was measured from the memory's origin
 rather than its clock pin, which the next run corrects.
+
+.. image:: images/cts_run5.png
+   :width: 400

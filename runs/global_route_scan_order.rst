@@ -126,5 +126,8 @@ be computed a cycle later from the registered beat, which is the RTL change
 this path calls for. Hold is +8.3 ps at FF in func, and the cells grew to
 24,001 um2 (62%) with 1.9% SLVT.
 
+.. image:: images/cts_run6.png
+   :width: 400
+
 Not run in run 6: detailed routing, fill, GDS, extraction, the full sign-off
 run, the layer RC fit, the stage margins and sign-off's IR drop.

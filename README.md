@@ -9,7 +9,7 @@ egress is free and their credits cover them, and are otherwise queued per
 path. It is built for ASAP7 at 1.06 GHz (943 ps) at the slow corner (SS,
 0.63 V, 100 C), with full scan in 16 chains and clock gating throughout.
 
-![Block after the clock tree, run 5](runs/images/cts_run5.png)
+![Block after the clock tree, run 6](runs/images/cts_run6.png)
 
 The specification is in `doc/` (start with `doc/specification.rst`, the pins
 and registers are in `doc/interface.rst`, and the review findings in
