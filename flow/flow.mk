@@ -2,7 +2,7 @@
 
 FLOW_BLOCK ?= transport_switch
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_RTL ?=
 export FLOW_BLOCK FLOW_BUILD FLOW_THREADS FLOW_RTL
 export TMPDIR = /tmp

@@ -6,10 +6,8 @@ if {![grt::have_routes]} {
     error "route: 7_global_route.odb has no global routes"
 }
 
-# Route signals on the signal layers, with the router's own repair passes
-detailed_route -bottom_routing_layer [lindex $kit(signal_layers) 0] \
-    -top_routing_layer [lindex $kit(signal_layers) end] \
-    -droute_end_iter $route(end_iteration) \
+# Route signals on the layers that load_stage sets, with the router's own repair passes
+detailed_route -droute_end_iter $route(end_iteration) \
     -output_drc $build/reports/8_route_drc.rpt -verbose 1
 save_stage 8_detail_route
 

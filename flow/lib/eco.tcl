@@ -54,9 +54,7 @@ dict for {name net} $nets {
 puts "eco: [dict size $nets] nets to reroute"
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt
-detailed_route -bottom_routing_layer [lindex $kit(signal_layers) 0] \
-    -top_routing_layer [lindex $kit(signal_layers) end] \
-    -droute_end_iter $route(end_iteration) -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -verbose 1
+detailed_route -droute_end_iter $route(end_iteration) -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -verbose 1
 
 # Fill again and save
 filler_placement $kit(fill_cells)
