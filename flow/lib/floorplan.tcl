@@ -39,6 +39,13 @@ set side [expr {sqrt($core_area)}]
 # Rows of 0.27 um and the M4 pin pitch of 0.048 um meet every 2.16 um, so a macro flush with the top is on track.
 set core_height [expr {round($side / 2.16) * 2.16}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+puts [format "floorplan: %.0f%% gives a core of %.3f x %.3f um" [expr {100.0 * $floorplan(utilization)}] $core_width $core_height]
+
+# Take the fixed outline where the block has one
+if {[info exists floorplan(core_size)]} {
+    lassign $floorplan(core_size) core_width core_height
+    puts [format "floorplan: fixed core of %.3f x %.3f um" $core_width $core_height]
+}
 set core_margin $floorplan(core_margin)
 initialize_floorplan -site $kit(site) \
     -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \

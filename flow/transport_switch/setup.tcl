@@ -14,6 +14,9 @@ set synth(flavours) {L}
 
 # Floorplan
 set floorplan(utilization) 0.56
+# The outline is fixed since RTL freeze. It is 56% of the freeze netlist's cell and macro area after the scan swap,
+# squared on the 2.16 um row and pin grid (run records, outline at RTL freeze).
+set floorplan(core_size) {227.934 228.96}
 set floorplan(max_aspect) 1.2
 set floorplan(core_margin) 2.16
 set floorplan(row_halo) 1.08
