@@ -32,7 +32,10 @@ shift_hold_inputs := flow/lib/shift_hold.tcl flow/lib/clock_util.tcl flow/$(FLOW
 global_route_inputs := flow/lib/global_route.tcl flow/lib/clock_util.tcl flow/lib/report_paths.tcl \
 	flow/$(FLOW_BLOCK)/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/6_cts.odb
 detail_route_inputs := flow/lib/detail_route.tcl $(FLOW_COMMON) $(B)/7_global_route.odb
-final_inputs := flow/lib/final.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/8_detail_route.odb
+eco_inputs := flow/lib/eco.tcl flow/lib/clock_util.tcl flow/lib/report_paths.tcl flow/$(FLOW_BLOCK)/eco.tcl \
+	$(FLOW_COMMON) $(FLOW_SDC) $(B)/8_detail_route.odb
+eco_shift_inputs := $(filter-out $(B)/%,$(eco_inputs)) $(B)/8_1_eco.odb
+final_inputs := flow/lib/final.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/8_eco.odb
 gds_inputs := flow/lib/stream.mk flow/lib/kit_lefs.tcl $(B)/9_final.odb
 synth_settings := design synth
 floorplan_settings := design floorplan scan power
@@ -44,6 +47,8 @@ cts_repair_settings := design place margin
 shift_hold_settings := design place
 global_route_settings := design place margin route
 detail_route_settings := design route
+eco_settings := design route
+eco_shift_settings := design route
 final_settings := design
 gds_settings := design
 
@@ -51,13 +56,14 @@ gds_settings := design
 FLOW_RUN := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null) threads=$(FLOW_THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: flow place cts global-route detail-route flow-clean FORCE
+.PHONY: flow place cts global-route detail-route eco flow-clean FORCE
 
 flow: $(B)/9_final.gds
 place: $(B)/5_place.odb
 cts: $(B)/6_cts.odb
 global-route: $(B)/7_global_route.odb
 detail-route: $(B)/8_detail_route.odb
+eco: $(B)/8_eco.odb
 
 $(B)/hash $(B)/logs:
 	@mkdir -p $@
@@ -68,7 +74,7 @@ $(B)/hash/$(1).sha: FORCE $$(filter $(B)/%,$$($(1)_inputs)) | $(B)/hash $(B)/log
 	@{ sha256sum $$($(1)_inputs); tclsh flow/lib/settings.tcl $$($(1)_settings); echo "$$(FLOW_RUN)"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
-$(foreach stage,tech synth floorplan pdn global_place place cts cts_repair shift_hold global_route detail_route final gds,$(eval $(call stage_hash,$(stage))))
+$(foreach stage,tech synth floorplan pdn global_place place cts cts_repair shift_hold global_route detail_route eco eco_shift final gds,$(eval $(call stage_hash,$(stage))))
 
 # Run one stage, keeping its log and showing the end of it on failure
 run_stage = $(1) > $(B)/logs/$(2).log 2>&1 || { tail -30 $(B)/logs/$(2).log; exit 1; }
@@ -124,6 +130,17 @@ $(B)/8_detail_route.odb: $(B)/hash/detail_route.sha
 	@echo "flow: detailed route"
 	@$(call run_stage,$(OPENROAD) flow/lib/detail_route.tcl,8_detail_route)
 	@grep '^route:' $(B)/logs/8_detail_route.log
+
+# Repair the routed block on extracted wires, in the main mode and then in shift mode for hold
+$(B)/8_1_eco.odb: $(B)/hash/eco.sha
+	@echo "flow: timing ECO, func"
+	@$(call run_stage,ECO_MODE=func ECO_FROM=8_detail_route ECO_TO=8_1_eco $(OPENROAD) flow/lib/eco.tcl,8_1_eco)
+	@grep '^eco:' $(B)/logs/8_1_eco.log
+
+$(B)/8_eco.odb: $(B)/hash/eco_shift.sha
+	@echo "flow: timing ECO, shift"
+	@$(call run_stage,ECO_MODE=shift ECO_FROM=8_1_eco ECO_TO=8_eco $(OPENROAD) flow/lib/eco.tcl,8_2_eco)
+	@grep '^eco:' $(B)/logs/8_2_eco.log
 
 $(B)/9_final.odb: $(B)/hash/final.sha
 	@echo "flow: fill and final views"

@@ -9,6 +9,13 @@ set mode $::env(ECO_MODE)
 load_stage $::env(ECO_FROM) $mode
 set_propagated_clock [all_clocks]
 
+# Free the test ports in the other modes
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which would leave the gated
+# registers' hold untimed. Left free, both the scan and the functional paths are timed.
+if {$mode ne $design(main_mode)} {
+    unset_case_analysis [get_ports $eco(free_ports)]
+}
+
 # Time the routed wires as extracted
 extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
 report_worst_slack -max -digits 1
@@ -16,6 +23,7 @@ report_worst_slack -min -digits 1
 
 # Repair on the extracted wires, then legalize only the new and resized cells
 remove_fillers
+global_route -start_incremental
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -47,17 +55,15 @@ foreach inst $changed {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
     }
 }
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
 puts "eco: [dict size $nets] nets to reroute"
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt
-detailed_route -droute_end_iter $route(end_iteration) -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -verbose 1
-
-# Fill again and save
-filler_placement $kit(fill_cells)
+if {[dict size $nets] > 0} {
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt
+    detailed_route -droute_end_iter $route(end_iteration) -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -verbose 1
+}
 global_connect
 check_placement -verbose
 save_stage $::env(ECO_TO)
