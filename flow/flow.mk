@@ -32,7 +32,7 @@ shift_hold_inputs := flow/lib/shift_hold.tcl flow/lib/clock_util.tcl flow/$(FLOW
 global_route_inputs := flow/lib/global_route.tcl flow/lib/clock_util.tcl flow/lib/report_paths.tcl \
 	flow/$(FLOW_BLOCK)/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/6_cts.odb
 detail_route_inputs := flow/lib/detail_route.tcl $(FLOW_COMMON) $(B)/7_global_route.odb
-eco_inputs := flow/lib/eco.tcl flow/lib/clock_util.tcl flow/lib/report_paths.tcl flow/$(FLOW_BLOCK)/eco.tcl \
+eco_inputs := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_util.tcl flow/lib/report_paths.tcl flow/$(FLOW_BLOCK)/eco.tcl \
 	$(FLOW_COMMON) $(FLOW_SDC) $(B)/8_detail_route.odb
 eco_shift_inputs := $(filter-out $(B)/%,$(eco_inputs)) $(B)/8_1_eco.odb
 final_inputs := flow/lib/final.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/8_eco.odb
@@ -134,6 +134,7 @@ $(B)/8_detail_route.odb: $(B)/hash/detail_route.sha
 # Repair the routed block on extracted wires, in the main mode and then in shift mode for hold
 $(B)/8_1_eco.odb: $(B)/hash/eco.sha
 	@echo "flow: timing ECO, func"
+	@$(call run_stage,EXTRACT_STAGE=8_detail_route $(OPENROAD) flow/lib/extract.tcl,8_0_extract)
 	@$(call run_stage,ECO_MODE=func ECO_FROM=8_detail_route ECO_TO=8_1_eco $(OPENROAD) flow/lib/eco.tcl,8_1_eco)
 	@grep '^eco:' $(B)/logs/8_1_eco.log
 

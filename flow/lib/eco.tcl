@@ -17,7 +17,7 @@ if {$mode ne $design(main_mode)} {
 }
 
 # Time the routed wires as extracted
-extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
+read_spef $build/$::env(ECO_FROM).spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -68,6 +68,7 @@ global_connect
 check_placement -verbose
 save_stage $::env(ECO_TO)
 extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
+write_spef $build/$::env(ECO_TO).spef
 set report $build/reports/$::env(ECO_TO)_timing.rpt
 report_worst_slack -max -digits 1 > $report
 report_worst_slack -min -digits 1 >> $report
