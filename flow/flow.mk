@@ -47,8 +47,8 @@ cts_repair_settings := design place margin
 shift_hold_settings := design place
 global_route_settings := design place margin route
 detail_route_settings := design route
-eco_settings := design route
-eco_shift_settings := design route
+eco_settings := design route test
+eco_shift_settings := design route test
 final_settings := design
 gds_settings := design
 

@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which would leave the gated
 # registers' hold untimed. Left free, both the scan and the functional paths are timed.
 if {$mode ne $design(main_mode)} {
-    unset_case_analysis [get_ports $eco(free_ports)]
+    unset_case_analysis [get_ports $test(free_ports)]
 }
 
 # Time the routed wires as extracted

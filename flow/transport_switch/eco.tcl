@@ -6,6 +6,3 @@
 set eco(hold_margin) 10
 set eco(hold_cells) $kit(hold)
 set eco(setup_margin) 5
-
-# Ports freed in shift so that gated registers are timed
-set eco(free_ports) {scan_en test_mode}

@@ -76,3 +76,6 @@ set margin(grt) 25
 set route(adjustments) {M2 0.5 M3 0.45 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
 set route(congestion_iterations) 50
 set route(end_iteration) 64
+
+# Test ports freed in the shift-mode ECO, so that gated registers are timed
+set test(free_ports) {scan_en test_mode}
