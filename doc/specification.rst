@@ -245,3 +245,19 @@ copies of itself by placement, and each gate is sized by its load (``ICGx2``
 up to 8 registers, ``ICGx3`` up to 16, ``ICGx5`` up to 32). The memories are
 clocked from the register leaf of ``core_clk`` nearest their clock pin, so
 that they are timed like flops rather than on an early tree of their own.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``944fc33``, whose RTL the routed run 6 implements.
+The block's outline was derived from it at that point: the netlist after the
+scan swap has 21,006 um2 of cells and 8,219 um2 of SRAM, which at the 56%
+starting utilization give a core of 52,188 um2. Squared on the 2.16 um grid
+that rows and M4 pins share, the core is 227.934 um wide and 228.96 um high
+(aspect 1.005), and the floorplan settings now fix it at that size.
+
+From here on you change the RTL only for a reason that a timing or sign-off
+report, a review finding or a failing test gives, and the commit names that
+reason. The floorplan check still holds the starting utilization to 56% within
+half a point, so an RTL change that moves the area by more than about 1% shows
+there and needs a new outline.

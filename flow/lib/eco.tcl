@@ -33,15 +33,23 @@ if {$mode eq $design(main_mode)} {
 }
 repair_hold $eco(hold_margin) $eco(hold_cells)
 set changed {}
+set added 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $master} {
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        continue
+    }
+    lappend changed $inst
+    if {[dict exists $before $name]} {
+        puts "eco: resized $name from [dict get $before $name] to $master"
     } else {
-        lappend changed $inst
+        puts "eco: added $name ($master)"
+        incr added
     }
 }
-puts "eco: [llength $changed] cells added or resized"
+puts "eco: [expr {[llength $changed] - $added}] cells resized and $added added"
 detailed_placement
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
@@ -61,7 +69,7 @@ if {[dict size $nets] > 0} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    global_route -end_incremental -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt
     detailed_route -droute_end_iter $route(end_iteration) -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -verbose 1
 }
 global_connect
