@@ -35,7 +35,7 @@ detail_route_inputs := flow/lib/detail_route.tcl $(FLOW_COMMON) $(B)/7_global_ro
 eco_inputs := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_util.tcl flow/lib/report_paths.tcl flow/$(FLOW_BLOCK)/eco.tcl \
 	$(FLOW_COMMON) $(FLOW_SDC) $(B)/8_detail_route.odb
 eco_shift_inputs := $(filter-out $(B)/%,$(eco_inputs)) $(B)/8_1_eco.odb
-final_inputs := flow/lib/final.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/8_eco.odb
+final_inputs := flow/lib/final.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/8_detail_route.odb
 gds_inputs := flow/lib/stream.mk flow/lib/kit_lefs.tcl $(B)/9_final.odb
 synth_settings := design synth
 floorplan_settings := design floorplan scan power
@@ -132,6 +132,7 @@ $(B)/8_detail_route.odb: $(B)/hash/detail_route.sha
 	@grep '^route:' $(B)/logs/8_detail_route.log
 
 # Repair the routed block on extracted wires, in the main mode and then in shift mode for hold
+# Not in the chain to fill: its incremental route stopped on DRT-1231 in run 6 (see the run record of its detailed route).
 $(B)/8_1_eco.odb: $(B)/hash/eco.sha
 	@echo "flow: timing ECO, func"
 	@$(call run_stage,EXTRACT_STAGE=8_detail_route $(OPENROAD) flow/lib/extract.tcl,8_0_extract)

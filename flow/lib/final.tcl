@@ -3,7 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/report_paths.tcl
 set ::clock_tree_built 1
-load_stage 8_eco $design(main_mode)
+load_stage 8_detail_route $design(main_mode)
 set_propagated_clock [all_clocks]
 
 # Fill every empty site
