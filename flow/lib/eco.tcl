@@ -63,6 +63,39 @@ foreach inst $changed {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
     }
 }
+
+# Reroute the neighbours' nets too
+# The incremental route of run 6 stopped on DRT-1231, a pin of an untouched neighbour left with no access point.
+set block [ord::get_db_block]
+set reach [expr {2 * [$block getDefUnits]}]
+set bin [expr {10 * [$block getDefUnits]}]
+set areas [dict create]
+foreach inst $changed {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    dict lappend areas "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $area
+}
+foreach neighbour [$block getInsts] {
+    set box [$neighbour getBBox]
+    lassign [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] column row
+    set near 0
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+            if {![dict exists $areas $key]} continue
+            foreach area [dict get $areas $key] {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} { set near 1 }
+            }
+        }
+    }
+    if {!$near} continue
+    foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+}
 puts "eco: [dict size $nets] nets to reroute"
 if {[dict size $nets] > 0} {
     dict for {name net} $nets {
