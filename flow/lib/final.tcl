@@ -7,7 +7,14 @@ load_stage 8_detail_route $design(main_mode)
 set_propagated_clock [all_clocks]
 
 # Fill every empty site
-filler_placement $kit(fill_cells)
+# The filler placer keeps each gap to one implant, so it needs the fill cells of every flavour.
+set fill_cells {}
+foreach cell $kit(fill_cells) {
+    foreach flavour {L R SL} {
+        lappend fill_cells [regsub {_L$} $cell _$flavour]
+    }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
@@ -25,7 +32,7 @@ puts "final: $renamed nets renamed"
 save_stage 9_final
 
 # Write the netlist and the DEF for streaming
-write_verilog -remove_cells [lsearch -all -inline $kit(fill_cells) *] $build/9_final.v
+write_verilog -remove_cells $fill_cells $build/9_final.v
 write_def $build/9_final.def
 
 # Extract and report timing at both corners
