@@ -22,6 +22,7 @@ Run   Design                       Stage       WNS (ps)   TNS (ns) Hold Overflow
 6     f1a50ba, PATHS 32            detailed    0.0        0        --   --       --  22,069      56.0 / 58 %
 6     f1a50ba, PATHS 32            clock tree  0.0        0        -20.1 --      --  23,846      56.0 / 61 %
 6     f1a50ba, PATHS 32            global      -15.5      -0.02    +8.3 0        --  24,001      56.0 / 62 %
+6     944fc33, flow e652750        routed      -7.7       -0.01    -6.5 0        1   24,001      56.0 / 62 %
 ===== ============================ =========== ========== ======== ==== ======== === =========== ===============
 
 Utilization is given at the floorplan (on the netlist after the scan swap)
@@ -29,8 +30,10 @@ and after placement. From run 5 on, the clock tree row has propagated
 clocks, and its hold column is the worst hold slack at FF in func (shift:
 +9.7 ps). Run 5's global route was stopped in its overflow iterations, and
 its overflow is that of a single routing pass without them. Run 6's global
-route row is after the stage's own repair, with global-route parasitics. The records below explain the runs that decided
-something.
+route row is after the stage's own repair, with global-route parasitics.
+Run 6's routed row is sign-off's timing of the final block, extracted, with
+the router's violation count; its hold column is the worst at any corner
+(SS). The records below explain the runs that decided something.
 
 .. toctree::
 
@@ -40,3 +43,4 @@ something.
    bench_coverage_mutants
    clock_tree
    global_route_scan_order
+   route_run6

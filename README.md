@@ -9,7 +9,7 @@ egress is free and their credits cover them, and are otherwise queued per
 path. It is built for ASAP7 at 1.06 GHz (943 ps) at the slow corner (SS,
 0.63 V, 100 C), with full scan in 16 chains and clock gating throughout.
 
-![Block after the clock tree, run 6](runs/images/cts_run6.png)
+![Final block, run 6](runs/images/final_run6.png)
 
 The specification is in `doc/` (start with `doc/specification.rst`, the pins
 and registers are in `doc/interface.rst`, and the review findings in
@@ -17,60 +17,66 @@ and registers are in `doc/interface.rst`, and the review findings in
 
 ## Targets and results
 
-Run 6 in `runs/` took commit `f1a50ba` (the RTL of `944fc33`) from synthesis
-through global route; run 5 took the RTL of `d72fec9` to the clock tree, and
-its global route was stopped (see below).
+Run 6 in `runs/` took the RTL of `944fc33`, the freeze RTL, from synthesis
+to GDS: commit `f1a50ba` through global route, and the flow of `e652750`
+for detailed route, fill and GDS. The whole `signoff run` then ran on its
+final block (`runs/route_run6.rst`), and `make own-checks` on the same block.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, placed (scan flops, clock gates, 5% OCV, 30 ps uncertainty, ideal clocks) | WNS no worse than -47 ps | 0.0 ps worst slack, TNS 0 | flow run 6, `f1a50ba` |
-| Setup and hold at the clock tree (propagated clocks, estimated wires) | no negative slack | setup 0.0 ps, TNS 0, at SS; hold -20.1 ps at FF in func before the shift session (scan inputs), +9.8 ps in shift | flow run 6, `f1a50ba` |
-| Global route | no overflow | 0 on every layer, 1.50 M um of wire; after repair, setup -15.5 ps at SS on one endpoint (TNS -0.02 ns), hold +8.3 ps at FF | flow run 6, `f1a50ba` |
-| Setup and hold, routed, both modes, SS and FF | no negative slack | not measured: no detailed route yet | |
-| Sustained throughput, 17-beat packets, all ports loaded | at most 17 cycles | 17 | bench `workload`, `a6c51ed` |
-| Cut-through latency without contention | at most 8 cycles | 7 | bench `latency`, `a6c51ed` |
-| Size | about 50,000 cells (sign-off bar 150,000) | 144,630 cells by the sign-off count (156,202 with synthesis buffers), 25,038 flops at `PATHS` 32 | `signoff --only size` on run 6 synthesis, `f1a50ba` |
-| Starting utilization, after the scan swap | 56% | 56.0% (21,006 um2 of cells, 8,219 um2 of SRAM) | flow run 6 floorplan, `f1a50ba` |
-| Aspect ratio | 1.2:1 at most | 1.005 (core 227.93 x 228.96 um) | flow run 6 floorplan, `f1a50ba` |
-| SLVT share | at most 35% | 1.3% of 167,293 cells (LVT 91.2%, RVT 7.5%) | flow run 6 clock tree report; `make vt-share` gave 2.7% on run 5's tree |
-| Clock skew at port registers | 5% of the period (47.2 ps) from the mean | 34.5 ps at SS, 26.0 ps at FF (core_clk, 1,536 registers, estimated wires) | `make clock-report` on the clock tree, run 5 |
-| Static IR drop | 3% per rail | estimate 2.46% VDD, 2.43% VSS at 125 mW (20% toggle rate, analyzer's default feed on the top straps, SRAM power from their typical-only views); sign-off's ir check not yet run | `scripts/ir_estimate.tcl` on run 6's tree |
-| Scan | 16 chains, balanced, shift through every chain | 16 chains of 1,564 and 1,565 flops, one lockup latch (CI floorplan check, `cbeabb5`); every bit shifted out after its chain length on run 5's placement | CI; `make scan-shift`, run 5 |
-| Port budgets, uncertainty, derates in the SDC | the limits | pass (`signoff run --early`: sdc, constrained, exceptions) | CI, `cbeabb5` |
-| No control output unknown after reset (Icarus, four-state) | none | none of 36 | `make xcheck`, CI, `cbeabb5` |
-| Layer RC fit and stage margins | 5% total, 10% a layer; 95% of 1,000 endpoints | not measured: no routed block yet | |
-| Testbench | every run passes | 12 of 12 runs pass | CI, `cbeabb5` |
-| Coverage | 90% of lines and of branches | 100% of lines (1,111), 99.6% of branches (479 of 481) | CI, `cbeabb5` |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | CI, `cbeabb5` |
+| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF FAIL`: 23 checks pass; rtl, slack, clocks (clock slew at TT) and electrical fail, each now a row of `signoff/pending`, which was written after the run | `signoff run`, run 6, `e652750` |
+| Setup, routed and extracted | no negative slack | -7.7 ps at SS in func on 1 of 53,734 endpoints (tunnel rx pin to the same-HopID flag); shift met | `signoff run`, run 6 |
+| Hold, routed and extracted | no negative slack | -6.5 ps at SS, -4.1 ps at FF, on 1 endpoint (scan_in[15] to the first flop of chain 15), in func and shift | `signoff run`, run 6 |
+| Slew and capacitance | Liberty's limits | 3,375 pins over the slew limit (the clock gates' test enables on scan_en, 27.3 ns at SS); 1 pin over the capacitance limit in shift (401 fF) | `signoff run`, run 6 |
+| Detailed route | no violation, M2 to M7, supplies on M8 and M9 | 1 router violation left (M4 spacing at the `core_clk` pin); sign-off's routing check passes with 0 violations (it holds the clock's non-default-rule nets to the LEF's spacing) | flow run 6; `signoff run` |
+| DRC and LVS | none | DRC and LVS pass (the kit has no LVS deck: wiring traced to pins; DRC on 116 of 576 windows) | `signoff run`, run 6 |
+| Static IR drop | 3% per rail | 2.83% (19.8 mV) on the worse rail, at 95.8 mW (SRAM power from typical-only views: an estimate) | `signoff run`, run 6 |
+| Power | none set | 95.8 mW at 1.06 GHz on the bench workload, 67.3 mW of it the SRAMs' assumed power (estimate: SRAM views are typical only) | `signoff run`, run 6 |
+| Sustained throughput, 17-beat packets, all ports loaded | at most 17 cycles | 17 | bench `workload`, `signoff run`, run 6 |
+| Cut-through latency without contention | at most 8 cycles | 7 | bench `latency`, `signoff run`, run 6 |
+| Size | about 50,000 cells (sign-off bar 150,000) | 144,630 cells by the sign-off count, 25,038 flops at `PATHS` 32; 168,800 standard cells in the final block | `signoff run`, run 6 |
+| Starting utilization, after the scan swap | 56% | 56.0% (21,006 um2 of cells, 8,219 um2 of SRAM); final 62% | flow run 6 |
+| Aspect ratio | 1.2:1 at most | 1.005 (core 227.934 x 228.96 um, fixed at RTL freeze) | flow run 6 |
+| SLVT share | at most 35% | 1.9% of 168,800 cells (LVT 89.8%, RVT 8.3%) | `make vt-share`, run 6 final |
+| Clock slew at the registers | 60 ps at TT | 133.6 ps on 938 of 25,039 clock pins (a gate drives up to 32 registers directly) | `signoff run`, run 6 |
+| Clock skew at port registers | 5% of the period (47.2 ps) from the mean | core_clk 44.9 ps at SS, 27.6 ps at FF from means of 387.8 and 250.3 ps; mgmt_clk 7.8 and 4.4 ps | `make clock-report`, run 6 final |
+| Layer RC fit against OpenRCX | total within 5%, each of M2 to M7 within 10% | total -0.04%; layers +5.75, +0.72, +4.15, -0.67, +1.04, -6.29% | `make rc-fit`, run 6 final |
+| Stage margins | 95% of the 1,000 worst endpoints within each stage's margin | 100% at placement (60 ps), clock tree (40 ps) and global route (25 ps) | `make stage-margins`, run 6 final |
+| Scan | 16 balanced chains, shift through every chain | 16 chains of 1,564 and 1,565 flops, one lockup latch, every bit shifted out | `make scan-shift`, run 6 final |
+| No control output unknown after reset (Icarus, four-state) | none | none of 36 | `make xcheck`, CI |
+| Testbench, gate-level simulation, equivalence | every run passes, proof complete | bench 16 of 16 items, gatesim 24 of 24, equiv pass, rtl fails (5 outputs and 2,537 registers differ over random runs, not yet analysed) | `signoff run`, run 6 |
+| Coverage | 90% of lines and of branches | pass (100% of lines, 99.6% of branches in CI) | `signoff run`, run 6; CI |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | pass, 27 of 30 and 18 of 20 | `signoff run`, run 6; CI |
+
+Figures that involve the SRAMs (paths through them, power and IR drop) are
+estimates, since the kit gives the SRAMs typical-only views.
 
 ## Closed and open
 
-The block is not signed off, and the RTL is not frozen. What is closed: the
-specification and interface, the review table, the two protocol models (no
-error at the sizes in `model/README.rst`), the RTL at full size with `PATHS`
-32, the testbench with its reference model, coverage, the four-state reset
-check, the constraints of both modes, and the flow through the clock tree.
-The flow's later stages (detailed route, fill, GDS and the timing ECO) are
-written but have not been run.
+The block is not signed off: run 6's `signoff run` ended in `SIGNOFF FAIL`,
+and every miss now has a row in `signoff/pending`. The RTL is frozen (see the specification's RTL
+freeze section), and the outline is fixed at the core that 56% of the
+freeze netlist gives. What is closed: the specification and interface, the
+review table, the protocol models, the RTL, the testbench with coverage,
+mutants and the four-state reset check, the constraints of both modes, and
+the flow from synthesis to GDS with its own checks.
 
 What is open:
 
-- Routing. Run 5's global route overflowed on the vertical layers (M3 at
-  177% of its tracks), because the scan stitch ordered flops by position
-  alone and every scan connection crossed the block's rows
-  (`runs/global_route_scan_order.rst`). Commit `f1a50ba` fixed the order,
-  and run 6 routed globally with no overflow. Its detailed route has not
-  been run, so the full `signoff run`, the layer RC fit, the stage margins,
-  IR drop and RTL freeze (with the outline derived from its netlist) remain
-  open. The `make signoff` target and the own checks are in place for it.
-  The IR figure in the table is an estimate before routing; an earlier
-  estimate in flow run 2 gave 6.7% with another feed, whose script was not
-  kept, so the two are not comparable.
-- Setup at global route misses by 15.5 ps on one path, from a tunnel rx
-  pin through the same-HopID comparison into the rx register; computing
-  that flag a cycle later, from the registered beat, is the RTL change that
-  it calls for. Hold at the tree left scan inputs at -20.1 ps in func; the
-  shift session and global route repaired them (+8.3 ps at global route).
+- Electrical limits. The scan enable tree buffers only the scan flops, so
+  `scan_en` drives the test enables of the 2,188 clock gates directly, and the
+  reset bypass drives 292 gate enables from one small inverter. Both nets are
+  constant in func and shift, so the flow's repair never sized them. The fix
+  belongs in the scan enable stage and a repair with the test ports free.
+- Setup and hold misses of under 8 ps on one endpoint each. The timing ECO
+  stage met both on the routed block but its incremental route stopped on
+  DRT-1231 (`runs/route_run6.rst`); it has since been changed to reroute the
+  neighbours' nets and has not been run again. The setup miss is the reason
+  for the one RTL change after freeze that is planned: compute the same-HopID
+  flag from the registered beat.
+- Memory. Detailed routing needs about 58 GB at this size (47.5 GB of memory
+  and 10.7 GB of swap in run 6). On a 48 GB machine, add a swap file before
+  `make flow`.
 - Size. The RTL is about three times the planned 50,000 cells at the lowest
   accepted `PATHS`. The lever is the register count (per-path attributes that
   duplicate the path table, per-word state in flops), not `PATHS`
@@ -101,8 +107,9 @@ protocol models need Rumur (Debian package `rumur`).
 |---|---|
 | `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants by `signoff`, the four-state reset check and its failing case, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check (about 25 minutes) |
 | `make bench` | the `signoff` checks of CI's first step |
-| `make flow` | the whole flow to `build/flow/9_final.gds`: synthesis, floorplan, power grid, placement with scan, clock tree, scan shift hold, global and detailed route, fill, and GDS (threads by `FLOW_THREADS`, 8 for the recorded runs) |
+| `make flow` | the whole flow to `build/flow/9_final.gds`: synthesis, floorplan, power grid, placement with scan, clock tree, scan shift hold, global and detailed route, fill, and GDS (threads by `FLOW_THREADS`, default and recorded runs 8; detailed route needs about 58 GB, so add swap on a 48 GB machine) |
 | `make place`, `make cts`, `make global-route`, `make detail-route` | the flow up to that stage |
+| `make eco` | the timing ECO on the routed block (extraction, then func setup and hold and shift hold on the extracted wires, and an incremental route), kept out of the chain to fill since its run-6 route stopped |
 | `make signoff` | `make flow`, then the whole `signoff run`, then `make own-checks` |
 | `make own-checks` | the project's own checks on the final block: scan shift through every chain, clock skew and insertion at port registers and memories, SLVT share, layer RC fit against OpenRCX, and stage margins (`scripts/checks.mk`; each has a `-case` target that shows it failing on a bad input) |
 | `make ir-estimate` | a static IR drop estimate of the tree database (`scripts/ir_estimate.tcl`) |
