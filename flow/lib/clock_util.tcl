@@ -92,10 +92,8 @@ proc repair_hold {margin cells} {
 }
 
 # Split a list of load pins in two along the longer side of their box, until no part has more than limit
-proc split_loads {loads limit} {
-    if {[llength $loads] <= $limit} {
-        return [list $loads]
-    }
+# loads or spans more than spread (um, half perimeter)
+proc split_loads {loads limit spread} {
     set points {}
     foreach iterm $loads {
         lassign [$iterm getAvgXY] - x y
@@ -103,15 +101,23 @@ proc split_loads {loads limit} {
     }
     set xs [lsort -integer [lmap point $points {lindex $point 0}]]
     set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    set span [expr {($width + $height) / double([[ord::get_db_block] getDefUnits])}]
+    if {[llength $loads] <= $limit && ($span <= $spread || [llength $loads] < 2)} {
+        return [list $loads]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_loads [lrange $sorted $half end] $limit]]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit $spread] \
+        [split_loads [lrange $sorted $half end] $limit $spread]]
 }
 
-# Give each clock gate at most limit loads, copying gates where needed, and size each gate by its loads
-proc split_clock_gates {limit sizes} {
+# Give each clock gate at most limit loads within spread, copying gates where needed, and size each gate by its loads
+# Every gate, the original too, moves to the centre of its group: left where global placement put it, a gate that
+# kept one part of a split group could sit 100 um from its registers.
+proc split_clock_gates {limit spread sizes} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set copies 0
@@ -126,7 +132,8 @@ proc split_clock_gates {limit sizes} {
         foreach iterm [$net getITerms] {
             if {$iterm ne $output} { lappend loads $iterm }
         }
-        set groups [split_loads $loads $limit]
+        if {![llength $loads]} continue
+        set groups [split_loads $loads $limit $spread]
         set index 0
         foreach group $groups {
             set gate $inst
@@ -139,19 +146,21 @@ proc split_clock_gates {limit sizes} {
                 set group_net [odb::dbNet_create $block "[$net getName]_copy$index"]
                 $group_net setSigType CLOCK
                 [$gate findITerm GCLK] connect $group_net
-                set sum_x 0
-                set sum_y 0
                 foreach iterm $group {
                     $iterm disconnect
                     $iterm connect $group_net
-                    lassign [$iterm getAvgXY] - x y
-                    incr sum_x $x
-                    incr sum_y $y
                 }
-                $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-                $gate setPlacementStatus PLACED
                 incr copies
             }
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] - x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $gate setPlacementStatus PLACED
             foreach {size master} $sizes {
                 if {[llength $group] <= $size} break
             }
@@ -161,5 +170,5 @@ proc split_clock_gates {limit sizes} {
             incr index
         }
     }
-    puts "clock: $gates gates, $copies copies added, at most $limit loads each"
+    puts "clock: $gates gates, $copies copies added, at most $limit loads within $spread um each"
 }

@@ -18,7 +18,7 @@ puts "cts: $detached memory clock pins taken off the tree"
 # Split large gated groups over copies of their gate, and drive every group from its gate alone
 # A tree below a gate clocks the gate well ahead of the flops that drive its enable, and the tree builder then
 # delays the ungated flops to match, so every gated group is kept small enough for one gate to drive.
-split_clock_gates $clock(gate_loads) $clock(gate_sizes)
+split_clock_gates $clock(gate_loads) $clock(gate_spread) $clock(gate_sizes)
 
 # Build the trees from LVT buffers
 set buffers [lsearch -all -inline $kit(clock) BUF*]

@@ -13,6 +13,9 @@ set clock(detach_macros) {fakeram7_64x256 fakeram7_64x28}
 set clock(macro_pin) clk
 set clock(macro_clock) core_clk
 
-# Loads of one gate, and gate sizes by load
-set clock(gate_loads) 32
-set clock(gate_sizes) {8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 32 ICGx5_ASAP7_75t_L}
+# Loads of one gate, their spread in um, and gate sizes by load
+# On run 6, an ICGx5 beside 32 registers within 20 um gave 50 to 59 ps of clock slew at TT against the 60 ps limit,
+# and groups of about 20 registers spread over 50 to 75 um gave as much, so groups are bounded by both.
+set clock(gate_loads) 24
+set clock(gate_spread) 30
+set clock(gate_sizes) {8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 24 ICGx5_ASAP7_75t_L}
