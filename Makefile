@@ -3,12 +3,12 @@
 SIGNOFF ?= signoff
 CONFIG := signoff/transport_switch.toml
 
-.PHONY: all test bench coverage mutants xcheck xcheck-case model signoff clean
+.PHONY: all test bench coverage mutants xcheck xcheck-case lib-names lib-names-case model signoff clean
 
 all: flow
 
 # Run what CI runs
-test: bench xcheck xcheck-case ci-flow early floorplan-check
+test: lib-names lib-names-case cell-lists-check bench xcheck xcheck-case ci-flow early floorplan-check
 
 # Check the RTL and the testbench
 bench:
@@ -30,9 +30,22 @@ xcheck:
 xcheck-case:
 	! scripts/xcheck.sh tests/cases/xcheck_undriven_active.sv
 
+# Check that the flow library names nothing of the block
+lib-names:
+	python3 scripts/check_lib_names.py --block $(FLOW_BLOCK) --setup flow/$(FLOW_BLOCK)/setup.tcl
+
+# Show that the check fails on a library file that names the scan enable port
+lib-names-case:
+	! python3 scripts/check_lib_names.py --block $(FLOW_BLOCK) --setup flow/$(FLOW_BLOCK)/setup.tcl --library tests/cases/lib_names_block
+
 # Check the protocol models (outside CI)
 model:
 	$(MAKE) -C model
+
+# Block settings of the flow
+FLOW_BLOCK := transport_switch
+FLOW_SDC := constraints/func.sdc constraints/shift.sdc
+FLOW_EMPTY_CELLS := fakeram7_.*
 
 include flow/flow.mk
 include scripts/checks.mk

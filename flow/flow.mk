@@ -1,6 +1,8 @@
 # Implementation flow
 
-FLOW_BLOCK ?= transport_switch
+ifeq ($(FLOW_BLOCK),)
+$(error flow: set FLOW_BLOCK to the block's folder under flow/)
+endif
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
 FLOW_RTL ?=
@@ -10,7 +12,7 @@ export TMPDIR = /tmp
 B := $(FLOW_BUILD)
 OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -exit
 YOSYS := yosys
-FLOW_SDC := constraints/func.sdc constraints/shift.sdc
+FLOW_SDC ?= $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/lib/common.tcl flow/lib/settings.tcl $(B)/tech/kit.tcl
 RTL_FILES := $(if $(FLOW_RTL),$(FLOW_RTL),$(sort $(wildcard rtl/*.sv)))
 
@@ -19,7 +21,7 @@ RTL_FILES := $(if $(FLOW_RTL),$(FLOW_RTL),$(sort $(wildcard rtl/*.sv)))
 tech_inputs := flow/lib/tech.tcl
 synth_inputs := flow/lib/synth.tcl flow/lib/abc.script flow/lib/settings.tcl $(RTL_FILES) $(B)/tech/kit.tcl
 floorplan_inputs := flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/lib/floorplan_util.tcl \
-	flow/$(FLOW_BLOCK)/floorplan.tcl $(FLOW_COMMON) $(B)/1_synth.v
+	flow/$(FLOW_BLOCK)/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/1_synth.v
 pdn_inputs := flow/lib/pdn.tcl $(FLOW_COMMON) $(B)/2_floorplan.odb
 global_place_inputs := flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/scan_enable.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/3_pdn.odb
 place_inputs := flow/lib/place.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/4_global_place.odb
@@ -35,7 +37,7 @@ detail_route_inputs := flow/lib/detail_route.tcl $(FLOW_COMMON) $(B)/7_global_ro
 eco_inputs := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_util.tcl flow/lib/report_paths.tcl flow/$(FLOW_BLOCK)/eco.tcl \
 	$(FLOW_COMMON) $(FLOW_SDC) $(B)/8_detail_route.odb
 eco_shift_inputs := $(filter-out $(B)/%,$(eco_inputs)) $(B)/8_1_eco.odb
-final_inputs := flow/lib/final.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/8_detail_route.odb
+final_inputs := flow/lib/final.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/8_eco.odb
 gds_inputs := flow/lib/stream.mk flow/lib/kit_lefs.tcl $(B)/9_final.odb
 synth_settings := design synth
 floorplan_settings := design floorplan scan power
@@ -76,8 +78,22 @@ $(B)/hash/$(1).sha: FORCE $$(filter $(B)/%,$$($(1)_inputs)) | $(B)/hash $(B)/log
 endef
 $(foreach stage,tech synth floorplan pdn global_place place cts cts_repair shift_hold global_route detail_route eco eco_shift final gds,$(eval $(call stage_hash,$(stage))))
 
-# Run one stage, keeping its log and showing the end of it on failure
-run_stage = $(1) > $(B)/logs/$(2).log 2>&1 || { tail -30 $(B)/logs/$(2).log; exit 1; }
+# Run one stage, keeping its log with the stage's time and peak memory, and showing the end of it on failure
+run_stage = /usr/bin/time -f 'flow: $(2) took %e s, peak memory %M kB' -a -o $(B)/logs/$(2).log $(1) > $(B)/logs/$(2).log 2>&1 \
+	|| { tail -30 $(B)/logs/$(2).log; exit 1; }
+
+# Memory and swap that detailed routing and the routed ECO need, in GB
+# Run 6 peaked at 47.5 GB of memory and 10.7 GB of swap in detailed route, and the ECO's route as high.
+FLOW_ROUTE_MEMORY ?= 60
+FLOW_SWAP_FILE ?= /var/cache/flow.swap
+FLOW_SWAP_SIZE ?= 32
+
+# Stop before a stage that the machine can't hold
+check_memory = free=$$(awk '/^(MemAvailable|SwapFree):/ { sum += $$2 } END { print int(sum / 1048576) }' /proc/meminfo); \
+	if [ $$free -lt $(FLOW_ROUTE_MEMORY) ]; then \
+	    echo "flow: $(1) needs about $(FLOW_ROUTE_MEMORY) GB of memory and swap, and $$free GB are free; add swap with 'make swap' (as root) or stop other jobs"; \
+	    exit 1; fi; \
+	echo "flow: $$free GB of memory and swap free for $(1)"
 
 $(B)/tech/kit.tcl: $(B)/hash/tech.sha
 	@echo "flow: technology setup"
@@ -128,19 +144,21 @@ $(B)/7_global_route.odb: $(B)/hash/global_route.sha
 
 $(B)/8_detail_route.odb: $(B)/hash/detail_route.sha
 	@echo "flow: detailed route"
+	@$(call check_memory,detailed route)
 	@$(call run_stage,$(OPENROAD) flow/lib/detail_route.tcl,8_detail_route)
 	@grep '^route:' $(B)/logs/8_detail_route.log
 
 # Repair the routed block on extracted wires, in the main mode and then in shift mode for hold
-# Not in the chain to fill: its incremental route stopped on DRT-1231 in run 6 (see the run record of its detailed route).
 $(B)/8_1_eco.odb: $(B)/hash/eco.sha
 	@echo "flow: timing ECO, func"
+	@$(call check_memory,the timing ECO)
 	@$(call run_stage,EXTRACT_STAGE=8_detail_route $(OPENROAD) flow/lib/extract.tcl,8_0_extract)
 	@$(call run_stage,ECO_MODE=func ECO_FROM=8_detail_route ECO_TO=8_1_eco $(OPENROAD) flow/lib/eco.tcl,8_1_eco)
 	@grep '^eco:' $(B)/logs/8_1_eco.log
 
 $(B)/8_eco.odb: $(B)/hash/eco_shift.sha
 	@echo "flow: timing ECO, shift"
+	@$(call check_memory,the timing ECO)
 	@$(call run_stage,ECO_MODE=shift ECO_FROM=8_1_eco ECO_TO=8_eco $(OPENROAD) flow/lib/eco.tcl,8_2_eco)
 	@grep '^eco:' $(B)/logs/8_2_eco.log
 
@@ -153,6 +171,29 @@ include flow/lib/stream.mk
 
 flow-clean:
 	rm -rf $(B)
+
+# Keep the generated cell lists of the library current
+CELL_LISTS := dont_use optimize clock hold
+.PHONY: cell-lists cell-lists-check
+
+cell-lists: $(B)/tech/kit.tcl
+	@mkdir -p flow/lib/cells
+	@for list in $(CELL_LISTS); do cp $(B)/tech/$$list.txt flow/lib/cells/$$list.txt; done
+	@echo "flow: cell lists copied to flow/lib/cells"
+
+cell-lists-check: $(B)/tech/kit.tcl
+	@for list in $(CELL_LISTS); do \
+	    cmp -s $(B)/tech/$$list.txt flow/lib/cells/$$list.txt || { echo "FAIL cell_lists: flow/lib/cells/$$list.txt differs from what flow/lib/tech.tcl writes; run make cell-lists"; exit 1; }; \
+	done; echo "PASS cell_lists: flow/lib/cells matches the technology setup"
+
+# Add a swap file for detailed routing on a machine with less memory than FLOW_ROUTE_MEMORY
+.PHONY: swap
+swap:
+	@if swapon --show=NAME --noheadings | grep -qx '$(FLOW_SWAP_FILE)'; then echo "flow: $(FLOW_SWAP_FILE) is already in use"; exit 0; fi; \
+	    mkdir -p $(dir $(FLOW_SWAP_FILE)) && \
+	    { [ -f $(FLOW_SWAP_FILE) ] || dd if=/dev/zero of=$(FLOW_SWAP_FILE) bs=1M count=$$(( $(FLOW_SWAP_SIZE) * 1024 )) status=none; } && \
+	    chmod 600 $(FLOW_SWAP_FILE) && mkswap -q $(FLOW_SWAP_FILE) && swapon $(FLOW_SWAP_FILE) && \
+	    echo "flow: $(FLOW_SWAP_SIZE) GB of swap on $(FLOW_SWAP_FILE)"
 
 # Continuous integration: the flow through global placement, held to its constraints and floorplan
 FLOW_MODES := func shift

@@ -23,8 +23,8 @@ read_sdc [dict get $design(modes) $mode]
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which would leave the whole
 # shift mode untimed here; sign-off times it. Scan enable is therefore left free in the other modes.
 if {$mode ne $design(main_mode)} {
-    unset_case_analysis [get_ports scan_en]
-    puts "ci: $mode checked with scan_en free"
+    unset_case_analysis [get_ports $scan(enable_port)]
+    puts "ci: $mode checked with $scan(enable_port) free"
 }
 set report $build/reports/ci_unconstrained_$mode.rpt
 check_setup -verbose -unconstrained_endpoints > $report

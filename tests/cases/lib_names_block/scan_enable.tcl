@@ -1,0 +1,2 @@
+# Scan enable net
+set net [$block findNet scan_en]
