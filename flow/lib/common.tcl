@@ -49,6 +49,28 @@ proc set_layer_parasitics {} {
     set_dont_use $kit(dont_use)
 }
 
+# Repair slew, capacitance and fanout with the test ports free, then constrain the main mode again
+# Under case analysis a net that a mode holds constant has no slew, so repair_design would leave the scan enable
+# tree and the reset bypass into the clock gates unsized.
+proc repair_electrical {} {
+    global test design
+    unset_case_analysis [get_ports $test(free_ports)]
+    repair_design
+    read_sdc [dict get $design(modes) $design(main_mode)]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# Annotate every corner with one SPEF
+# A two-corner session annotates only the first corner from extract_parasitics or a bare read_spef, so the fast
+# corner was timed on bare wires (hold 40 ps worse than sign-off's one-corner run on run 6).
+proc read_parasitics {spef} {
+    foreach corner [sta::corners] {
+        read_spef -corner [$corner name] $spef
+    }
+}
+
 proc save_stage {name} {
     global build
     write_db $build/$name.odb

@@ -17,7 +17,7 @@ if {$mode ne $design(main_mode)} {
 }
 
 # Time the routed wires as extracted
-read_spef $build/$::env(ECO_FROM).spef
+read_parasitics $build/$::env(ECO_FROM).spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -29,6 +29,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 if {$mode eq $design(main_mode)} {
+    repair_electrical
+    read_parasitics $build/$::env(ECO_FROM).spef
     repair_timing -setup -setup_margin $eco(setup_margin) -skip_last_gasp
 }
 repair_hold $eco(hold_margin) $eco(hold_cells)
@@ -103,13 +105,45 @@ if {[dict size $nets] > 0} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt
-    detailed_route -droute_end_iter $route(end_iteration) -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -verbose 1
+
+    # Route, and free the wires around a pin that the router finds without an access point
+    # The router can stop on DRT-1231 at a pin of a net that the ECO did not touch (run 6); its wires and those of
+    # its neighbours are taken up and the route is run again.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -droute_end_iter $route(end_iteration) \
+            -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt >= $eco(route_attempts) || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> name pin]} {
+            error "eco: detailed route failed on attempt $attempt: $message"
+        }
+        set inst [$block findInst [string map {\\ ""} $name]]
+        if {$inst eq "NULL"} {
+            error "eco: detailed route failed on $name/$pin, which is not found: $message"
+        }
+        set box [$inst getBBox]
+        set freed 0
+        foreach neighbour [$block getInsts] {
+            set other [$neighbour getBBox]
+            if {[$other xMax] < [$box xMin] - 5 * $reach || [$other xMin] > [$box xMax] + 5 * $reach ||
+                [$other yMax] < [$box yMin] - 5 * $reach || [$other yMin] > [$box yMax] + 5 * $reach} continue
+            foreach iterm [$neighbour getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+                incr freed
+            }
+        }
+        puts "eco: attempt $attempt stopped at $name/$pin without access point, $freed wires within 10 um taken up"
+    }
 }
 global_connect
 check_placement -verbose
 save_stage $::env(ECO_TO)
 extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
 write_spef $build/$::env(ECO_TO).spef
+read_parasitics $build/$::env(ECO_TO).spef
 set report $build/reports/$::env(ECO_TO)_timing.rpt
 report_worst_slack -max -digits 1 > $report
 report_worst_slack -min -digits 1 >> $report

@@ -3,7 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/report_paths.tcl
 set ::clock_tree_built 1
-load_stage 8_detail_route $design(main_mode)
+load_stage 8_eco $design(main_mode)
 set_propagated_clock [all_clocks]
 
 # Fill every empty site
@@ -39,6 +39,7 @@ write_def $build/9_final.def
 # The kit has one extraction rule set, so both corners share the one SPEF
 extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
 write_spef $build/9_final.spef
+read_parasitics $build/9_final.spef
 set report $build/reports/9_final_timing.rpt
 report_tns -digits 1 > $report
 report_wns -digits 1 >> $report

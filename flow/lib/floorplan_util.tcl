@@ -95,3 +95,45 @@ proc keep_out_halo {inst width} {
     odb::dbBlockage_create $block [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
         [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
 }
+
+# Fix the pins of the clock sources where they are, and return exclusions that keep tracks free beside them
+# The tree gives its root nets double spacing, which the router could not keep where another pin sat on the
+# next track (run 6, the core clock pin beside a register port pin).
+proc clock_pin_exclusions {tracks} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDefUnits]
+    set exclusions {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm eq "NULL"} continue
+            set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            set layer [$box getTechLayer]
+            set pitch [expr {double([$layer getPitch]) / $dbu}]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set width [expr {double([$box getDX]) / $dbu}]
+            set height [expr {double([$box getDY]) / $dbu}]
+            if {[$box xMin] == [$die xMin]} {
+                set edge left
+                set along $y
+            } elseif {[$box xMax] == [$die xMax]} {
+                set edge right
+                set along $y
+            } elseif {[$box yMin] == [$die yMin]} {
+                set edge bottom
+                set along $x
+            } else {
+                set edge top
+                set along $x
+            }
+            place_pin -pin_name [$bterm getName] -layer [$layer getName] -location [list $x $y] \
+                -pin_size [list $width $height] -force_to_die_boundary
+            set reach [expr {$tracks * $pitch}]
+            lappend exclusions -exclude $edge:[format %.3f-%.3f [expr {$along - $reach}] [expr {$along + $reach}]]
+            puts [format "floorplan: %s fixed on %s at %.3f um, %d tracks kept free each side" [$bterm getName] $edge $along $tracks]
+        }
+    }
+    return $exclusions
+}

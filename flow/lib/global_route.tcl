@@ -18,7 +18,7 @@ global_route -congestion_iterations $route(congestion_iterations) \
 
 # Repair slew and capacitance on the routed estimate
 estimate_parasitics -global_routing
-repair_design
+repair_electrical
 global_route -start_incremental
 detailed_placement -max_displacement $place(max_displacement)
 global_route -end_incremental -congestion_report_file $build/reports/7_congestion_design.rpt

@@ -7,7 +7,7 @@ estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports -inputs -outputs
-repair_design
+repair_electrical
 
 # Legalize, then repair setup to the placement margin
 # Sizing and buffering cannot recover paths that miss by a large part of the period, and trying takes

@@ -1,13 +1,13 @@
 # Scan enable tree
 
-# Drive the scan enables through two levels of buffers over compact groups of scan flops
+# Drive the scan enables through two levels of buffers over compact groups of scan flops and clock gates
 # Left to repair_design, a net of one scan enable per flop takes longer than the rest of placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
-set scan_enable [$block findNet scan_en]
+set scan_enable [$block findNet $scan(enable_port)]
 if {$scan_enable eq "NULL"} {
-    error "scan: no net scan_en"
+    error "scan: no net $scan(enable_port)"
 }
 set flops {}
 foreach inst [$block getInsts] {
@@ -15,6 +15,15 @@ foreach inst [$block getInsts] {
         lappend flops $inst
     }
 }
+set gates 0
+foreach iterm [$scan_enable getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SE"} {
+        lappend flops $inst
+        incr gates
+    }
+}
+puts "scan: [expr {[llength $flops] - $gates}] scan flops and $gates clock gates on $scan(enable_port)"
 
 # Order the flops along the serpentine of the chains, so each group lies close together
 set keyed {}
@@ -41,7 +50,9 @@ proc drive_group {name master input loads pin} {
         lassign [$load getLocation] x y
         incr sum_x $x
         incr sum_y $y
-        [$load findITerm $pin] connect $net
+        set iterm [$load findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        $iterm connect $net
     }
     $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
     $buffer setPlacementStatus PLACED

@@ -87,19 +87,41 @@ for {set k 0} {$k < $scan(chains)} {incr k} {
         }
         set members [lreplace $members $i $last {*}[list [lindex $members $last] {*}[lrange $members [expr {$i + 1}] [expr {$last - 1}]] [lindex $members $i]]]
     }
+
+    # Lead the chain with an ungated flop where one is near the start
+    # A gated flop is clocked later than the mean arrival that the scan input's budget counts from.
+    set limit [expr {min([llength $members], $scan(enable_fanout))}]
+    for {set i 0} {$i < $limit} {incr i} {
+        set clock_net [[[lindex $members $i] findITerm CLK] getNet]
+        if {$clock_net ne "NULL" && [llength [$clock_net getBTerms]]} break
+    }
+    if {$i > 0 && $i < $limit} {
+        set members [linsert [lreplace $members $i $i] 0 [lindex $members $i]]
+    }
     set chain($k) $members
 }
 
-# Stitch each chain from scan_in to scan_out
+# Stitch each chain from its scan input to its scan output
 set scan_lo_nets {}
 for {set k 0} {$k < $scan(chains)} {incr k} {
-    set input [$block findBTerm "scan_in\[$k\]"]
-    set output [$block findBTerm "scan_out\[$k\]"]
+    set input [$block findBTerm "$scan(input_port)\[$k\]"]
+    set output [$block findBTerm "$scan(output_port)\[$k\]"]
     set net [$input getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$k\]"]
+        set net [odb::dbNet_create $block "$scan(input_port)\[$k\]"]
         $input connect $net
     }
+
+    # Reach the first flop through a delay cell beside it
+    # The scan input has no minimum delay beyond the mean clock arrival, and run 6 missed hold on it by 6.5 ps.
+    set first [lindex $chain($k) 0]
+    set delay [odb::dbInst_create $block [$db findMaster $scan(input_delay_cell)] scan_in_delay_$k]
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_in_delay_${k}_y]
+    [$delay findITerm Y] connect $net
+    $delay setLocation {*}[$first getLocation]
+    $delay setPlacementStatus PLACED
+
     set previous ""
     foreach flop $chain($k) {
         # Cross from the head domain through a lockup latch on its clock
@@ -126,7 +148,7 @@ for {set k 0} {$k < $scan(chains)} {incr k} {
     puts "scan: chain $k has [llength $chain($k)] flops, from [[lindex $chain($k) 0] getName] to [[lindex $chain($k) end] getName]"
 }
 
-# Remove the ties that held scan_out low
+# Remove the ties that held the scan outputs low
 foreach net [lsort -unique $scan_lo_nets] {
     if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
     set tie [[lindex [$net getITerms] 0] getInst]

@@ -6,3 +6,6 @@
 set eco(hold_margin) 10
 set eco(hold_cells) $kit(hold)
 set eco(setup_margin) 5
+
+# Routes of the ECO before it stops
+set eco(route_attempts) 3

@@ -80,3 +80,8 @@ set west [port_pins "" {core_* mgmt_* scan_* test_mode reg_*}]
 set_io_pin_constraint -pin_names $west \
     -region left:[format %.2f-%.2f [expr {$ly + $buffer_height + $keep + $floorplan(core_margin)}] [expr {$uy - $buffer_height - $keep + $floorplan(core_margin)}]]
 place_pins -hor_layers [lindex $floorplan(pin_layers) 0] -ver_layers [lindex $floorplan(pin_layers) 1] -min_distance 1 -min_distance_in_tracks
+
+# Place the pins again around the clock pins, with free tracks beside them
+read_sdc [dict get $design(modes) $design(main_mode)]
+place_pins -hor_layers [lindex $floorplan(pin_layers) 0] -ver_layers [lindex $floorplan(pin_layers) 1] -min_distance 1 -min_distance_in_tracks \
+    {*}[clock_pin_exclusions $floorplan(clock_pin_tracks)]

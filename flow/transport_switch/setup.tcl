@@ -24,6 +24,7 @@ set floorplan(macro_halo) 4.32
 set floorplan(halo_density) 0.3
 set floorplan(table_reach) 30.0
 set floorplan(pin_layers) {M4 M5}
+set floorplan(clock_pin_tracks) 3
 set floorplan(pin_sides) {
     lane_up_     north
     lane_down0_  south_west
@@ -56,6 +57,10 @@ set scan(head_clock) mgmt_clk
 set scan(head_chain) 0
 set scan(lockup_cell) DLLx1_ASAP7_75t_L
 set scan(first_stages) {*u_*sync*.stage1*}
+set scan(input_port) scan_in
+set scan(output_port) scan_out
+set scan(enable_port) scan_en
+set scan(input_delay_cell) HB4xp67_ASAP7_75t_L
 set scan(enable_fanout) 32
 set scan(enable_buffers) {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
@@ -68,9 +73,13 @@ set place(repair_tns) 20
 set place(repair_limit) 300
 
 # Setup margins, in ps
-set margin(place) 60
-set margin(cts) 40
-set margin(grt) 25
+# Each is the loss from the stage's estimate to the routed block that covered 95% of run 6's 1,000 worst
+# endpoints (14.6, 12.3 and -1.1 ps), with an allowance up to the 99% point (30.1, 24.4 and 2.8 ps) rounded up
+# to 5 ps, since the fitted layer RC and the clock gate moves change the estimates that run 6 measured.
+# Global route keeps 10 ps so that the routed ECO has few paths to mend.
+set margin(place) 35
+set margin(cts) 25
+set margin(grt) 10
 
 # Routing
 set route(adjustments) {M2 0.5 M3 0.45 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
