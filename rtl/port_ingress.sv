@@ -120,6 +120,7 @@ module port_ingress #(
     logic [127:0] rx_q_data;
     logic         rx_q_shared;
     logic [5:0]   rx_q_hop;
+    logic [5:0]   rx_previous_hop;
     logic         rx_q_same;
     logic         elastic_valid;
     logic         elastic_first;
@@ -148,15 +149,22 @@ module port_ingress #(
         end
     end
 
-    // Mark a beat whose HopID bits [5:0] equal those of the beat before it
     always_ff @(posedge rx_clk) begin
         rx_q_first  <= rx_first;
         rx_q_last   <= rx_last;
         rx_q_data   <= rx_data;
         rx_q_shared <= rx_charge_shared;
         rx_q_hop    <= rx_charge_hopid;
-        rx_q_same   <= rx_data[22:17] == rx_q_data[22:17];
     end
+
+    // Mark a beat whose HopID bits [5:0] equal those of the beat before it
+    // The compare is made on the rx register against a copy of the previous beat's bits, because
+    // the input delay leaves it no time on the pins.
+    always_ff @(posedge rx_clk) begin
+        rx_previous_hop <= rx_q_data[22:17];
+    end
+
+    assign rx_q_same = rx_q_data[22:17] == rx_previous_hop;
 
     // Leave one cycle free for a register access that has waited, while the elastic stage is empty
     assign elastic_next = rx_q_valid && (skip || elastic_valid);
