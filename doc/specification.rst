@@ -261,3 +261,14 @@ report, a review finding or a failing test gives, and the commit names that
 reason. The floorplan check still holds the starting utilization to 56% within
 half a point, so an RTL change that moves the area by more than about 1% shows
 there and needs a new outline.
+
+One RTL change has been made after freeze, for the setup report of run 6. At
+SS in func mode, the path from ``tunnel_rx_data[21]`` to the tunnel ingress's
+``rx_q_same`` register missed by 7.7 ps, because the same-HopID flag was
+computed on the rx pins, comparing the incoming beat's HopID bits with those in
+the rx register. The change after freeze keeps the previous beat's HopID bits
+[5:0] in a register of their own, clocked with the rx register, and computes
+the flag from the rx register and that copy. The flag has the same value as
+before in every cycle from reset on, and the elastic stage takes its copy of it
+as before, so nothing changes at the ports. Each ingress gains six flops and
+loses the flag's one, which leaves the outline as it is.
