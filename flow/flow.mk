@@ -43,11 +43,11 @@ synth_settings := design synth
 floorplan_settings := design floorplan scan power
 pdn_settings := design floorplan power
 global_place_settings := design place scan
-place_settings := design place margin
+place_settings := design place margin test
 cts_settings := design place
 cts_repair_settings := design place margin
 shift_hold_settings := design place
-global_route_settings := design place margin route
+global_route_settings := design place margin route test
 detail_route_settings := design route
 eco_settings := design route test
 eco_shift_settings := design route test
@@ -174,17 +174,23 @@ flow-clean:
 
 # Keep the generated cell lists of the library current
 CELL_LISTS := dont_use optimize clock hold
-.PHONY: cell-lists cell-lists-check
+.PHONY: cell-lists cell-lists-check cell-lists-check-case
 
 cell-lists: $(B)/tech/kit.tcl
 	@mkdir -p flow/lib/cells
 	@for list in $(CELL_LISTS); do cp $(B)/tech/$$list.txt flow/lib/cells/$$list.txt; done
 	@echo "flow: cell lists copied to flow/lib/cells"
 
+CELL_LISTS_DIR ?= flow/lib/cells
+
 cell-lists-check: $(B)/tech/kit.tcl
 	@for list in $(CELL_LISTS); do \
-	    cmp -s $(B)/tech/$$list.txt flow/lib/cells/$$list.txt || { echo "FAIL cell_lists: flow/lib/cells/$$list.txt differs from what flow/lib/tech.tcl writes; run make cell-lists"; exit 1; }; \
-	done; echo "PASS cell_lists: flow/lib/cells matches the technology setup"
+	    cmp -s $(B)/tech/$$list.txt $(CELL_LISTS_DIR)/$$list.txt || { echo "FAIL cell_lists: $(CELL_LISTS_DIR)/$$list.txt differs from what flow/lib/tech.tcl writes; run make cell-lists"; exit 1; }; \
+	done; echo "PASS cell_lists: $(CELL_LISTS_DIR) matches the technology setup"
+
+# Show that the check fails on lists where one hold cell is missing
+cell-lists-check-case: $(B)/tech/kit.tcl
+	@! $(MAKE) -s cell-lists-check CELL_LISTS_DIR=tests/cases/cell_lists_stale
 
 # Add a swap file for detailed routing on a machine with less memory than FLOW_ROUTE_MEMORY
 .PHONY: swap
