@@ -13,7 +13,7 @@ B := $(FLOW_BUILD)
 OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -exit
 YOSYS := yosys
 FLOW_SDC ?= $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/lib/common.tcl flow/lib/settings.tcl $(B)/tech/kit.tcl
+FLOW_COMMON := flow/lib/common.tcl flow/lib/settings.tcl flow/lib/layer_rc.tcl $(B)/tech/kit.tcl
 RTL_FILES := $(if $(FLOW_RTL),$(FLOW_RTL),$(sort $(wildcard rtl/*.sv)))
 
 # Inputs of each stage, and the groups of block settings that it reads

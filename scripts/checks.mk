@@ -1,6 +1,5 @@
 # Project checks beyond sign-off
 
-FLOW_BLOCK ?= transport_switch
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 2
 CHECK_OUT ?= $(FLOW_BUILD)/checks
@@ -64,14 +63,22 @@ vt-share: $(FLOW_BUILD)/$(VT_STAGE).odb
 vt-share-case: $(CHECK_KIT)
 	@$(call run_case,vt_share_case,CHECK_DESIGN=tests/cases/vt_share_slvt.def,scripts/vt_share.tcl,^FAIL slvt_share)
 
-# Layer capacitance against OpenRCX on the routed block
+# Layer resistance and capacitance against OpenRCX on the routed block
 rc-fit: $(FLOW_BUILD)/$(RC_STAGE).odb
 	@echo "checks: layer RC fit on $(RC_STAGE)"
 	@$(call run_check,rc_fit,CHECK_STAGE=$(RC_STAGE),scripts/rc_fit.tcl)
 
-# An RC script that sets M3 far too heavy
+# Write the fitted layer RC into the flow library (CHECK_RC_RUN names the block and run)
+.PHONY: rc-fit-write
+RC_LAYER_FILE := flow/lib/layer_rc.tcl
+rc-fit-write: $(FLOW_BUILD)/$(RC_STAGE).odb
+	@echo "checks: layer RC fit on $(RC_STAGE) written to $(RC_LAYER_FILE)"
+	@$(call run_check,rc_fit_write,CHECK_STAGE=$(RC_STAGE) CHECK_RC_WRITE=$(RC_LAYER_FILE),scripts/rc_fit.tcl)
+
+# An RC script that sets M3 far too heavy, and one that sets M4 three times too resistive
 rc-fit-case: $(FLOW_BUILD)/$(RC_STAGE).odb
 	@$(call run_case,rc_fit_case,CHECK_STAGE=$(RC_STAGE) CHECK_RC_SCRIPT=tests/cases/rc_fit_heavy_m3.tcl CHECK_OUT=$(CHECK_OUT)/rc_fit_case,scripts/rc_fit.tcl,^FAIL rc_layer M3:)
+	@$(call run_case,rc_fit_resistance_case,CHECK_STAGE=$(RC_STAGE) CHECK_RC_SCRIPT=tests/cases/rc_fit_resistive_m4.tcl CHECK_OUT=$(CHECK_OUT)/rc_fit_resistance_case,scripts/rc_fit.tcl,^FAIL rc_resistance M4:)
 
 # Stage estimates against the extracted routed block
 stage-margins: $(foreach stage,$(MARGIN_STAGES),$(FLOW_BUILD)/$(stage).odb)

@@ -42,7 +42,9 @@ proc load_stage {name {mode ""}} {
 proc set_layer_parasitics {} {
     global kit
     source $kit(rc_script)
-    set_wire_rc -clock -layer M5
+
+    # Take the layer and wire values fitted to extraction of a routed block
+    source flow/lib/layer_rc.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_routing_layers -signal [join $kit(signal_layers) -] -clock [join $kit(clock_layers) -]

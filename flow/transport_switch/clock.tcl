@@ -3,7 +3,6 @@
 # Trees and their buffers
 set clock(roots) {core_clk mgmt_clk}
 set clock(root_buffer) BUFx12f_ASAP7_75t_L
-set clock(wire_layer) M5
 set clock(sink_cluster_diameter) 50
 set clock(sink_cluster_size) 24
 
