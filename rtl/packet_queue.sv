@@ -38,6 +38,7 @@ module packet_queue #(
     input  logic         abort_mark,
     input  logic [2:0]   abort_port,
     input  logic [4:0]   credit_arrived,
+    input  logic [4:0]   credit_arrived_last,
     input  logic         stream_accept,
 
     // read stream
@@ -82,7 +83,7 @@ module packet_queue #(
     logic [PATHS-1:0] nonempty;
     logic [PATHS-1:0] resume_head;
     logic [PATHS-1:0] passed_over;
-    logic [2:0]       passed_port [PATHS];
+    logic [PATHS-1:0][2:0] passed_port;
     logic [2:0]       path_priority [PATHS];
     logic [7:0]       path_weight [PATHS];
 
@@ -256,17 +257,6 @@ module packet_queue #(
         end
     end
 
-    // Keep last cycle's credit arrivals
-    logic [4:0] arrived_q;
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            arrived_q <= '0;
-        end else begin
-            arrived_q <= credit_arrived;
-        end
-    end
-
     // Pad the credit-arrival flags to the port field
     // A withdrawal answers a credit check made two cycles before it reaches the queue, so a grant
     // that arrived in the withdrawal's cycle or the one before was not seen by the check. Such a
@@ -274,7 +264,7 @@ module packet_queue #(
     logic [7:0] arrived_padded;
     logic [7:0] arrived_recent;
     assign arrived_padded = {3'b000, credit_arrived};
-    assign arrived_recent = {3'b000, credit_arrived | arrived_q};
+    assign arrived_recent = {3'b000, credit_arrived | credit_arrived_last};
 
     // Update path queues
     for (genvar p = 0; p < PATHS; p++) begin : g_path

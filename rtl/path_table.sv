@@ -22,10 +22,7 @@ module path_table #(
     output logic [27:0]      cfg_rdata,
 
     output logic [PATHS-1:0] path_enable,
-    output logic             enable_change_valid,
-    output logic [5:0]       enable_change_index,
-    output logic             enable_change_on,
-    output logic [6:0]       enable_change_allocation
+    output logic             enable_change_valid
 );
 
     logic        cfg_pending;
@@ -148,19 +145,6 @@ module path_table #(
             enable_change_valid <= 1'b0;
         end else begin
             enable_change_valid <= enable_write & (enable_all[cfg_index] != cfg_wdata[27]);
-        end
-    end
-
-    // Keep the written fields for the change report
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            enable_change_index      <= '0;
-            enable_change_on         <= 1'b0;
-            enable_change_allocation <= '0;
-        end else begin
-            enable_change_index      <= cfg_index;
-            enable_change_on         <= cfg_wdata[27];
-            enable_change_allocation <= cfg_wdata[6:0];
         end
     end
 

@@ -421,23 +421,17 @@ module port_egress #(
             lock_hec        <= '0;
             lock_shared     <= 1'b0;
             charge_valid    <= 1'b0;
-            charge_shared   <= 1'b0;
-            charge_hop      <= '0;
             charge_need     <= '0;
             turn_ingress    <= '0;
             turn_count      <= '0;
-            stat_packet_out <= 1'b0;
         end else begin
             charge_valid    <= grant_any;
-            stat_packet_out <= grant_any;
             if (grant_any) begin
                 lock_active   <= 1'b1;
                 lock_select   <= winner_onehot;
                 lock_hop      <= winner_hop;
                 lock_hec      <= winner_hec;
                 lock_shared   <= winner_shared;
-                charge_shared <= winner_shared;
-                charge_hop    <= winner_hop;
                 charge_need   <= winner_need;
                 if (|(winner_onehot & turn_onehot)) begin
                     if (turn_count != 8'hff) begin
@@ -452,6 +446,12 @@ module port_egress #(
             end
         end
     end
+
+    // Charge the last grant from the lock
+    // The lock takes the winner's hop and pool on every grant, so it already holds the charge's.
+    assign charge_shared   = lock_shared;
+    assign charge_hop      = lock_hop;
+    assign stat_packet_out = charge_valid;
 
     // Register partner grants before they are applied
     always_ff @(posedge clk) begin

@@ -61,6 +61,7 @@ module port_ingress #(
     input  logic [4:0]       withdraw_buf,
     input  logic [4:0]       accept,
     input  logic [4:0]       credit_arrived,
+    input  logic [4:0]       credit_arrived_last,
 
     // crossbar source
     output logic [4:0]       src_valid,
@@ -1099,6 +1100,7 @@ module port_ingress #(
         .abort_mark        (abort_mark),
         .abort_port        (request_port),
         .credit_arrived    (credit_arrived),
+        .credit_arrived_last(credit_arrived_last),
         .stream_accept     (stream_accept),
         .stream_idle       (stream_idle),
         .head_ready        (head_ready),

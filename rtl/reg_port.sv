@@ -22,7 +22,7 @@ module reg_port (
     output logic [15:0] access_addr,
     output logic [31:0] access_wdata,
     input  logic        access_done,
-    input  logic [31:0] access_rdata
+    input  logic [28:0] access_rdata
 );
 
     logic        request;
@@ -112,13 +112,19 @@ module reg_port (
         .gated_clk  (reply_clk)
     );
 
+    logic [28:0] reply_data;
+
     always_ff @(posedge reply_clk) begin
         if (mgmt_rst) begin
-            reg_rdata <= '0;
+            reply_data <= '0;
         end else begin
-            reg_rdata <= access_rdata;
+            reply_data <= access_rdata;
         end
     end
+
+    // Rebuild the bits above 28, which only the ID register sets
+    // The ID's top four bits are 0101, so bit 30 repeats bit 28 and bits 29 and 31 stay clear.
+    assign reg_rdata = {1'b0, reply_data[28], 1'b0, reply_data};
 
     // Synchronize the request
     sync_bits u_request_sync (

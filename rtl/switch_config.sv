@@ -15,7 +15,7 @@ module switch_config #(
     input  logic [31:0]        access_wdata,
     /* verilator lint_on UNUSEDSIGNAL */
     output logic               access_done,
-    output logic [31:0]        access_rdata,
+    output logic [28:0]        access_rdata,
 
     output logic [4:0]         pt_cfg_req,
     output logic [4:0]         pt_cfg_write,
@@ -202,7 +202,8 @@ module switch_config #(
     end
 
     // Hold the read data until the next access.
-    // The register port hands it to the management clock without a copy of its own.
+    // The register port hands it to the management clock without a copy of its own. Bits 31 to 29
+    // are not held: only the ID register sets them, and the register port rebuilds them from bit 28.
     assign rdata_load = (access_valid & ~table_select) | (|table_finish);
 
     clock_gate u_rdata_gate (
@@ -216,9 +217,9 @@ module switch_config #(
         if (rst) begin
             access_rdata <= '0;
         end else if (|table_finish) begin
-            access_rdata <= access_write ? 32'd0 : {4'd0, table_word};
+            access_rdata <= access_write ? 29'd0 : {1'b0, table_word};
         end else begin
-            access_rdata <= read_value;
+            access_rdata <= read_value[28:0];
         end
     end
 

@@ -313,10 +313,15 @@ module transport_switch #(
     assign dp_credit_tx_count  = credit_tx_count[4];
     assign dp_active           = active[4];
 
-    // Report each port active one cycle after the core reset ends
+    // Report the ports active one cycle after the core reset ends
+    // All ports leave reset together, so one flop drives every port's flag.
+    logic ports_active;
+
     always_ff @(posedge core_clk) begin
-        active <= {PORTS{!core_rst}};
+        ports_active <= !core_rst;
     end
+
+    assign active = {PORTS{ports_active}};
 
     // Register port and configuration
     logic        access_valid;
@@ -324,7 +329,7 @@ module transport_switch #(
     logic [15:0] access_addr;
     logic [31:0] access_wdata;
     logic        access_done;
-    logic [31:0] access_rdata;
+    logic [28:0] access_rdata;
 
     logic [PORTS-1:0]        cfg_req;
     logic [PORTS-1:0]        cfg_write;
@@ -412,6 +417,7 @@ module transport_switch #(
     logic [PORTS-1:0][4:0]   ingress_withdraw_buf;
     logic [PORTS-1:0]        accept;
     logic [PORTS-1:0]        credit_arrived;
+    logic [PORTS-1:0]        credit_arrived_last;
     logic [PORTS-1:0][4:0]   src_valid;
     logic [PORTS-1:0]        src_first;
     logic [PORTS-1:0]        src_last;
@@ -435,6 +441,33 @@ module transport_switch #(
         end
     end
 
+    // Keep last cycle's credit arrivals for all ingress queues
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            credit_arrived_last <= '0;
+        end else begin
+            credit_arrived_last <= credit_arrived;
+        end
+    end
+
+    // Keep the written fields for the enable change reports
+    // The path tables all take the same index and data, so one copy serves every port.
+    logic [5:0] enable_change_index;
+    logic       enable_change_on;
+    logic [6:0] enable_change_allocation;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            enable_change_index      <= '0;
+            enable_change_on         <= 1'b0;
+            enable_change_allocation <= '0;
+        end else begin
+            enable_change_index      <= cfg_index[0];
+            enable_change_on         <= cfg_wdata[0][27];
+            enable_change_allocation <= cfg_wdata[0][6:0];
+        end
+    end
+
     // Port slices
     for (genvar p = 0; p < PORTS; p++) begin : g_port
         logic             lookup_valid;
@@ -445,9 +478,6 @@ module transport_switch #(
         logic             cfg_urgent;
         logic [PATHS-1:0] path_enable;
         logic             enable_change_valid;
-        logic [5:0]       enable_change_index;
-        logic             enable_change_on;
-        logic [6:0]       enable_change_allocation;
 
         path_table #(
             .PATHS(PATHS)
@@ -468,10 +498,7 @@ module transport_switch #(
             .cfg_done                (cfg_done[p]),
             .cfg_rdata               (cfg_rdata[p]),
             .path_enable             (path_enable),
-            .enable_change_valid     (enable_change_valid),
-            .enable_change_index     (enable_change_index),
-            .enable_change_on        (enable_change_on),
-            .enable_change_allocation(enable_change_allocation)
+            .enable_change_valid     (enable_change_valid)
         );
 
         port_ingress #(
@@ -520,6 +547,7 @@ module transport_switch #(
             .withdraw_buf            (ingress_withdraw_buf[p]),
             .accept                  (accept),
             .credit_arrived          (credit_arrived),
+            .credit_arrived_last     (credit_arrived_last),
             .src_valid               (src_valid[p]),
             .src_first               (src_first[p]),
             .src_last                (src_last[p]),
