@@ -8,7 +8,7 @@ tunnel adapter and the DisplayPort adapter. It is one flat block,
 corner (SS, 0.63 V, 100 C). Each port has its own ingress, path table,
 packet queue with a 2 KB packet buffer, and egress, and the five meet in a
 5x5, 128-bit crossbar. What is seen at the pins and registers is specified
-in :doc:`interface`. This page describes how the block is built.
+in the Interface document. This page describes how the block is built.
 
 Units
 -----
@@ -39,6 +39,30 @@ Unit                Copies Content
 state. It was planned at 48 and is set after the first synthesis, within 32
 to 64, to come nearest to 50,000 cells. The settings tried are recorded in
 the run records.
+
+The planned size of about 50,000 cells is replaced by that of the first
+synthesis at ``PATHS`` = 32, the lowest value accepted: about 145,000 cells
+by the sign-off count (144,630 on run 6's netlist), within the sign-off bar
+of 150,000. Nothing was padded or cut to reach it. The table gives the
+breakdown of that synthesis (Yosys, ASAP7 LVT at SS).
+
+=========================================== ============================
+Part                                        Size
+=========================================== ============================
+Cells, with the mapper's buffers            142,020
+Cells, without the mapper's buffers         130,528
+Flops                                       23,719
+Clock gates                                 1,785
+Cell area                                   17,801 um2
+Flops that ``PATHS`` does not size          about 19,000
+Flops and cells per path, all five ports    about 270 and 2,300
+Inverters behind the flops' inverted output about 21,000
+=========================================== ============================
+
+The flops that ``PATHS`` does not size are the seven 128-bit delay and rx
+stages of each port (4,480), the queues' next-word pointers and word flags
+(2,560), the egress credit counters and the skid registers. The lever on the
+size is the register count, not ``PATHS``.
 
 Cut-through pipeline
 --------------------
@@ -90,7 +114,7 @@ issued for every first beat, whatever the HEC, so that the CRC stays off the
 SRAM's address path. The entry returns in cycle 2 with the enable from the
 flop copy. A packet whose checks fail is
 dropped: its beats leave the delay line to nowhere, and its credits return
-once its last beat is seen. The framing rules are in :doc:`interface`.
+once its last beat is seen. The framing rules are in the Interface document, under Ingress behaviour.
 
 Each ingress has one crossbar source, which carries either the delay line's
 output or the packet queue's read stream. The source is in one of four
