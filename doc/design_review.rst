@@ -8,8 +8,9 @@ faults that could be shown with a failing case were reported. The plan was
 then fixed, and no requirement was eased. Findings 19 to 24 come from a
 second reading of the fixed plan. Findings 25 and 26 come from reviewing the
 project's later changes to the architecture (the charge fields and framing by
-Length) in the same way. Where the project's fix differs from the plan's,
-the table gives the project's fix.
+Length) in the same way. Findings 27 onward come from the layout runs and
+their sign-off, each shown by the run named. Where the project's fix differs
+from the plan's, the table gives the project's fix.
 
 You select a bench run with ``+test=NAME``. The message model and the
 pipeline model are the Murphi models of the credit protocol and of the
@@ -286,3 +287,87 @@ request pipeline.
        The packet leaves with ``first`` and ``last`` on its first and last
        beats and counts once as a length error.
      - ``errors``
+   * - 27
+     - Run 6: 938 of 25,039 register clock pins had over 60 ps of clock slew
+       at TT (worst 133.6 ps). A clock gate that kept one part of its split
+       group stayed where global placement had put it, up to 96 um from its
+       registers, and groups of about 20 registers spread over 50 to 75 um.
+     - serious
+     - Each gate's group is bounded by 24 loads and a 30 um half perimeter,
+       and every gate, the original too, is moved to the centre of its group.
+     - sign-off ``clocks``
+   * - 28
+     - Run 6: ``scan_en`` drove the test enables of all 2,188 clock gates
+       with no buffer (27.3 ns slew at SS), and one INVx1 of the reset bypass
+       drove 292 gate enables (401 fF in shift). Both nets are constant in a
+       mode, so repair under case analysis never saw them.
+     - serious
+     - The clock gates' test enables join the scan enable tree, and slew and
+       capacitance are repaired with ``scan_en`` and ``test_mode`` free.
+     - sign-off ``electrical``
+   * - 29
+     - Run 6: the same-HopID flag compared the rx pins with the rx register,
+       and missed setup by 7.7 ps at SS behind the input's hold buffers.
+     - minor
+     - The flag is computed from the rx register and a copy of the previous
+       beat's HopID bits, with the same value in every cycle.
+     - ``backtoback``, ``latency``, sign-off ``slack``
+   * - 30
+     - Run 6: the scan input of chain 15 missed hold by 6.5 ps at SS and
+       4.1 ps at FF. Its first flop sat behind a clock gate, clocked about
+       50 ps after the mean arrival that the input's budget counts from.
+     - minor
+     - Each chain is led by an ungated flop where one is near its start, and
+       reaches it through a delay cell placed beside it.
+     - sign-off ``slack``, ``make scan-shift``
+   * - 31
+     - Run 6: the flow's final report showed -41.6 ps of hold at FF on SRAM
+       write-data pins that sign-off found met. In a session with both
+       corners, extraction and a plain ``read_spef`` annotate the slow corner
+       only, so the fast corner was timed on bare wires.
+     - serious
+     - The flow reads the SPEF into each corner, as sign-off times them, so
+       the ECO repairs what sign-off sees.
+     - sign-off ``slack`` against the flow's final report
+   * - 32
+     - Run 6: the ``rtl`` check found 5 outputs and 2,537 registers that
+       differ and 530 unmatched. Registers with the same next state as a
+       twin (the five active flags, the charge fields, the enable change
+       fields, the credit arrivals, read data bit 30) were merged by
+       synthesis, and the pass-over ports were packed as a memory.
+     - minor
+     - The twins are taken out of the RTL, and the pass-over ports are kept
+       as flops.
+     - sign-off ``rtl``, ``registers``, ``credits``
+   * - 33
+     - Run 6: the router left an M4 spacing fault at the ``core_clk`` pin,
+       whose double-spacing rule met a register port pin on the next track.
+     - minor
+     - The floorplan fixes each clock source pin and keeps three tracks
+       free on each side of it.
+     - the router's report, sign-off ``routing``
+   * - 34
+     - Run 6: fitted against OpenRCX, the kit's layer resistance was 56%
+       high on M2, 16% on M3 and 13% on M4, and the clock wires were
+       estimated without their vias.
+     - minor
+     - The estimate uses resistance and capacitance fitted per layer on
+       run 6's routed nets, with the vias kept in the wire defaults.
+     - ``make rc-fit``
+   * - 35
+     - Detailed routing of run 6 needed about 58 GB on a 48 GB machine and
+       was ended once by the kernel. The router's memory grows with routed
+       progress and not with threads (29.5 GB at 4 threads against 32.1 GB
+       at 8, at 20% of the first iteration).
+     - minor
+     - The route and ECO stages check memory and swap before they start,
+       and ``make swap`` adds a swap file.
+     - the stage logs' peak memory
+   * - 36
+     - Run 6: the ECO's incremental route stopped on DRT-1231 at a pin of a
+       net that the ECO had not touched.
+     - minor
+     - The ECO also reroutes the nets of cells within 2 um of each change,
+       and on DRT-1231 takes up the wires within 10 um of the pin and
+       routes again.
+     - ``make eco``
