@@ -31,7 +31,9 @@ detailed_placement -max_displacement $place(max_displacement)
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1 > $build/reports/6_cts_skew_before_repair.rpt
 
-# Repair setup to the tree margin, then hold with delay cells only
+# Buffer the enables of the gate copies, then repair setup to the tree margin and hold with delay cells only
+# The copies that the tree stage adds share their original's enable net, which is not yet sized for them.
+repair_electrical
 repair_timing -setup -setup_margin $margin(cts) -repair_tns $place(repair_tns) -skip_last_gasp
 repair_hold $eco(hold_margin) $eco(hold_cells)
 detailed_placement -max_displacement $place(max_displacement)
