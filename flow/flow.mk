@@ -235,6 +235,15 @@ floorplan-check-case: $(B)/tech/kit.tcl
 	        echo "floorplan-check-case: the turned macro was not caught"; exit 1; fi; \
 	    echo "floorplan-check-case: the turned macro was caught as expected"
 
+# Clock tree picture of a stage after the tree (PICTURE_STAGE)
+PICTURE_STAGE ?= 6_cts
+.PHONY: clock-picture
+
+clock-picture: $(B)/$(PICTURE_STAGE).odb
+	@FLOW_STAGE=$(PICTURE_STAGE) $(OPENROAD) flow/lib/clock_tree_lines.tcl > $(B)/logs/$(PICTURE_STAGE)_clock_picture.log 2>&1
+	@klayout -zz -r flow/lib/clock_picture.py -rd lines=$(B)/$(PICTURE_STAGE)_clock.txt -rd picture=$(B)/$(PICTURE_STAGE)_clock.png
+	@grep '^clock picture' $(B)/logs/$(PICTURE_STAGE)_clock_picture.log
+
 # Layout picture of the placed block
 .PHONY: flow-picture
 
