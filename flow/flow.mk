@@ -168,6 +168,7 @@ $(B)/9_final.odb: $(B)/hash/final.sha
 	@grep '^final:' $(B)/logs/9_final.log
 
 include flow/lib/stream.mk
+include flow/lib/views.mk
 
 flow-clean:
 	rm -rf $(B)

@@ -12,8 +12,9 @@ path. It is built for ASAP7 at 1.06 GHz (943 ps) at the slow corner (SS,
 ![Final block, run 6](runs/images/final_run6.png)
 
 The specification is in `doc/` (start with `doc/specification.rst`, the pins
-and registers are in `doc/interface.rst`, and the review findings in
-`doc/design_review.rst`). Run records are in `runs/`.
+and registers are in `doc/interface.rst`, the review findings in
+`doc/design_review.rst`, and what the chip top needs in
+`doc/integration.rst`). Run records are in `runs/`.
 
 ## Targets and results
 
@@ -112,6 +113,9 @@ protocol models need Rumur (Debian package `rumur`).
 | `make eco` | the timing ECO on the routed block (extraction, then func setup and hold and shift hold on the extracted wires, and an incremental route), kept out of the chain to fill since its run-6 route stopped |
 | `make signoff` | `make flow`, then the whole `signoff run`, then `make own-checks` |
 | `make own-checks` | the project's own checks on the final block: scan shift through every chain, clock skew and insertion at port registers and memories, SLVT share, layer RC fit against OpenRCX, and stage margins (`scripts/checks.mk`; each has a `-case` target that shows it failing on a bad input) |
+| `make views` | the hand-off views of the final block in `build/views/`: GDS with a note on its memories, abstract LEF, timing models of func and shift at SS, TT and FF (one session each; `make -j3 views` runs three at a time), netlists with and without supplies, SPEF and stand-alone SDC by mode (`flow/lib/views.mk`; `VIEWS_FROM=DIR` writes them from a final block copied to DIR, without the flow) |
+| `make views-check` | the views against the block: the abstract's pins against the layout's pin shapes and labels, every port's setup and hold slack in each timing model against the block's own at that corner, and each SDC read alone in `sta` against the mode's own constraints |
+| `make views-check-cases` | shows each of those checks failing on its bad input in `tests/cases/` |
 | `make ir-estimate` | a static IR drop estimate of the tree database (`scripts/ir_estimate.tcl`) |
 | `make model` | the two Murphi protocol models (outside CI, about four minutes) |
 | `make coverage` | line and branch coverage of the RTL by the bench, through `signoff` (about 5 minutes) |
