@@ -43,10 +43,24 @@ dict for {port entry} $port_clocks {
     lassign $entry direction clock
     set_${direction}_delay 0 -clock [get_clocks $clock] [get_ports $port]
 }
+# Give an input that no cell reads no slack, as the model gives it no arc
+# The timer would give such an input a slack of 0 on the block.
+proc port_slack {port property} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads 0
+        foreach iterm [[$bterm getNet] getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
+        if {!$loads} {
+            return INF
+        }
+    }
+    return [get_property [get_ports $port] $property]
+}
 set nominal {}
 dict for {port entry} $port_clocks {
-    set object [get_ports $port]
-    dict set nominal $port [list [get_property $object slack_max] [get_property $object slack_min]]
+    dict set nominal $port [list [port_slack $port slack_max] [port_slack $port slack_min]]
 }
 foreach line [split [read_file $views/sdc/${top}_$mode.sdc] \n] {
     if {[string match "set_timing_derate *" $line]} {
@@ -56,9 +70,8 @@ foreach line [split [read_file $views/sdc/${top}_$mode.sdc] \n] {
 set channel [open $out/work/$name.ports w]
 puts $channel "# port direction clock, setup and hold slack in ps without and with derates, from flow/lib/view_liberty.tcl"
 dict for {port entry} $port_clocks {
-    set object [get_ports $port]
-    puts $channel [list $port {*}$entry {*}[dict get $nominal $port] [get_property $object slack_max] \
-        [get_property $object slack_min]]
+    puts $channel [list $port {*}$entry {*}[dict get $nominal $port] [port_slack $port slack_max] \
+        [port_slack $port slack_min]]
 }
 close $channel
 puts "view_liberty: wrote the slack of [dict size $port_clocks] ports to $out/work/$name.ports"
