@@ -13,7 +13,7 @@ source flow/$top/setup.tcl
 set tolerance_ps 1.0
 set tolerance_share 0.005
 # The model's output pins carry a pin capacitance, which a top adds to the load, so its clock-to-output may be
-# a few ps late against the block's.
+# up to 15 ps late against the block's.
 set output_load_ps 15.0
 
 foreach file [list $model $block_figures $netlist $constraints] {
