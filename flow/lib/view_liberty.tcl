@@ -76,11 +76,6 @@ dict for {port entry} $port_clocks {
 close $channel
 puts "view_liberty: wrote the slack of [dict size $port_clocks] ports to $out/work/$name.ports"
 
-# Report a few port paths in full
-foreach {from to} {lane_up_rx_data[0] {} {} lane_down1_tx_data[0] reg_wdata[0] {} {} reg_rdata[0]} {
-    if {$from ne ""} {
-        report_checks -from [get_ports $from] -path_delay min_max -format full_clock_expanded -digits 1
-    } else {
-        report_checks -to [get_ports $to] -path_delay min_max -format full_clock_expanded -digits 1
-    }
-}
+# Report the worst input and output paths in full
+report_checks -from [all_inputs] -path_delay min_max -format full_clock_expanded -digits 1
+report_checks -to [all_outputs] -path_delay min_max -format full_clock_expanded -digits 1
