@@ -73,6 +73,18 @@ proc read_parasitics {spef} {
     }
 }
 
+# Constrain a mode again once the wires are annotated
+# The port budgets count from the mean clock arrival at the registers, which the constraints measure as they are
+# read, so they are read after the parasitics, as sign-off reads them.
+proc constrain_mode {mode} {
+    global design test
+    read_sdc [dict get $design(modes) $mode]
+    set_propagated_clock [all_clocks]
+    if {$mode ne $design(main_mode)} {
+        unset_case_analysis [get_ports $test(free_ports)]
+    }
+}
+
 proc save_stage {name} {
     global build
     write_db $build/$name.odb

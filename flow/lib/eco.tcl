@@ -18,6 +18,7 @@ if {$mode ne $design(main_mode)} {
 
 # Time the routed wires as extracted
 read_parasitics $build/$::env(ECO_FROM).spef
+constrain_mode $mode
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -144,6 +145,7 @@ save_stage $::env(ECO_TO)
 extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
 write_spef $build/$::env(ECO_TO).spef
 read_parasitics $build/$::env(ECO_TO).spef
+constrain_mode $mode
 set report $build/reports/$::env(ECO_TO)_timing.rpt
 report_worst_slack -max -digits 1 > $report
 report_worst_slack -min -digits 1 >> $report

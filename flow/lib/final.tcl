@@ -40,6 +40,7 @@ write_def $build/9_final.def
 extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
 write_spef $build/9_final.spef
 read_parasitics $build/9_final.spef
+constrain_mode $design(main_mode)
 set report $build/reports/9_final_timing.rpt
 report_tns -digits 1 > $report
 report_wns -digits 1 >> $report
