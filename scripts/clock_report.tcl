@@ -2,7 +2,7 @@
 
 source flow/lib/common.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_cts"}]
-set corners {slow fast}
+set corners {slow typical fast}
 set spread_pct 5.0
 set spread_ps 30.0
 
@@ -17,9 +17,7 @@ if {[info exists ::env(CHECK_DESIGN)]} {
     set sdc_file [dict get $design(modes) $design(main_mode)]
     lappend inputs $design_file
     if {$stage eq "9_final"} {
-        foreach corner $corners {
-            lappend inputs $build/9_final.spef
-        }
+        lappend inputs $build/9_final.spef
     }
 }
 foreach file $inputs {
@@ -33,7 +31,24 @@ foreach file $inputs {
 # The SDC is read after the tree flag is set, so that its port budgets follow the built tree.
 puts "clock_report: reading $design_file with $sdc_file"
 set ::clock_tree_built 1
-read_kit
+foreach file $kit(lef) {
+    read_lef $file
+}
+foreach macro $design(macros) {
+    read_lef $kit(dir)/lef/$macro.lef
+}
+
+# Read the Liberty of SS, TT and FF
+# The memories have a typical view only, which serves every corner.
+define_corners {*}$corners
+foreach corner $corners {
+    foreach file $kit(lib,$corner) {
+        read_liberty -corner $corner $file
+    }
+    foreach macro $design(macros) {
+        read_liberty -corner $corner $kit(dir)/lib/NLDM/$macro.lib
+    }
+}
 if {[file extension $design_file] eq ".def"} {
     read_def $design_file
     source $kit(tracks_script)
@@ -150,7 +165,7 @@ if {[llength $unclocked]} {
 }
 puts "clock_report: latency is the rising edge at the clock pin, midway between early and late arrival,"
 puts "clock_report: parasitics $parasitics; skew is the largest latency less the smallest"
-puts [format "clock_report: %-9s %-9s %-5s %6s %8s %8s %8s %8s %10s" set clock corner pins "min ps" "mean ps" "max ps" "skew ps" "off mean"]
+puts [format "clock_report: %-9s %-9s %-7s %6s %8s %8s %8s %8s %10s" set clock corner pins "min ps" "mean ps" "max ps" "skew ps" "off mean"]
 foreach set {registers memories flops} {
     foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
         foreach corner $corners {
@@ -167,7 +182,7 @@ foreach set {registers memories flops} {
             set most [tcl::mathfunc::max {*}$times]
             set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
             set off [expr {max($most - $mean, $mean - $least)}]
-            puts [format "clock_report: %-9s %-9s %-5s %6d %8.1f %8.1f %8.1f %8.1f %10.1f" $set $clock $corner \
+            puts [format "clock_report: %-9s %-9s %-7s %6d %8.1f %8.1f %8.1f %8.1f %10.1f" $set $clock $corner \
                 [llength $times] $least $mean $most [expr {$most - $least}] $off]
             if {$set ne "registers"} continue
 
