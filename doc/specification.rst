@@ -264,11 +264,23 @@ The clock tree is built from the two clock ports with LVT buffers alone, and
 its sinks are the clock gates and the ungated flops. A gate drives its
 registers directly, with no tree of its own, so a gate is clocked only its
 own delay (about 45 ps at SS) ahead of the flops behind it, and its enable
-keeps nearly a whole period. A gate with more than 32 registers is split over
-copies of itself by placement, and each gate is sized by its load (``ICGx2``
-up to 8 registers, ``ICGx3`` up to 16, ``ICGx5`` up to 32). The memories are
-clocked from the register leaf of ``core_clk`` nearest their clock pin, so
-that they are timed like flops rather than on an early tree of their own.
+keeps nearly a whole period. After placement, a gate's registers are split
+into groups of at most 24 that lie within 30 um of each other, each group
+gets its own copy of the gate, and every gate is moved to the centre of its
+group. Each gate is sized by its load (``ICGx2`` up to 8 registers,
+``ICGx3`` up to 16, ``ICGx5`` up to 24). Run 6, with groups of up to 32
+registers and no bound on their spread, had 133.6 ps of clock slew at TT
+against the 60 ps limit. The memories are clocked from the register leaf of
+``core_clk`` nearest their clock pin, so that they are timed like flops
+rather than on an early tree of their own.
+
+The scan enable reaches the scan flops and the test enables of every clock
+gate, copies included, through a buffer tree of at most 32 loads a buffer.
+Each chain's ``scan_in`` pin drives its first flop through a delay cell
+(``HB4xp67``), and that flop is left ungated, so that hold at the pin is met
+where it arises. Nets that a mode holds constant, such as the scan enable in
+func and the reset fan-out to the gate enables in shift, are repaired for
+slew and capacitance with the test pins free.
 
 RTL freeze
 ----------
@@ -296,3 +308,13 @@ the flag from the rx register and that copy. The flag has the same value as
 before in every cycle from reset on, and the elastic stage takes its copy of it
 as before, so nothing changes at the ports. Each ingress gains six flops and
 loses the flag's one, which leaves the outline as it is.
+
+A second change after freeze comes from the RTL-to-netlist comparison of
+run 6's sign-off, which left 530 RTL registers without a partner in the
+netlist. Most were twins, registers with the same next state as another
+(the five port active flags, each egress's charge hop, pool and packet-out
+flag, the path tables' enable-change fields, the queues' last credit
+arrivals and bit 30 of the read data), of which synthesis kept one. The
+RTL now holds one register of each, and the pass-over ports are kept out of
+memory inference so that their flops keep their path's name. Behaviour at
+the ports is unchanged, and the bench gives the same figures.
