@@ -50,9 +50,13 @@ FLOW_EMPTY_CELLS := fakeram7_.*
 include flow/flow.mk
 include scripts/checks.mk
 
-# Rebuild the block to GDS, sign it off, and run the project's own checks of the targets that sign-off leaves out
+# Rebuild the block to GDS and its views, sign it off, and run the project's own checks and the views' checks
 signoff: flow
-	$(SIGNOFF) run $(CONFIG); status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	$(MAKE) -j3 views
+	$(SIGNOFF) run $(CONFIG); status=$$?; \
+	    $(MAKE) own-checks || status=1; \
+	    $(MAKE) views-check || status=1; \
+	    exit $$status
 
 clean:
 	rm -rf build/flow build/signoff
