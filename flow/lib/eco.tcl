@@ -1,6 +1,7 @@
 # Timing ECO on the routed block
 
 source flow/lib/common.tcl
+source flow/lib/parasitics.tcl
 source flow/lib/report_paths.tcl
 source flow/lib/clock_util.tcl
 source $block_dir/eco.tcl

@@ -1,6 +1,7 @@
 # Fill and final views
 
 source flow/lib/common.tcl
+source flow/lib/parasitics.tcl
 source flow/lib/report_paths.tcl
 set ::clock_tree_built 1
 load_stage 8_eco $design(main_mode)
