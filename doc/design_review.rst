@@ -371,3 +371,13 @@ request pipeline.
        and on DRT-1231 takes up the wires within 10 um of the pin and
        routes again.
      - ``make eco``
+   * - 37
+     - Before run 7 reached its ECO: the ECO and final stages annotated
+       each corner through ``sta::corners``, which this OpenROAD does not
+       have (its timer names corners as scenes), so both stages would have
+       stopped once the SPEF was written.
+     - major
+     - The two procs move to ``flow/lib/parasitics.tcl``, which loops over
+       the corners that the stages define, and a test on a two-flop case
+       shows both corners' delays change when the SPEF is read.
+     - run 7's ECO and final stages
