@@ -378,6 +378,7 @@ request pipeline.
        stopped once the SPEF was written.
      - major
      - The two procs move to ``flow/lib/parasitics.tcl``, which loops over
-       the corners that the stages define, and a test on a two-flop case
-       shows both corners' delays change when the SPEF is read.
+       the corners that the stages define. On a two-flop case, run by hand
+       and not committed, both corners' delays changed when the SPEF was
+       read.
      - run 7's ECO and final stages
