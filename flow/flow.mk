@@ -79,7 +79,7 @@ endef
 $(foreach stage,tech synth floorplan pdn global_place place cts cts_repair shift_hold global_route detail_route eco eco_shift final gds,$(eval $(call stage_hash,$(stage))))
 
 # Run one stage, keeping its log with the stage's time and peak memory, and showing the end of it on failure
-run_stage = /usr/bin/time -f 'flow: $(2) took %e s, peak memory %M kB' -a -o $(B)/logs/$(2).log $(1) > $(B)/logs/$(2).log 2>&1 \
+run_stage = /usr/bin/time -f 'flow: $(2) took %e s, peak memory %M kB' -a -o $(B)/logs/$(2).log env $(1) > $(B)/logs/$(2).log 2>&1 \
 	|| { tail -30 $(B)/logs/$(2).log; exit 1; }
 
 # Memory and swap that detailed routing and the routed ECO need, in GB
