@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CONFIG := signoff/transport_switch.toml
 
-.PHONY: all test bench coverage mutants xcheck xcheck-case lib-names lib-names-case model signoff clean
+.PHONY: all test bench coverage mutants mutant-proofs xcheck xcheck-case lib-names lib-names-case model signoff clean
 
 all: flow
 
@@ -21,6 +21,10 @@ coverage:
 # Run the mutants against the bench (long)
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/mutants
+
+# Prove the mutants that the bench can't catch equivalent, and fail the cases that change an output (outside CI)
+mutant-proofs:
+	scripts/mutant_proof.sh
 
 # Check that no control output is unknown after reset (Icarus)
 xcheck:
