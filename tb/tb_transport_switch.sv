@@ -2234,6 +2234,70 @@ module tb_transport_switch;
             reg_check(port_address(p, 0));
             reg_check(path_address(p, 10));
         end
+        restart_core();
+        reused_entry_priority();
+        settle_and_check();
+    endtask
+
+    // A path-table read in the cycle of a reused entry does not change the reusing packet's priority
+    // A waiting read takes the first cycle without a table read. One-beat packets that alternate
+    // between paths 7 and 8 read the table in every cycle, apart from the second of two packets of
+    // path 5, which reuses the first's entry. The read of path 30's entry (priority 7) then takes
+    // that cycle. Both path-5 packets (priority 0) and one of path 6 (priority 3) wait passed over
+    // for the egress's shared credit, which its partner grants once and never returns, and the
+    // path-6 packet must leave first. The pair is swept over 24 cycles of the stream, because the
+    // cycle in which the read reaches the table is not seen at the pins.
+    task automatic reused_entry_priority();
+        int egress;
+        int order_errors;
+        for (int p = 0; p < PORTS; p++) begin
+            egress = (p + 1) % PORTS;
+            set_path(p, 5, 1, egress, 5, 0, 1, 4);
+            set_path(p, 6, 1, egress, 6, 3, 1, 2);
+            set_path(p, 7, 1, (p + 2) % PORTS, 7, 0, 1, 24);
+            set_path(p, 8, 1, (p + 2) % PORTS, 8, 0, 1, 24);
+            reg_write_word(path_address(p, 30), path_entry(0, egress, 30, 7, 1, 0));
+            grant_egress((p + 2) % PORTS, 0, 7, 250);
+            grant_egress((p + 2) % PORTS, 0, 8, 250);
+            no_returns[egress] = 1;
+            wait_cycles(30);
+            order_errors = 0;
+            for (int offset = 0; offset < 24; offset++) begin
+                arrivals[egress].delete();
+                send_packet(p, 6, random_length(1));
+                wait_cycles(30);
+                fork
+                    reg_check(path_address(p, 30));
+                join_none
+                for (int i = 0; i < offset; i++) begin
+                    send_packet(p, 7 + i % 2, random_length(1));
+                end
+                send_packet(p, 5, random_length(1));
+                send_packet(p, 5, random_length(1));
+                for (int i = 0; i < 6; i++) begin
+                    send_packet(p, 7 + i % 2, random_length(1));
+                end
+                while (send_queue[p].size() > 0 || reg_busy) begin
+                    wait_cycles(1);
+                end
+                wait_cycles(40);
+                grant_egress(egress, 1, 0, 3);
+                wait_idle(2000, 20);
+                if (arrivals[egress].size() != 3 || arrivals[egress][0].hopid != 6) begin
+                    order_errors++;
+                    model.fail($sformatf("ingress %0d, pair at %0d: %0d packets at egress %0d, the first of path %0d, not the priority-3 one of path 6",
+                                         p, offset, arrivals[egress].size(), egress,
+                                         arrivals[egress].size() > 0 ? arrivals[egress][0].hopid : -1));
+                end
+            end
+            set_path(p, 5, 0, egress, 5, 0, 1, 4);
+            set_path(p, 6, 0, egress, 6, 3, 1, 2);
+            set_path(p, 7, 0, (p + 2) % PORTS, 7, 0, 1, 24);
+            set_path(p, 8, 0, (p + 2) % PORTS, 8, 0, 1, 24);
+            wait_idle();
+            no_returns[egress] = 0;
+            $display("ingress %0d: priority 3 first in %0d of 24 reused-entry reads", p, 24 - order_errors);
+        end
     endtask
 
     // Random traffic on a few paths of every port
