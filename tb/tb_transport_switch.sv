@@ -1591,6 +1591,8 @@ module tb_transport_switch;
             end
         end
         restart_core();
+        passed_over_every_path();
+        restart_core();
 
         // Round robin drain while another path returns a word every cycle
         // Path 17 is disabled with a word returned to it, which must not take a turn.
@@ -1743,6 +1745,58 @@ module tb_transport_switch;
             grant_egress(0, 0, model.paths, 1);
         end
         settle_and_check();
+    endtask
+
+    // Every path of every ingress passed over for credit, then released by one grant at its egress
+    // One one-beat packet waits on path h of every ingress while no egress holds credits, so each is
+    // withdrawn and passed over. Each egress then gets one one-word grant for its packet, three
+    // cycles after the one before, and every packet must leave. A grant at any other egress must not
+    // end a pass-over, so the case is repeated with the grants one cycle later, which changes which
+    // of the other grants fall in the same cycle parity as a packet's own.
+    task automatic passed_over_every_path();
+        int egress;
+        for (int p = 0; p < PORTS; p++) begin
+            for (int h = 0; h < 32; h++) begin
+                set_path(p, h, 1, (p + 1 + h % 4) % PORTS, h, 0, 1, 1);
+            end
+        end
+        for (int e = 0; e < PORTS; e++) begin
+            no_returns[e] = 1;
+        end
+        wait_cycles(30);
+        for (int h = 0; h < 32; h++) begin
+            for (int shift = 0; shift < 2; shift++) begin
+                for (int e = 0; e < PORTS; e++) begin
+                    arrivals[e].delete();
+                end
+                for (int p = 0; p < PORTS; p++) begin
+                    send_packet(p, h, random_length(1));
+                end
+                wait_cycles(60 + shift);
+
+                // Release the packets one grant at a time
+                for (int p = 0; p < PORTS; p++) begin
+                    egress = (p + 1 + h % 4) % PORTS;
+                    if (arrivals[egress].size() != 0) begin
+                        model.fail($sformatf("egress %0d sent path %0d of ingress %0d without credits", egress, h, p));
+                    end
+                    grant_egress(egress, 0, h, 1);
+                    wait_cycles(3);
+                end
+                wait_cycles(50);
+                for (int p = 0; p < PORTS; p++) begin
+                    egress = (p + 1 + h % 4) % PORTS;
+                    if (arrivals[egress].size() != 1) begin
+                        model.fail($sformatf("ingress %0d path %0d: the packet passed over at egress %0d did not leave after its grant",
+                                             p, h, egress));
+                    end
+                end
+            end
+        end
+        for (int e = 0; e < PORTS; e++) begin
+            no_returns[e] = 0;
+        end
+        $display("passed over on every path: every packet left after its own egress's grant");
     endtask
 
     // Egress stalls
