@@ -100,6 +100,10 @@ package transport_switch_model;
         bit window_disable;
         int egress;
         int out_hopid;
+        bit has_alternative;
+        int alternative_egress;
+        int alternative_out_hopid;
+        bit delivered;
         longint first_cycle;
         longint last_cycle;
         bit complete;
@@ -147,6 +151,8 @@ package transport_switch_model;
         int uncertain[PORTS][HOPS];
         int window_id[PORTS][HOPS];
         bit window_disable[PORTS][HOPS];
+        int rerouting[PORTS][HOPS];
+        logic [27:0] reroute_entry[PORTS][HOPS];
         int pool[PORTS];
         bit pool_writing[PORTS];
 
@@ -234,6 +240,7 @@ package transport_switch_model;
                     enable[p][h] = 0;
                     allocation[p][h] = 0;
                     uncertain[p][h] = 0;
+                    rerouting[p][h] = 0;
                     path_bound[p][h] = 0;
                     path_grants_allowed[p][h] = 0;
                     partner_dedicated[p][h] = 0;
@@ -310,6 +317,12 @@ package transport_switch_model;
                     window_disable[port][hop] = 1;
                     uncertain[port][hop]++;
                 end
+
+                // A new route for an enabled path: packets until the write lands may take either
+                if (hop < paths && data[27] && enable[port][hop] && data[26:18] != entry[port][hop][26:18]) begin
+                    reroute_entry[port][hop] = data[27:0];
+                    rerouting[port][hop]++;
+                end
             end
         endfunction
 
@@ -364,6 +377,9 @@ package transport_switch_model;
                 hop = (address % 'h100) / 4;
                 if (uncertain[port][hop] > 0) begin
                     uncertain[port][hop]--;
+                end
+                if (rerouting[port][hop] > 0) begin
+                    rerouting[port][hop]--;
                 end
             end
         endfunction
@@ -455,6 +471,12 @@ package transport_switch_model;
                 end
                 item.egress = int'(route[26:24]);
                 item.out_hopid = int'(route[23:18]);
+                if (item.outcome == FORWARD && !item.maybe && rerouting[port][item.hopid] > 0
+                    && reroute_entry[port][item.hopid][26:24] <= 4) begin
+                    item.has_alternative = 1;
+                    item.alternative_egress = int'(reroute_entry[port][item.hopid][26:24]);
+                    item.alternative_out_hopid = int'(reroute_entry[port][item.hopid][23:18]);
+                end
             end
 
             // Count the decision
@@ -467,6 +489,9 @@ package transport_switch_model;
                         packets_in[port]++;
                     end
                     expect_queue[item.egress * HOPS + item.out_hopid].push_back(item);
+                    if (item.has_alternative) begin
+                        expect_queue[item.alternative_egress * HOPS + item.alternative_out_hopid].push_back(item);
+                    end
                 end
             endcase
 
@@ -566,16 +591,40 @@ package transport_switch_model;
         // First beat on an egress: the packet that it must be
         function packet match_first(int egress, logic [127:0] data);
             int hop;
+            int index;
+            int route_hopid;
             packet item;
             if (data[27:23] != 0) begin
                 fail($sformatf("egress %0d HopID field %0h is wider than 6 bits", egress, data[27:17]));
                 return null;
             end
             hop = int'(data[22:17]);
-            while (expect_queue[egress * HOPS + hop].size() > 0) begin
-                item = expect_queue[egress * HOPS + hop][0];
+            index = 0;
+            while (expect_queue[egress * HOPS + hop].size() > index) begin
+                item = expect_queue[egress * HOPS + hop][index];
+
+                // Forget a rerouted packet's copy once the other route has delivered it
+                if (item.delivered) begin
+                    expect_queue[egress * HOPS + hop].delete(index);
+                    continue;
+                end
+
+                // Try a rerouted packet on this route, and look past it when it is not this one
+                if (item.has_alternative) begin
+                    route_hopid = item.out_hopid;
+                    item.out_hopid = hop;
+                    if (first_beat_matches(item, data)) begin
+                        expect_queue[egress * HOPS + hop].delete(index);
+                        item.delivered = 1;
+                        item.egress = egress;
+                        return item;
+                    end
+                    item.out_hopid = route_hopid;
+                    index++;
+                    continue;
+                end
                 if (first_beat_matches(item, data)) begin
-                    void'(expect_queue[egress * HOPS + hop].pop_front());
+                    expect_queue[egress * HOPS + hop].delete(index);
                     if (item.maybe) begin
                         resolve_forward(item);
                     end
@@ -586,7 +635,7 @@ package transport_switch_model;
                                    egress, hop, data, item.id, item.ingress, item.expected_beat(0), item.beat_mask(0)));
                     return null;
                 end
-                void'(expect_queue[egress * HOPS + hop].pop_front());
+                expect_queue[egress * HOPS + hop].delete(index);
                 resolve_drop(item);
             end
             fail($sformatf("egress %0d: unexpected packet with HopID %0d, first beat %032h", egress, hop, data));
@@ -600,6 +649,10 @@ package transport_switch_model;
                 for (int h = 0; h < HOPS; h++) begin
                     while (expect_queue[e * HOPS + h].size() > 0) begin
                         item = expect_queue[e * HOPS + h][0];
+                        if (item.delivered) begin
+                            void'(expect_queue[e * HOPS + h].pop_front());
+                            continue;
+                        end
                         if (!item.maybe || uncertain[item.ingress][item.hopid] != 0) begin
                             break;
                         end
@@ -617,6 +670,9 @@ package transport_switch_model;
             for (int e = 0; e < PORTS; e++) begin
                 for (int h = 0; h < HOPS; h++) begin
                     for (int i = 0; i < expect_queue[e * HOPS + h].size(); i++) begin
+                        if (expect_queue[e * HOPS + h][i].delivered) begin
+                            continue;
+                        end
                         if (with_maybe || !expect_queue[e * HOPS + h][i].maybe) begin
                             count++;
                         end
@@ -632,6 +688,9 @@ package transport_switch_model;
                 for (int h = 0; h < HOPS; h++) begin
                     for (int i = 0; i < expect_queue[e * HOPS + h].size(); i++) begin
                         item = expect_queue[e * HOPS + h][i];
+                        if (item.delivered) begin
+                            continue;
+                        end
                         $display("  egress %0d HopID %0d: packet %0d from port %0d HopID %0d, %0d beats, sent at cycle %0d%s",
                                  e, h, item.id, item.ingress, item.hopid, item.nbeats, item.first_cycle,
                                  item.maybe ? " (may drop)" : "");

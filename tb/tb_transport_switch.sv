@@ -2290,6 +2290,8 @@ module tb_transport_switch;
         end
         restart_core();
         reused_entry_priority();
+        restart_core();
+        rerouted_priority();
         settle_and_check();
     endtask
 
@@ -2351,6 +2353,90 @@ module tb_transport_switch;
             wait_idle();
             no_returns[egress] = 0;
             $display("ingress %0d: priority 3 first in %0d of 24 reused-entry reads", p, 24 - order_errors);
+        end
+    endtask
+
+    // A packet that a new route sends past its path's buffered packets leaves their priority as it was
+    // Path 30 first leads to an egress without credits at priority 0, and path 31 waits there passed
+    // over at priority 3. Path 30 is then moved to another egress at priority 7 while three of its
+    // one-beat packets arrive back to back, the second reusing the first's entry, so that the write
+    // can land in the second's cycle. The first two are then buffered for the old egress, and the
+    // third cuts through to the new one. The queue takes a path's priority from its last queued
+    // packet, so one shared word at a time at the old egress must let path 31 leave first. The
+    // three packets are swept over 8 cycles of a stream that reads the table in every cycle, where
+    // the write reaches the table after waiting less than 16 cycles.
+    task automatic rerouted_priority();
+        int old_egress;
+        int new_egress;
+        int stream_egress;
+        int order_errors;
+        int rounds;
+        int split;
+        for (int p = 0; p < PORTS; p++) begin
+            old_egress = (p + 1) % PORTS;
+            new_egress = (p + 2) % PORTS;
+            stream_egress = (p + 3) % PORTS;
+            set_path(p, 7, 1, stream_egress, 7, 0, 1, 24);
+            set_path(p, 8, 1, stream_egress, 8, 0, 1, 24);
+            set_path(p, 30, 1, old_egress, 30, 0, 1, 4);
+            set_path(p, 31, 1, old_egress, 31, 3, 1, 2);
+            grant_egress(stream_egress, 0, 7, 250);
+            grant_egress(stream_egress, 0, 8, 250);
+            grant_egress(new_egress, 0, 29, 250);
+            no_returns[old_egress] = 1;
+            wait_cycles(30);
+            order_errors = 0;
+            split = 0;
+            for (int offset = 12; offset < 20; offset++) begin
+                set_path(p, 30, 1, old_egress, 30, 0, 1, 4);
+                arrivals[old_egress].delete();
+                send_packet(p, 31, random_length(1));
+                wait_cycles(30);
+
+                // Move the path while its packets arrive
+                fork
+                    set_path(p, 30, 1, new_egress, 29, 7, 1, 4);
+                join_none
+                for (int i = 0; i < offset; i++) begin
+                    send_packet(p, 7 + i % 2, random_length(1));
+                end
+                for (int i = 0; i < 3; i++) begin
+                    send_packet(p, 30, random_length(1));
+                end
+                for (int i = 0; i < 6; i++) begin
+                    send_packet(p, 7 + i % 2, random_length(1));
+                end
+                while (send_queue[p].size() > 0 || reg_busy) begin
+                    wait_cycles(1);
+                end
+                wait_cycles(40);
+
+                // Release the old egress one word at a time
+                rounds = 0;
+                while (model.outstanding_packets(0) > 0 && rounds < 6) begin
+                    grant_egress(old_egress, 1, 0, 1);
+                    wait_cycles(30);
+                    rounds++;
+                end
+                wait_idle(2000, 20);
+                if (arrivals[old_egress].size() == 0 || arrivals[old_egress][0].hopid != 31) begin
+                    order_errors++;
+                    model.fail($sformatf("ingress %0d, packets at %0d: %0d packets at egress %0d, the first of path %0d, not the priority-3 one of path 31",
+                                         p, offset, arrivals[old_egress].size(), old_egress,
+                                         arrivals[old_egress].size() > 0 ? arrivals[old_egress][0].hopid : -1));
+                end
+                if (arrivals[old_egress].size() == 3) begin
+                    split++;
+                end
+            end
+            set_path(p, 7, 0, stream_egress, 7, 0, 1, 24);
+            set_path(p, 8, 0, stream_egress, 8, 0, 1, 24);
+            set_path(p, 30, 0, old_egress, 30, 0, 1, 4);
+            set_path(p, 31, 0, old_egress, 31, 3, 1, 2);
+            wait_idle();
+            no_returns[old_egress] = 0;
+            $display("ingress %0d: priority 3 first in %0d of 8 reroutes, %0d of them split between the egresses",
+                     p, 8 - order_errors, split);
         end
     endtask
 
