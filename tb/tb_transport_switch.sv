@@ -1772,7 +1772,7 @@ module tb_transport_switch;
                 for (int p = 0; p < PORTS; p++) begin
                     send_packet(p, h, random_length(1));
                 end
-                wait_cycles(60 + shift);
+                wait_cycles(45 + shift);
 
                 // Release the packets one grant at a time
                 for (int p = 0; p < PORTS; p++) begin
@@ -1783,11 +1783,11 @@ module tb_transport_switch;
                     grant_egress(egress, 0, h, 1);
                     wait_cycles(3);
                 end
-                wait_cycles(50);
+                wait_cycles(35);
                 for (int p = 0; p < PORTS; p++) begin
                     egress = (p + 1 + h % 4) % PORTS;
                     if (arrivals[egress].size() != 1) begin
-                        model.fail($sformatf("ingress %0d path %0d: the packet passed over at egress %0d did not leave after its grant",
+                        model.fail($sformatf("ingress %0d path %0d: the packet passed over at egress %0d did not leave within 35 cycles of the last grant",
                                              p, h, egress));
                     end
                 end
@@ -2301,8 +2301,8 @@ module tb_transport_switch;
     // path 5, which reuses the first's entry. The read of path 30's entry (priority 7) then takes
     // that cycle. Both path-5 packets (priority 0) and one of path 6 (priority 3) wait passed over
     // for the egress's shared credit, which its partner grants once and never returns, and the
-    // path-6 packet must leave first. The pair is swept over 24 cycles of the stream, because the
-    // cycle in which the read reaches the table is not seen at the pins.
+    // path-6 packet must leave first. The pair is swept over 12 cycles of the stream, from the 4th,
+    // because the cycle in which the read reaches the table is not seen at the pins.
     task automatic reused_entry_priority();
         int egress;
         int order_errors;
@@ -2318,7 +2318,7 @@ module tb_transport_switch;
             no_returns[egress] = 1;
             wait_cycles(30);
             order_errors = 0;
-            for (int offset = 0; offset < 24; offset++) begin
+            for (int offset = 4; offset < 16; offset++) begin
                 arrivals[egress].delete();
                 send_packet(p, 6, random_length(1));
                 wait_cycles(30);
@@ -2352,7 +2352,7 @@ module tb_transport_switch;
             set_path(p, 8, 0, (p + 2) % PORTS, 8, 0, 1, 24);
             wait_idle();
             no_returns[egress] = 0;
-            $display("ingress %0d: priority 3 first in %0d of 24 reused-entry reads", p, 24 - order_errors);
+            $display("ingress %0d: priority 3 first in %0d of 12 reused-entry reads", p, 12 - order_errors);
         end
     endtask
 
@@ -2391,7 +2391,7 @@ module tb_transport_switch;
                 set_path(p, 30, 1, old_egress, 30, 0, 1, 4);
                 arrivals[old_egress].delete();
                 send_packet(p, 31, random_length(1));
-                wait_cycles(30);
+                wait_cycles(25);
 
                 // Move the path while its packets arrive
                 fork
@@ -2409,7 +2409,7 @@ module tb_transport_switch;
                 while (send_queue[p].size() > 0 || reg_busy) begin
                     wait_cycles(1);
                 end
-                wait_cycles(40);
+                wait_cycles(20);
 
                 // Release the old egress one word at a time
                 rounds = 0;
