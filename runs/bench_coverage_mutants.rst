@@ -3,8 +3,9 @@ Bench coverage and mutants
 
 The coverage and mutants checks of ``signoff`` run the twelve bench runs
 and pass only when each of them passes with no mutant on. The bench was
-improved in two rounds, each on fixed RTL, so that each round's checks drew
-the same mutants before and after the bench changes.
+improved in three rounds, each on fixed RTL, so that each round's checks drew
+the same mutants before and after the bench changes. The third round
+answers the mutants that the RTL after the freeze change drew.
 
 First round
 -----------
@@ -209,6 +210,135 @@ Mutant   Change                                           Why no run catches it
          from every beat at the end of the delay line     path 30, unless a path-table write moves the
                                                           path to another egress while its packets wait
 ======== ================================================ =================================================
+
+Third round, after the freeze change
+------------------------------------
+
+The change after freeze took out the twin registers that synthesis merged,
+and computes the same-HopID flag ``rx_q_same`` from the rx register. The RTL
+that the mutants check reads changed with it, so the check drew a new set of
+mutants. On ``1e13ea9`` it passed, with 26 of the 30 all-module mutants
+caught (bar 26) and 18 of the 20 control mutants (bar 14), in 1102 s. Its
+own proof replaced mutants 16, 18 and 108 as equivalent, and it set mutant 98
+aside by its rule for idle RAM pins and unused reads. Six mutants survived.
+
+Survivors of the third round
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Mutants 2, 28, 97 and 102 are the same changes as in the second round,
+because the draw comes from each expression's own text. Mutant 24 is the
+second round's mutant 23 under a new number. Mutant 14 is new.
+
+======== ======= ================================================ ===================================================
+Mutant   Draw    Change                                           Answer
+======== ======= ================================================ ===================================================
+2        all     ingress 3 ``request_path[2]`` stuck at 1         proved, ``m002_ingress_path`` and
+                                                                  ``m002_buffered_path``
+14       all     ingress 3 path 13's ``passed_port`` bit 2        caught by ``credits``, pass-over on every path
+                 inverted after its multiplexer, so the port
+                 that ends a pass-over flips in every cycle
+24       all     egress 0's reset of the refusal window count     proved, ``m024_ingress_reset`` and
+                 of ingress 4 written beyond the array, so the    ``m024_window_reset``
+                 count keeps its value through a reset
+28       all     ingress 4 takes a cut-through grant of egress    proved, ``m028_egress_grant`` and
+                 4 for any packet at the end of its delay line    ``m028_grant_port``
+97       control port 4 takes a reused lookup's priority from     caught by ``registers``, reused entry
+                 the path-table output
+102      control port 3 path 30 loads its priority and weight     caught by ``registers``, rerouted path
+                 in every cycle in which the end of the delay
+                 line holds a path-30 packet, written or not
+======== ======= ================================================ ===================================================
+
+The proved mutants change no output for any input from a start of zeros,
+with ``scan_en`` low as the sign-off holds it. The proofs are in ``make mutant-proofs``, which the
+testbench document describes, and all eight cases ended as expected:
+
+.. code-block:: text
+
+   PASS m002_buffered_path (9 s)
+   PASS m002_ingress_path (10 s)
+   PASS m024_ingress_reset (10 s)
+   PASS m024_window_reset (8 s)
+   FAIL m024_without_assumption (12 s)
+   PASS m028_egress_grant (11 s)
+   PASS m028_grant_port (11 s)
+   FAIL m099_covered_caught (71 s)
+   MUTANT PROOFS PASS: 8 cases ended as expected
+
+The two cases that fail are the failing inputs. ``m024_without_assumption``
+drops the ingress property that ``m024_window_reset`` assumes, and
+``m099_covered_caught`` compares two whole egresses, one with mutant 99,
+which ``backtoback`` catches. The check's own proof does not finish for
+mutants 2, 24 and 28, so it still counts them as survivors.
+
+What changed in the third round
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Mutant 14 inverts the bit after the multiplexer that either loads the
+refusing egress or holds the last one, so it flips the bit in every cycle.
+A pass-over then ends only on a grant that arrives at the refusing egress in
+every other cycle, or at the egress whose number differs in bit 2 in the
+others. Grants that arrive in two or more consecutive cycles still end it,
+which is why case (a), with eight grant messages to each egress, did not show
+it. ``credits`` now
+passes over one packet on path h of every ingress, for every h below 32, and
+releases each with a single one-word grant, 3 cycles after the grant of the
+ingress before. It repeats this with the grants one cycle later, so that in
+one of the two the packet's own grant falls in the wrong cycle, and the other
+grants with it.
+
+Mutant 97 is caught by the reused-entry case of ``registers``, on ingress 4,
+when the pair of path-5 packets comes 10 cycles into the stream.
+
+Mutant 102's extra loads copy the priority of the packet at the end of the
+delay line. That differs from the last queued packet's only when a packet of
+the path cuts through while older packets of the path wait in the buffer.
+The refusal window keeps that from happening on one egress, so it takes a
+path-table write that moves the path to another egress between two of its
+packets. ``registers`` now does that on every port, over 8 timings, and in 6
+or 7 of them per port the first two packets are buffered for the old egress
+and the third cuts through to the new one. The reference model accepts
+either route for packets that arrive while such a write is in flight.
+
+Results of the third round
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The mutants check ran again on ``e748293``, with the three new cases, and
+drew the same 50 mutants. It caught mutant 14 in ``credits`` and mutants 97
+and 102 in ``registers``:
+
+.. code-block:: text
+
+   14 caught test=credits     ingress 3 path 13: the packet passed over at egress 0 did not leave after its grant
+   97 caught test=registers   ingress 4, pair at 10: 3 packets at egress 0, the first of path 5, not the priority-3 one of path 6
+   102 caught test=registers  ingress 3, packets at 14: 3 packets at egress 4, the first of path 30, not the priority-3 one of path 31
+
+``59e6d23`` then shortened the sweeps and waits of these cases, because the
+twelve runs had grown past the 40 s of simulation that the bench aims at. The
+check on ``59e6d23`` drew the same mutants again and caught the three in the
+same runs, mutant 102 at the 13th cycle of its sweep.
+
+========================= ==================== ==================== ====================
+Figure                    ``1e13ea9``          ``e748293``          ``59e6d23``
+========================= ==================== ==================== ====================
+Mutants caught, all       26 of 30 (bar 26)    27 of 30             27 of 30
+Mutants caught, control   18 of 20 (bar 14)    20 of 20             20 of 20
+Survivors left            2, 14, 24, 28, 97,   2, 24, 28            2, 24, 28
+                          102
+Mutants check time        1102 s               1403 s               1370 s
+Bench, 12 runs            not measured         45 s                 47 s
+``cut_through_cycles``    7                    7                    7
+``packet_cycles``         17                   17                   17
+========================= ==================== ==================== ====================
+
+The three survivors left are the proved mutants 2, 24 and 28. The bench
+figure is the simulation time that the bench check reports for the twelve
+runs. Both checks after the change ran beside a mutants check on the same
+seven cores, so their 45 s and 47 s are high, and the check notes them as
+over 40 s. The twelve runs simulate 167 us on ``e37b342`` (33.5 s alone) and
+187 us on ``59e6d23``, which at the same speed is an estimated 38 s alone.
+Coverage was not run in this round.
+
 
 Finding
 -------
