@@ -1591,6 +1591,8 @@ module tb_transport_switch;
             end
         end
         restart_core();
+        passed_over_every_path();
+        restart_core();
 
         // Round robin drain while another path returns a word every cycle
         // Path 17 is disabled with a word returned to it, which must not take a turn.
@@ -1743,6 +1745,58 @@ module tb_transport_switch;
             grant_egress(0, 0, model.paths, 1);
         end
         settle_and_check();
+    endtask
+
+    // Every path of every ingress passed over for credit, then released by one grant at its egress
+    // One one-beat packet waits on path h of every ingress while no egress holds credits, so each is
+    // withdrawn and passed over. Each egress then gets one one-word grant for its packet, three
+    // cycles after the one before, and every packet must leave. A grant at any other egress must not
+    // end a pass-over, so the case is repeated with the grants one cycle later, which changes which
+    // of the other grants fall in the same cycle parity as a packet's own.
+    task automatic passed_over_every_path();
+        int egress;
+        for (int p = 0; p < PORTS; p++) begin
+            for (int h = 0; h < 32; h++) begin
+                set_path(p, h, 1, (p + 1 + h % 4) % PORTS, h, 0, 1, 1);
+            end
+        end
+        for (int e = 0; e < PORTS; e++) begin
+            no_returns[e] = 1;
+        end
+        wait_cycles(30);
+        for (int h = 0; h < 32; h++) begin
+            for (int shift = 0; shift < 2; shift++) begin
+                for (int e = 0; e < PORTS; e++) begin
+                    arrivals[e].delete();
+                end
+                for (int p = 0; p < PORTS; p++) begin
+                    send_packet(p, h, random_length(1));
+                end
+                wait_cycles(45 + shift);
+
+                // Release the packets one grant at a time
+                for (int p = 0; p < PORTS; p++) begin
+                    egress = (p + 1 + h % 4) % PORTS;
+                    if (arrivals[egress].size() != 0) begin
+                        model.fail($sformatf("egress %0d sent path %0d of ingress %0d without credits", egress, h, p));
+                    end
+                    grant_egress(egress, 0, h, 1);
+                    wait_cycles(3);
+                end
+                wait_cycles(35);
+                for (int p = 0; p < PORTS; p++) begin
+                    egress = (p + 1 + h % 4) % PORTS;
+                    if (arrivals[egress].size() != 1) begin
+                        model.fail($sformatf("ingress %0d path %0d: the packet passed over at egress %0d did not leave within 35 cycles of the last grant",
+                                             p, h, egress));
+                    end
+                end
+            end
+        end
+        for (int e = 0; e < PORTS; e++) begin
+            no_returns[e] = 0;
+        end
+        $display("passed over on every path: every packet left after its own egress's grant");
     endtask
 
     // Egress stalls
@@ -2233,6 +2287,156 @@ module tb_transport_switch;
         for (int p = 0; p < PORTS; p++) begin
             reg_check(port_address(p, 0));
             reg_check(path_address(p, 10));
+        end
+        restart_core();
+        reused_entry_priority();
+        restart_core();
+        rerouted_priority();
+        settle_and_check();
+    endtask
+
+    // A path-table read in the cycle of a reused entry does not change the reusing packet's priority
+    // A waiting read takes the first cycle without a table read. One-beat packets that alternate
+    // between paths 7 and 8 read the table in every cycle, apart from the second of two packets of
+    // path 5, which reuses the first's entry. The read of path 30's entry (priority 7) then takes
+    // that cycle. Both path-5 packets (priority 0) and one of path 6 (priority 3) wait passed over
+    // for the egress's shared credit, which its partner grants once and never returns, and the
+    // path-6 packet must leave first. The pair is swept over 12 cycles of the stream, from the 4th,
+    // because the cycle in which the read reaches the table is not seen at the pins.
+    task automatic reused_entry_priority();
+        int egress;
+        int order_errors;
+        for (int p = 0; p < PORTS; p++) begin
+            egress = (p + 1) % PORTS;
+            set_path(p, 5, 1, egress, 5, 0, 1, 4);
+            set_path(p, 6, 1, egress, 6, 3, 1, 2);
+            set_path(p, 7, 1, (p + 2) % PORTS, 7, 0, 1, 24);
+            set_path(p, 8, 1, (p + 2) % PORTS, 8, 0, 1, 24);
+            reg_write_word(path_address(p, 30), path_entry(0, egress, 30, 7, 1, 0));
+            grant_egress((p + 2) % PORTS, 0, 7, 250);
+            grant_egress((p + 2) % PORTS, 0, 8, 250);
+            no_returns[egress] = 1;
+            wait_cycles(30);
+            order_errors = 0;
+            for (int offset = 4; offset < 16; offset++) begin
+                arrivals[egress].delete();
+                send_packet(p, 6, random_length(1));
+                wait_cycles(30);
+                fork
+                    reg_check(path_address(p, 30));
+                join_none
+                for (int i = 0; i < offset; i++) begin
+                    send_packet(p, 7 + i % 2, random_length(1));
+                end
+                send_packet(p, 5, random_length(1));
+                send_packet(p, 5, random_length(1));
+                for (int i = 0; i < 6; i++) begin
+                    send_packet(p, 7 + i % 2, random_length(1));
+                end
+                while (send_queue[p].size() > 0 || reg_busy) begin
+                    wait_cycles(1);
+                end
+                wait_cycles(40);
+                grant_egress(egress, 1, 0, 3);
+                wait_idle(2000, 20);
+                if (arrivals[egress].size() != 3 || arrivals[egress][0].hopid != 6) begin
+                    order_errors++;
+                    model.fail($sformatf("ingress %0d, pair at %0d: %0d packets at egress %0d, the first of path %0d, not the priority-3 one of path 6",
+                                         p, offset, arrivals[egress].size(), egress,
+                                         arrivals[egress].size() > 0 ? arrivals[egress][0].hopid : -1));
+                end
+            end
+            set_path(p, 5, 0, egress, 5, 0, 1, 4);
+            set_path(p, 6, 0, egress, 6, 3, 1, 2);
+            set_path(p, 7, 0, (p + 2) % PORTS, 7, 0, 1, 24);
+            set_path(p, 8, 0, (p + 2) % PORTS, 8, 0, 1, 24);
+            wait_idle();
+            no_returns[egress] = 0;
+            $display("ingress %0d: priority 3 first in %0d of 12 reused-entry reads", p, 12 - order_errors);
+        end
+    endtask
+
+    // A packet that a new route sends past its path's buffered packets leaves their priority as it was
+    // Path 30 first leads to an egress without credits at priority 0, and path 31 waits there passed
+    // over at priority 3. Path 30 is then moved to another egress at priority 7 while three of its
+    // one-beat packets arrive back to back, the second reusing the first's entry, so that the write
+    // can land in the second's cycle. The first two are then buffered for the old egress, and the
+    // third cuts through to the new one. The queue takes a path's priority from its last queued
+    // packet, so one shared word at a time at the old egress must let path 31 leave first. The
+    // three packets are swept over 8 cycles of a stream that reads the table in every cycle, where
+    // the write reaches the table after waiting less than 16 cycles.
+    task automatic rerouted_priority();
+        int old_egress;
+        int new_egress;
+        int stream_egress;
+        int order_errors;
+        int rounds;
+        int split;
+        for (int p = 0; p < PORTS; p++) begin
+            old_egress = (p + 1) % PORTS;
+            new_egress = (p + 2) % PORTS;
+            stream_egress = (p + 3) % PORTS;
+            set_path(p, 7, 1, stream_egress, 7, 0, 1, 24);
+            set_path(p, 8, 1, stream_egress, 8, 0, 1, 24);
+            set_path(p, 30, 1, old_egress, 30, 0, 1, 4);
+            set_path(p, 31, 1, old_egress, 31, 3, 1, 2);
+            grant_egress(stream_egress, 0, 7, 250);
+            grant_egress(stream_egress, 0, 8, 250);
+            grant_egress(new_egress, 0, 29, 250);
+            no_returns[old_egress] = 1;
+            wait_cycles(30);
+            order_errors = 0;
+            split = 0;
+            for (int offset = 12; offset < 20; offset++) begin
+                set_path(p, 30, 1, old_egress, 30, 0, 1, 4);
+                arrivals[old_egress].delete();
+                send_packet(p, 31, random_length(1));
+                wait_cycles(25);
+
+                // Move the path while its packets arrive
+                fork
+                    set_path(p, 30, 1, new_egress, 29, 7, 1, 4);
+                join_none
+                for (int i = 0; i < offset; i++) begin
+                    send_packet(p, 7 + i % 2, random_length(1));
+                end
+                for (int i = 0; i < 3; i++) begin
+                    send_packet(p, 30, random_length(1));
+                end
+                for (int i = 0; i < 6; i++) begin
+                    send_packet(p, 7 + i % 2, random_length(1));
+                end
+                while (send_queue[p].size() > 0 || reg_busy) begin
+                    wait_cycles(1);
+                end
+                wait_cycles(20);
+
+                // Release the old egress one word at a time
+                rounds = 0;
+                while (model.outstanding_packets(0) > 0 && rounds < 6) begin
+                    grant_egress(old_egress, 1, 0, 1);
+                    wait_cycles(30);
+                    rounds++;
+                end
+                wait_idle(2000, 20);
+                if (arrivals[old_egress].size() == 0 || arrivals[old_egress][0].hopid != 31) begin
+                    order_errors++;
+                    model.fail($sformatf("ingress %0d, packets at %0d: %0d packets at egress %0d, the first of path %0d, not the priority-3 one of path 31",
+                                         p, offset, arrivals[old_egress].size(), old_egress,
+                                         arrivals[old_egress].size() > 0 ? arrivals[old_egress][0].hopid : -1));
+                end
+                if (arrivals[old_egress].size() == 3) begin
+                    split++;
+                end
+            end
+            set_path(p, 7, 0, stream_egress, 7, 0, 1, 24);
+            set_path(p, 8, 0, stream_egress, 8, 0, 1, 24);
+            set_path(p, 30, 0, old_egress, 30, 0, 1, 4);
+            set_path(p, 31, 0, old_egress, 31, 3, 1, 2);
+            wait_idle();
+            no_returns[old_egress] = 0;
+            $display("ingress %0d: priority 3 first in %0d of 8 reroutes, %0d of them split between the egresses",
+                     p, 8 - order_errors, split);
         end
     endtask
 
