@@ -8,7 +8,7 @@ CONFIG := signoff/transport_switch.toml
 all: flow
 
 # Run what CI runs
-test: lib-names lib-names-case cell-lists-check cell-lists-check-case bench xcheck xcheck-case ci-flow early floorplan-check
+test: lib-names lib-names-case cell-lists-check cell-lists-check-case bench mutant-proofs xcheck xcheck-case ci-flow early floorplan-check
 
 # Check the RTL and the testbench
 bench:
