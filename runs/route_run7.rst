@@ -1,0 +1,114 @@
+Closure run 7
+=============
+
+Run 7 took the RTL after the two changes after freeze (commit ``7b1416e``)
+from synthesis to GDS with every fix that run 6's sign-off called for, at 8
+threads, from an empty build folder. Synthesis through clock tree repair ran
+with the flow of commit ``1e13ea9``, and shift hold onwards with that of
+``a4bdf75``, which differs only in how make starts a stage and in the
+routed-block stages (see Two flow faults). The stages that ran on the older
+commit have the same inputs in both.
+
+Fixes in this run
+-----------------
+
+================================ ==================================================================
+Run 6 miss                       Change in run 7
+================================ ==================================================================
+Slew on the gates' test enables  Every clock gate's SE pin on the scan enable tree, and slew and
+and the reset bypass             capacitance repair with the test pins free in every stage
+Clock slew at TT                 Gated groups bounded to 24 loads within 30 um, every gate moved to
+                                 the centre of its group
+Setup at ``rx_q_same``           Same-HopID flag from the rx register (RTL change after freeze)
+Hold at ``scan_in[15]``          Each chain starts behind a delay cell on an ungated flop
+Router fault at ``core_clk``     Three free tracks beside each clock pin
+RTL against netlist              Twin registers taken out of the RTL (RTL change after freeze)
+ECO route stop (DRT-1231)        Neighbours' nets rerouted, and a retry that takes up the wires
+                                 around a pin without access point; the ECO is in the chain
+Flow timing at FF after routing  Each corner annotated from the SPEF, and the constraints read
+                                 again after it, as sign-off does
+Layer RC                         Fitted per layer on run 6's routed nets
+Stage margins                    35, 25 and 10 ps from run 6's measured spread
+================================ ==================================================================
+
+Two flow faults
+---------------
+
+The first attempt at the shift hold stage stopped at once with status 127:
+make ran each stage under ``/usr/bin/time``, which took the stage's variable
+settings (``SHIFT_FROM=6_1_cts``) for the command. Every stage that sets a
+variable (shift hold, extraction and both ECO stages) had that fault, and
+it came in with the stage time and memory log after run 6. The stage
+command now runs through ``env``.
+
+Reading the routed-block stages before they ran showed that their
+``read_parasitics`` looped over ``sta::corners``, which this OpenROAD does
+not have, so the ECO would have stopped once the SPEF was read. The
+procedure moved to ``flow/lib/parasitics.tcl``, which only the ECO and final
+stages read, so the stages before detailed route kept their results.
+
+Placement and clock tree
+------------------------
+
+Placement ended with no setup miss at SS on the placement estimate, at 58%
+utilization. The tree stage split 1,785 clock gates over 938 more copies,
+each group at most 24 loads within 30 um.
+
+Clock tree repair took 70 minutes, most of it in hold repair. It started
+with setup at -147.5 ps on 3,716 endpoints (the copies' enables), which the
+slew repair and setup repair brought to -8.4 ps (the repair aims at 25 ps
+beyond zero).
+Hold at FF started at -123.5 ps on 12,721 endpoints, and the repair stopped
+at -43.5 ps after 285 buffers (``RSZ-0064``). Most endpoints were scan
+inputs (``SI``) and the packet buffers' write data:
+
+::
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -123.481 | -193738.016 | g_port[0].u_ingress.u_queue.u_buffer.u_ram/wd_in[37]
+       final |       9 |     285 |            0 |    +4.6% | -46.059 | -1680.254 | g_port[0].u_egress.b_weight[2]$_SDFFE_PP0P_/SI
+
+The memories' write data lost its hold because the memories are clocked
+late. Each memory's clock pin hangs on the nearest leaf net of the
+register tree, and that leaf's driver stood up to 59.8 um away
+(``u_buffer.u_ram`` of port 0). With the fitted clock-wire resistance
+(52 ohm/um, vias included) the estimate put that memory's clock at 596 ps at
+SS, against 422 ps at a flop of the latest register leaf. Run 6 had the kit's M5 figure for the
+clock wires, which hid the same distance. A buffer beside each memory's
+clock pin, driven from the leaf, is the fix for the next run.
+
+.. image:: images/clock_run7.png
+   :width: 400
+
+The picture shows both clock trees of the tree database (``make
+clock-picture``), coloured by depth from the clock pin.
+
+Global route
+------------
+
+Global route converged with no overflow. Its repair met setup at SS on the
+global-route estimate (1,005 cells resized) and hold at FF in func (678
+delay cells):
+
+::
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              736667        385148           52.28%             0 /  0 /  0
+   M3             1084011        649543           59.92%             0 /  0 /  0
+   M4             1088807        435923           40.04%             0 /  0 /  0
+   M5             1133634        399789           35.27%             0 /  0 /  0
+   M6              999726        126043           12.61%             0 /  0 /  0
+   M7             1017240         66922            6.58%             0 /  0 /  0
+   Total          6060085       2063368           34.05%             0 /  0 /  0
+
+   grt: tns max 0.0
+   wns max 0.0
+   worst slack min 9.8
+
+   slack      depth  startpoint                                        endpoint
+   4.8        15     g_port[1].u_ingress.d6_current[32]$_DFF_P_/QN     g_port[1].u_ingress.u_queue.g_word[4].u_next_gate.u_icg/ENA
+   5.0        20     g_port[4].u_egress.a_valid[4]$_SDFF_PP0_/QN       g_port[4].u_egress.g_request[4].covered_q$_SDFF_PP0_/D
+
+That met the bar for detailed route (no overflow, setup nearly met), so
+detailed route started from it.
