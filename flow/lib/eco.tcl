@@ -4,6 +4,7 @@ source flow/lib/common.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/report_paths.tcl
 source flow/lib/clock_util.tcl
+source $block_dir/clock.tcl
 source $block_dir/eco.tcl
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
@@ -26,11 +27,33 @@ report_worst_slack -min -digits 1
 # Repair on the extracted wires, then legalize only the new and resized cells
 remove_fillers
 global_route -start_incremental
+set block [ord::get_db_block]
 set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 if {$mode eq $design(main_mode)} {
+    # Buffer each memory's clock pin beside the pin, from the leaf that drives it
+    # The tree stage hangs a memory on the nearest register leaf, whose driver stood up to 60 um away on run 7. The
+    # long wire and the memory's pin load gave the memories up to 160 ps and their leaves' flops up to 95 ps of clock
+    # slew at TT against 60, on the global-route estimate; with a buffer at each pin the worst was 40 ps.
+    set units [$block getDefUnits]
+    set buffered 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $clock(detach_macros)} continue
+        set iterm [$inst findITerm $clock(macro_pin)]
+        set leaf [$iterm getNet]
+        lassign [$iterm getAvgXY] - x y
+        set box [$inst getBBox]
+        set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -1 : 1}]
+        set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
+        set location [list [expr {($edge + $side * 2 * $units) / double($units)}] [expr {$y / double($units)}]]
+        incr buffered
+        insert_buffer -buffer_cell $clock(root_buffer) -net [get_nets [$leaf getName]] \
+            -load_pins [get_pins "[$inst getName]/$clock(macro_pin)"] -location $location \
+            -buffer_name memory_clock_buffer_$buffered -net_name memory_clock_$buffered
+        puts "eco: [$inst getName]/$clock(macro_pin) buffered from [$leaf getName]"
+    }
     repair_electrical
     read_parasitics $build/$::env(ECO_FROM).spef
     repair_timing -setup -setup_margin $eco(setup_margin) -skip_last_gasp
@@ -70,7 +93,6 @@ foreach inst $changed {
 
 # Reroute the neighbours' nets too
 # The incremental route of run 6 stopped on DRT-1231, a pin of an untouched neighbour left with no access point.
-set block [ord::get_db_block]
 set reach [expr {2 * [$block getDefUnits]}]
 set bin [expr {10 * [$block getDefUnits]}]
 set areas [dict create]
