@@ -272,7 +272,9 @@ group. Each gate is sized by its load (``ICGx2`` up to 8 registers,
 registers and no bound on their spread, had 133.6 ps of clock slew at TT
 against the 60 ps limit. The memories are clocked from the register leaf of
 ``core_clk`` nearest their clock pin, so that they are timed like flops
-rather than on an early tree of their own.
+rather than on an early tree of their own. The routed block's timing ECO
+puts a buffer beside each memory's clock pin, driven from that leaf, since
+the leaf's driver can stand up to 60 um away.
 
 The scan enable reaches the scan flops and the test enables of every clock
 gate, copies included, through a buffer tree of at most 32 loads a buffer.
