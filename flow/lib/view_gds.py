@@ -1,10 +1,11 @@
 # Note on the memories in the streamed block
 
+import re
 import sys
 
 import klayout.db as db
 
-gds_path, note_path = sys.argv[1:3]
+gds_path, note_path, empty_pattern = sys.argv[1:4]
 print(f"view_gds: reading {gds_path}", flush=True)
 layout = db.Layout()
 layout.read(gds_path)
@@ -17,7 +18,7 @@ top = tops[0]
 memories = {}
 for instance in top.each_inst():
     cell = instance.cell
-    if cell.name.startswith("fakeram"):
+    if re.fullmatch(empty_pattern, cell.name):
         memories.setdefault(cell.name, []).append((instance.dcplx_trans.disp, instance.trans.rot))
 if not memories:
     sys.exit(f"view_gds: no memory cell in {gds_path}")
@@ -34,11 +35,11 @@ lines = [
     "",
     f"Top cell {top.name}, database unit {layout.dbu} um, bounding box {top.dbbox()} um.",
     "",
-    "The kit has no layout for its fakeram7 memories, so the block was streamed with each memory as an empty",
+    "The kit has no layout for these memories, so the block was streamed with each memory as an empty",
     "cell of the memory's name, placed where the abstract of the memory stands. Before tape-out the top must",
     "merge a layout for each of these cells, under exactly the same name, with its origin at the lower left",
     "corner of the memory's LEF outline. Until then, stream the top with the memories allowed empty as well",
-    "(GDS_ALLOW_EMPTY = fakeram7_.*), and expect DRC and LVS to see no memory contents. The other",
+    f"(GDS_ALLOW_EMPTY = {empty_pattern}), and expect DRC and LVS to see no memory contents. The other",
     f"{len(others)} cells, the kit's standard cells, are merged already, and none of them is empty.",
     "",
     "Memory cell          Empty  Cell origin in the block (um) and orientation",

@@ -40,7 +40,7 @@ $(V)/gds/$(VIEW_TOP).gds: $(F)/9_final.gds | $(V)/logs
 
 $(V)/gds/$(VIEW_TOP).gds.txt: flow/lib/view_gds.py $(V)/gds/$(VIEW_TOP).gds | $(V)/logs
 	@echo "views: GDS note"
-	@$(call run_view,$(or $(PYTHON_EXE),python3) flow/lib/view_gds.py $(V)/gds/$(VIEW_TOP).gds $@,gds_note)
+	@$(call run_view,$(or $(PYTHON_EXE),python3) flow/lib/view_gds.py $(V)/gds/$(VIEW_TOP).gds $@ '$(FLOW_EMPTY_CELLS)',gds_note)
 
 $(view_lef): flow/lib/view_lef.tcl $(VIEW_COMMON) $(F)/9_final.odb | $(V)/logs
 	@echo "views: abstract LEF"
