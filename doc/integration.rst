@@ -333,11 +333,17 @@ M4 rails are tied to the M5 straps above them.
 Run your M9 straps onto the block's pins, at their pitch and offset, and
 keep every other M8 and M9 wire off the block. Sign-off of run 6 read a
 static drop of 2.83% (19.8 mV) on the worse rail, fed at the block's M9
-pins, at 95.8 mW. That power assumes 6 mW for each packet buffer
-(``fakeram7_64x256``) and 1.5 mW for each path table (``fakeram7_64x28``),
-added to what their Liberty states, which gives 67.3 mW for the ten
-memories. Your drop from the bumps to the block's pins adds to the block's
-own, so share the chip's drop limit out between the two levels.
+pins, at 95.8 mW. Your drop from the bumps to the block's pins adds to the
+block's own, so share the chip's drop limit out between the two levels.
+
+The requirements assume 6 mW for each packet buffer (``fakeram7_64x256``)
+and 1.5 mW for each path table (``fakeram7_64x28``), 37.5 mW for the ten
+memories. Sign-off's power analysis adds those figures to the internal power
+that the memories' typical-only Liberty gives them on the bench's activity
+(2.98 mW each, 29.8 mW in all), so the drop figure rests on 67.3 mW of memory
+power within the 95.8 mW. That counts the memories twice, which errs on the
+safe side: with the requirements' 37.5 mW alone the block would draw about
+66 mW. Both memory figures are estimates.
 
 Hold margin
 -----------
