@@ -9,21 +9,24 @@ reaches clock tree, global route and detailed route. Cell area excludes the
 8,219 um2 of SRAM. Rows marked with an RTL commit were run on that commit's
 RTL; "working copy" means uncommitted RTL that a later commit took in.
 
-===== ============================ =========== ========== ======== ==== ======== === =========== ===============
-Run   Design                       Stage       WNS (ps)   TNS (ns) Hold Overflow DRC Cells (um2) Utilization
-===== ============================ =========== ========== ======== ==== ======== === =========== ===============
-1     first RTL, PATHS 48          global      -5,112     -4,150   --   --       --  23,095      56.0 / 60.4 %
-2     first RTL, PATHS 48          detailed    -5,136     -3,781   --   --       --  28,098      56.0 / 65 %
-3     first RTL, PATHS 32          detailed    -3,275     -2,464   --   --       --  22,281      56.0 / 63 %
-4     27c834b, PATHS 32            detailed    +17.6      0        --   --       --  23,360      56.0 / 61 %
-5     d72fec9, PATHS 32            detailed    0.0        0        --   --       --  23,631      56.0 / 61 %
-5     d72fec9, PATHS 32            clock tree  -14.4      -0.01    +3.2 --       --  24,978      56.0 / 64 %
-5     d72fec9, PATHS 32            global      stopped    --       --   1.23 M   --  --          --
-6     f1a50ba, PATHS 32            detailed    0.0        0        --   --       --  22,069      56.0 / 58 %
-6     f1a50ba, PATHS 32            clock tree  0.0        0        -20.1 --      --  23,846      56.0 / 61 %
-6     f1a50ba, PATHS 32            global      -15.5      -0.02    +8.3 0        --  24,001      56.0 / 62 %
-6     944fc33, flow e652750        routed      -7.7       -0.01    -6.5 0        1   24,001      56.0 / 62 %
-===== ============================ =========== ========== ======== ==== ======== === =========== ===============
+===== ============================ =========== ========== ======== ===== ======== === =========== ===============
+Run   Design                       Stage       WNS (ps)   TNS (ns) Hold  Overflow DRC Cells (um2) Utilization
+===== ============================ =========== ========== ======== ===== ======== === =========== ===============
+1     first RTL, PATHS 48          global      -5,112     -4,150   --    --       --  23,095      56.0 / 60.4 %
+2     first RTL, PATHS 48          detailed    -5,136     -3,781   --    --       --  28,098      56.0 / 65 %
+3     first RTL, PATHS 32          detailed    -3,275     -2,464   --    --       --  22,281      56.0 / 63 %
+4     27c834b, PATHS 32            detailed    +17.6      0        --    --       --  23,360      56.0 / 61 %
+5     d72fec9, PATHS 32            detailed    0.0        0        --    --       --  23,631      56.0 / 61 %
+5     d72fec9, PATHS 32            clock tree  -14.4      -0.01    +3.2  --       --  24,978      56.0 / 64 %
+5     d72fec9, PATHS 32            global      stopped    --       --    1.23 M   --  --          --
+6     f1a50ba, PATHS 32            detailed    0.0        0        --    --       --  22,069      56.0 / 58 %
+6     f1a50ba, PATHS 32            clock tree  0.0        0        -20.1 --       --  23,846      56.0 / 61 %
+6     f1a50ba, PATHS 32            global      -15.5      -0.02    +8.3  0        --  24,001      56.0 / 62 %
+6     944fc33, flow e652750        routed      -7.7       -0.01    -6.5  0        1   24,001      56.0 / 62 %
+7     7b1416e, flow 463e834        detailed    0.0        0        --    --       --  22,096      55.8 / 58 %
+7     7b1416e, flow 463e834        clock tree  -8.4       -0.10    -43.5 --       --  24,316      55.8 / 62 %
+7     7b1416e, flow 463e834        global      0.0        0        +9.8  0        --  24,389      55.8 / 62 %
+===== ============================ =========== ========== ======== ===== ======== === =========== ===============
 
 Utilization is given at the floorplan (on the netlist after the scan swap)
 and after placement. From run 5 on, the clock tree row has propagated
@@ -33,7 +36,9 @@ its overflow is that of a single routing pass without them. Run 6's global
 route row is after the stage's own repair, with global-route parasitics.
 Run 6's routed row is sign-off's timing of the final block, extracted, with
 the router's violation count; its hold column is the worst at any corner
-(SS). The records below explain the runs that decided something.
+(SS). Run 7's clock tree row is after the stage's repair, whose hold repair
+stopped short (see its record). The records below explain the runs that
+decided something.
 
 .. toctree::
 
@@ -44,3 +49,4 @@ the router's violation count; its hold column is the worst at any corner
    clock_tree
    global_route_scan_order
    route_run6
+   route_run7
