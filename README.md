@@ -11,17 +11,21 @@ path. It is built for ASAP7 at 1.06 GHz (943 ps) at the slow corner (SS,
 
 ![Final block, run 6](runs/images/final_run6.png)
 
-The specification is in `doc/` (start with `doc/specification.rst`, the pins
-and registers are in `doc/interface.rst`, the review findings in
-`doc/design_review.rst`, and what the chip top needs in
-`doc/integration.rst`). Run records are in `runs/`.
+The specification is in `doc/specification.rst`, the pins and registers in
+`doc/interface.rst`, the review findings in `doc/design_review.rst`, and what
+the chip top needs in `doc/integration.rst`. Run records are in `runs/`, and
+the flow library's guide is `flow/lib/README.rst`.
 
 ## Targets and results
 
-Run 6 in `runs/` took the RTL of `944fc33`, the freeze RTL, from synthesis
-to GDS: commit `f1a50ba` through global route, and the flow of `e652750`
-for detailed route, fill and GDS. The whole `signoff run` then ran on its
-final block (`runs/route_run6.rst`), and `make own-checks` on the same block.
+Run 6 took the freeze RTL (`944fc33`) from synthesis to GDS and through the
+whole `signoff run` (`runs/route_run6.rst`), and its figures are the last
+sign-off measurement in the table below. Run 7, the closure run, carries a
+fix for every miss of run 6 and the two RTL changes after freeze
+(`runs/route_run7.rst`). It reached global route with no overflow, setup met
+and hold at +9.8 ps at FF on the estimate (flow `463e834`), and was in
+detailed route when this table was last written, so it has no sign-off
+figure yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -42,86 +46,81 @@ final block (`runs/route_run6.rst`), and `make own-checks` on the same block.
 | Clock slew at the registers | 60 ps at TT | 133.6 ps on 938 of 25,039 clock pins (a gate drives up to 32 registers directly) | `signoff run`, run 6 |
 | Clock skew at port registers | 5% of the period (47.2 ps) from the mean | core_clk 44.9 ps at SS, 27.6 ps at FF from means of 387.8 and 250.3 ps; mgmt_clk 7.8 and 4.4 ps | `make clock-report`, run 6 final |
 | Layer RC fit against OpenRCX | total within 5%, each of M2 to M7 within 10% | total -0.04%; layers +5.75, +0.72, +4.15, -0.67, +1.04, -6.29% | `make rc-fit`, run 6 final |
-| Stage margins | 95% of the 1,000 worst endpoints within each stage's margin | 100% at placement (60 ps), clock tree (40 ps) and global route (25 ps) | `make stage-margins`, run 6 final |
+| Stage margins | 95% of the 1,000 worst endpoints within each stage's margin | 100% at placement (60 ps), clock tree (40 ps) and global route (25 ps); the margins are now 35, 25 and 10 ps, from run 6's spread | `make stage-margins`, run 6 final |
 | Scan | 16 balanced chains, shift through every chain | 16 chains of 1,564 and 1,565 flops, one lockup latch, every bit shifted out | `make scan-shift`, run 6 final |
 | No control output unknown after reset (Icarus, four-state) | none | none of 36 | `make xcheck`, CI |
-| Testbench, gate-level simulation, equivalence | every run passes, proof complete | bench 16 of 16 items, gatesim 24 of 24, equiv pass, rtl fails (5 outputs and 2,537 registers differ over random runs, not yet analysed) | `signoff run`, run 6 |
+| Testbench, gate-level simulation, equivalence | every run passes, proof complete | bench 16 of 16 items, gatesim 24 of 24, equiv pass, rtl fails (5 outputs and 2,537 registers differ over random runs: twin registers merged by synthesis, since taken out of the RTL) | `signoff run`, run 6 |
 | Coverage | 90% of lines and of branches | pass (100% of lines, 99.6% of branches in CI) | `signoff run`, run 6; CI |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | pass, 27 of 30 and 18 of 20 | `signoff run`, run 6; CI |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | pass, 27 of 30 and 20 of 20 on the RTL after freeze; the 3 survivors are proved to change no output (`make mutant-proofs`) | `signoff run --only mutants`, `59e6d23`; CI |
 
 Figures that involve the SRAMs (paths through them, power and IR drop) are
 estimates, since the kit gives the SRAMs typical-only views.
 
 ## Closed and open
 
-The block is not signed off: run 6's `signoff run` ended in `SIGNOFF FAIL`,
-and every miss now has a row in `signoff/pending`. The RTL is frozen (see the specification's RTL
-freeze section), and the outline is fixed at the core that 56% of the
-freeze netlist gives. What is closed: the specification and interface, the
-review table, the protocol models, the RTL, the testbench with coverage,
-mutants and the four-state reset check, the constraints of both modes, and
-the flow from synthesis to GDS with its own checks.
+The block is not signed off. Run 6's `signoff run` ended in `SIGNOFF
+FAIL`, and each of its misses is a row of `signoff/pending`, which also says
+that run 7 carries the fix. The RTL is frozen but for the two changes after
+freeze that the specification's RTL freeze section gives with their
+reasons, and the outline is fixed. What is closed: the specification and
+interface, the review table, the protocol models, the RTL, the testbench
+with coverage, mutants and their proofs, the four-state reset check, the
+constraints of both modes, the flow from synthesis to GDS with its own
+checks, and the scripts of the hand-off views.
 
 What is open:
 
-- Electrical limits. The scan enable tree buffers only the scan flops, so
-  `scan_en` drives the test enables of the 2,188 clock gates directly, and the
-  reset bypass drives 292 gate enables from one small inverter. Both nets are
-  constant in func and shift, so the flow's repair never sized them. The fix
-  belongs in the scan enable stage and a repair with the test ports free.
-- Setup and hold misses of under 8 ps on one endpoint each. The timing ECO
-  stage met both on the routed block but its incremental route stopped on
-  DRT-1231 (`runs/route_run6.rst`); it has since been changed to reroute the
-  neighbours' nets and has not been run again. The setup miss is the reason
-  for the one RTL change after freeze that is planned: compute the same-HopID
-  flag from the registered beat.
-- Memory. Detailed routing needs about 58 GB at this size (47.5 GB of memory
-  and 10.7 GB of swap in run 6). On a 48 GB machine, add a swap file before
-  `make flow`.
+- Sign-off of run 7, and with it the electrical, slack, clock slew and RTL
+  rows of `signoff/pending`. Run 7's clock tree showed a new cause of clock
+  slew, the memories' clock pins hung on a leaf up to 60 um away, which the
+  func ECO now mends with a buffer beside each pin.
+- The hand-off views of a signed-off block, `views/` with its `[[rebuilt]]`
+  entries, and release 1.0. The view scripts and their checks ran on run 6.
+- Memory. Detailed routing needs about 58 GB at this size, so on a 48 GB
+  machine run `make swap` before `make flow`. The router's memory grows with
+  routed progress, not with threads.
 - Size. The RTL is about three times the planned 50,000 cells at the lowest
-  accepted `PATHS`. The lever is the register count (per-path attributes that
-  duplicate the path table, per-word state in flops), not `PATHS`
-  (`runs/paths_setting.rst`).
-- Mutants. Three mutants of the all-module draw and two of the control draw
-  survive; the bench's reasoning that three of them change no output is
-  written down in `runs/bench_coverage_mutants.rst` but not proved.
+  accepted `PATHS`, as the specification now states. The lever is the
+  register count, not `PATHS` (`runs/paths_setting.rst`).
 - A path-table access during uninterrupted one-beat packets whose HopID
   changes from each packet to the next waits for the traffic to pause once
   one lookup has been displaced, because a second displacement would pass the
-  8-cycle latency limit (`doc/interface.rst`, Register port). One-beat
-  packets of one path never delay an access.
+  8-cycle latency limit (`doc/interface.rst`, Register port).
 - Software can't read the credits still held for a path, so it must wait for
   traffic to drain before reusing a disabled path's words (`doc/interface.rst`,
   Credits).
+- The sign-off power and drop analysis counts the memories' power twice
+  (their Liberty's internal power and the assumed figures), so the drop
+  figure is pessimistic (`doc/integration.rst`, Power).
 
 ## Tools
 
 The repository needs the installed tools only: Yosys (with `read_slang`),
-OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
-under `$FLOW_HOME/platforms/asap7`, and the sign-off command `signoff`, which
-is the project's sign-off. Only its `SIGNOFF PASS` counts as signed off. The
-protocol models need Rumur (Debian package `rumur`).
+OpenROAD, Verilator, Icarus Verilog, KLayout, SymbiYosys (`sby`) and the
+ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`,
+and the sign-off command `signoff`, which is the project's sign-off. Only its
+`SIGNOFF PASS` counts as signed off. The protocol models need Rumur (Debian
+package `rumur`).
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants by `signoff`, the four-state reset check and its failing case, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check (about 25 minutes) |
-| `make bench` | the `signoff` checks of CI's first step |
-| `make flow` | the whole flow to `build/flow/9_final.gds`: synthesis, floorplan, power grid, placement with scan, clock tree, scan shift hold, global and detailed route, fill, and GDS (threads by `FLOW_THREADS`, default and recorded runs 8; detailed route needs about 58 GB, so add swap on a 48 GB machine) |
-| `make place`, `make cts`, `make global-route`, `make detail-route` | the flow up to that stage |
-| `make eco` | the timing ECO on the routed block (extraction, then func setup and hold and shift hold on the extracted wires, and an incremental route), kept out of the chain to fill since its run-6 route stopped |
-| `make signoff` | `make flow`, then the whole `signoff run`, then `make own-checks` |
-| `make own-checks` | the project's own checks on the final block: scan shift through every chain, clock skew and insertion at port registers and memories, SLVT share, layer RC fit against OpenRCX, and stage margins (`scripts/checks.mk`; each has a `-case` target that shows it failing on a bad input) |
-| `make views` | the hand-off views of the final block in `build/views/`: GDS with a note on its memories, abstract LEF, timing models of func and shift at SS, TT and FF (one session each; `make -j3 views` runs three at a time), netlists with and without supplies, SPEF and stand-alone SDC by mode (`flow/lib/views.mk`; `VIEWS_FROM=DIR` writes them from a final block copied to DIR, without the flow) |
-| `make views-check` | the views against the block: the abstract's pins against the layout's pin shapes and labels, every port's setup and hold slack in each timing model against the block's own at that corner, and each SDC read alone in `sta` against the mode's own constraints |
-| `make views-check-cases` | shows each of those checks failing on its bad input in `tests/cases/` |
-| `make ir-estimate` | a static IR drop estimate of the tree database (`scripts/ir_estimate.tcl`) |
-| `make model` | the two Murphi protocol models (outside CI, about four minutes) |
-| `make coverage` | line and branch coverage of the RTL by the bench, through `signoff` (about 5 minutes) |
-| `make mutants` | the mutants check through `signoff` (about 15 minutes) |
-| `make xcheck` | the four-state reset check in Icarus Verilog (`scripts/xcheck.sh`, seconds) |
-| `make xcheck-case` | shows the reset check failing on an undriven control output |
+| `make test` | what CI runs (`.ci/run`): the library-name and cell-list checks, lock, design, bench, coverage and mutants by `signoff`, the mutant proofs, the four-state reset check, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check, each with its failing case |
+| `make swap` | adds a 32 GB swap file (as root); detailed route and the ECO need about 58 GB, and stop with a message when memory and swap are short |
+| `make flow` | the whole flow to `build/flow/9_final.gds`: synthesis, floorplan, power grid, placement with scan, clock tree, global and detailed route, timing ECO, fill and GDS (`FLOW_THREADS`, default and recorded runs 8) |
+| `make place`, `make cts`, `make global-route`, `make detail-route`, `make eco` | the flow up to that stage |
+| `make signoff` | `make flow`, the views, the whole `signoff run`, `make own-checks` and `make views-check` |
+| `make views` | the hand-off views of the final block in `build/views/` (`make -j3 views` writes three timing models at a time) |
+| `make views-check`, `make views-check-cases` | the views against the block, and each check failing on its bad input |
+| `make views-install` | copies the views that the chip top reads into `views/` |
+| `make own-checks`, `make own-checks-cases` | scan shift through every chain, clock latency and skew at the port registers and memories, SLVT share, layer RC fit and stage margins on the final block, and each failing on its bad input |
+| `make rc-fit-write` | fits the layer RC to a routed block and writes `flow/lib/layer_rc.tcl` |
+| `make cell-lists` | copies the technology setup's cell lists into `flow/lib/cells` |
+| `make clock-picture`, `make flow-picture` | pictures of the clock trees and of the placed block |
+| `make bench`, `make coverage`, `make mutants`, `make mutant-proofs` | the bench, coverage and mutants through `signoff`, and the proofs that the surviving mutants change no output |
+| `make xcheck` | the four-state reset check in Icarus Verilog |
+| `make model` | the two Murphi protocol models (about four minutes) |
 
 `build/` holds every result. Each flow stage is redone when the content of
 its inputs, its settings, the tool versions or the thread count change.
