@@ -112,3 +112,49 @@ delay cells):
 
 That met the bar for detailed route (no overflow, setup nearly met), so
 detailed route started from it.
+
+Detailed route
+--------------
+
+Detailed route started at 8 threads with 78 GB of memory and swap free. Its
+memory grew with routed progress to 47.8 GB in the first iteration, and the
+machine then swapped (up to 11 GB), so each iteration took about twice as
+long as in run 6:
+
+=========== ========== =============== =========================
+Iteration   Violations Time (minutes)  Peak memory (GB)
+=========== ========== =============== =========================
+Pin access             19              2.5
+0           46,596     50              47.8
+1           6,336      59              47.8
+=========== ========== =============== =========================
+
+At the time of writing the router was in its third iteration, at 5,670
+violations halfway through it.
+
+Stage time and memory
+---------------------
+
+Each stage's log ends with its time and peak memory (``/usr/bin/time``).
+Global placement, placement and the tree ran beside a mutants check on the
+other seven cores.
+
+============== ========= =================
+Stage          Time (s)  Peak memory (GB)
+============== ========= =================
+0_tech         10        0.4
+1_synth        313       2.1
+2_floorplan    40        1.2
+3_pdn          169       2.4
+4_global_place 965       2.8
+5_place        411       2.2
+6_0_cts_tree   553       3.5
+6_1_cts        4,202     4.3
+6_2_shift_hold 216       2.9
+7_global_route 2,682     6.2
+============== ========= =================
+
+What is not yet recorded: the rest of detailed route, the ECO in both modes,
+fill and GDS, the final layout picture, the worst paths of each mode and
+corner after extraction, sign-off and the own checks. They follow when the
+run has ended.
