@@ -127,10 +127,21 @@ Iteration   Violations Time (minutes)  Peak memory (GB)
 Pin access             19              2.5
 0           46,596     50              47.8
 1           6,336      59              47.8
+2           4,632      38              47.8
+3           165        18              47.8
+4           0          2               47.8
 =========== ========== =============== =========================
 
-At the time of writing the router was in its third iteration, at 5,670
-violations halfway through it.
+The router ended with no violation, so keeping three free tracks beside each
+clock pin removed run 6's one fault at ``core_clk``. The stage took 3 h 7 min
+(11,200 s) and left 1.20 M um of wire (M2 189,023, M3 389,981, M4 281,778,
+M5 225,471, M6 71,857 and M7 38,431 um) and 1.86 M vias:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   route: 0 violations left
+   flow: 8_detail_route took 11199.84 s, peak memory 48942816 kB
 
 Stage time and memory
 ---------------------
@@ -152,9 +163,10 @@ Stage          Time (s)  Peak memory (GB)
 6_1_cts        4,202     4.3
 6_2_shift_hold 216       2.9
 7_global_route 2,682     6.2
+8_detail_route 11,200    48.9, and swap
 ============== ========= =================
 
-What is not yet recorded: the rest of detailed route, the ECO in both modes,
+What is not yet recorded: the ECO in both modes,
 fill and GDS, the final layout picture, the worst paths of each mode and
 corner after extraction, sign-off and the own checks. They follow when the
 run has ended.
