@@ -143,6 +143,25 @@ M5 225,471, M6 71,857 and M7 38,431 um) and 1.86 M vias:
    route: 0 violations left
    flow: 8_detail_route took 11199.84 s, peak memory 48942816 kB
 
+Timing ECO
+----------
+
+Extraction of the routed block took 3 minutes. The func ECO read its SPEF
+into both corners and found setup at SS and hold at FF a few ps short, on
+the flow's own timing of the routed block:
+
+::
+
+   worst slack max -6.2
+   worst slack min -4.5
+
+It buffered the ten memory clock pins, resized 3 cells for setup (to +5.1
+ps against its 5 ps margin), and added 332 delay cells for hold (to the
+10 ps margin), 342 new cells in all. With the nets of every cell within
+2 um of a change, it took up and rerouted 29,876 nets. That route was
+running when this record was last written, so the ECO's result, the shift
+ECO, fill and GDS are not in it.
+
 Stage time and memory
 ---------------------
 
