@@ -4,10 +4,12 @@ Closure run 7
 Run 7 took the RTL after the two changes after freeze (commit ``7b1416e``)
 from synthesis to GDS with every fix that run 6's sign-off called for, at 8
 threads, from an empty build folder. Synthesis through clock tree repair ran
-with the flow of commit ``1e13ea9``, and shift hold onwards with that of
-``a4bdf75``, which differs only in how make starts a stage and in the
-routed-block stages (see Two flow faults). The stages that ran on the older
-commit have the same inputs in both.
+with the flow of commit ``1e13ea9``, shift hold through detailed route with
+that of ``a4bdf75``, which differs only in how make starts a stage and in
+the routed-block stages (see Two flow faults), and the ECO with that of
+``463e834``, which adds the memory clock buffers to the ECO. Every stage
+before the ECO has the same inputs under all three, so the run table names
+``463e834``.
 
 Fixes in this run
 -----------------
