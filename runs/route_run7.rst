@@ -1,9 +1,10 @@
 Closure run 7
 =============
 
-Run 7 took the RTL after the two changes after freeze (commit ``7b1416e``)
+Run 7 takes the RTL after the two changes after freeze (commit ``7b1416e``)
 from synthesis to GDS with every fix that run 6's sign-off called for, at 8
-threads, from an empty build folder. Synthesis through clock tree repair ran
+threads, from an empty build folder, and had reached the ECO when this
+record was last written. Synthesis through clock tree repair ran
 with the flow of commit ``1e13ea9``, shift hold through detailed route with
 that of ``a4bdf75``, which differs only in how make starts a stage and in
 the routed-block stages (see Two flow faults), and the ECO with that of
