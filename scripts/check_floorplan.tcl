@@ -231,6 +231,7 @@ foreach port {lane_up_ lane_down0_ lane_down1_ tunnel_ dp_} {
 }
 
 # Scan chains: count, balance, lockup and ends, traced through the buffers that repair added
+# and the hold buffer (HB*) that scan stitching puts on each scan input
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
@@ -250,7 +251,7 @@ proc next_on_chain {net lockup_master} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     set found [next_on_chain [$output getNet] $lockup_master]
