@@ -206,7 +206,7 @@ swap:
 # Continuous integration: the flow through global placement, held to its constraints and floorplan
 FLOW_MODES := func shift
 CHECK_STAGE ?= 4_global_place
-.PHONY: ci-flow early floorplan-check floorplan-check-case
+.PHONY: ci-flow early floorplan-check floorplan-check-case floorplan-check-chain-case
 
 ci-flow: $(B)/4_global_place.odb
 	@for mode in $(FLOW_MODES); do \
@@ -224,10 +224,20 @@ early: $(B)/4_global_place.odb
 	signoff run signoff/$(FLOW_BLOCK).toml --early $<
 
 # Hold the placed block and the flow's settings to the floorplan and scan targets
-floorplan-check: $(B)/$(CHECK_STAGE).odb floorplan-check-case
+floorplan-check: $(B)/$(CHECK_STAGE).odb floorplan-check-case floorplan-check-chain-case
 	@CHECK_DESIGN=$(B)/$(CHECK_STAGE).odb CHECK_LEGALIZE=$(if $(filter 4_global_place,$(CHECK_STAGE)),1,0) \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|check)' $(B)/logs/check_floorplan.log; exit $$status
+
+# The check must find a chain broken when one flop's scan input is taken off it
+floorplan-check-chain-case: $(B)/$(CHECK_STAGE).odb
+	@CHECK_DESIGN=$< CHECK_EDIT=tests/cases/floorplan_broken_chain.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(B)/logs/check_floorplan_chain_case.log 2>&1; \
+	    status=$$?; grep -E '^(case|FAIL (chains|coverage))' $(B)/logs/check_floorplan_chain_case.log; \
+	    if [ $$status -eq 0 ] || ! grep -q '^FAIL chains' $(B)/logs/check_floorplan_chain_case.log || \
+	        ! grep -q '^FAIL coverage' $(B)/logs/check_floorplan_chain_case.log; then \
+	        echo "floorplan-check-chain-case: the broken chain was not caught"; exit 1; fi; \
+	    echo "floorplan-check-chain-case: the broken chain was caught as expected"
 
 # The check must reject a floorplan with a macro turned by 90 degrees
 floorplan-check-case: $(B)/tech/kit.tcl

@@ -31,6 +31,11 @@ if {[file extension $design_file] eq ".def"} {
 } else {
     read_db $design_file
 }
+# A failing case edits the design in this session only (CHECK_EDIT, a script of tests/cases)
+if {[info exists ::env(CHECK_EDIT)]} {
+    puts "check: editing the design by $::env(CHECK_EDIT) in this session only"
+    source $::env(CHECK_EDIT)
+}
 # Legalize a global placement in this session, so that halos are judged on legal places
 if {[info exists ::env(CHECK_LEGALIZE)] && $::env(CHECK_LEGALIZE)} {
     puts "check: legalizing the global placement in this session only"
