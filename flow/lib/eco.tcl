@@ -6,6 +6,10 @@ source flow/lib/report_paths.tcl
 source flow/lib/clock_util.tcl
 source $block_dir/clock.tcl
 source $block_dir/eco.tcl
+# Library defaults that a block's eco.tcl may set: the nets of unchanged cells rerouted within this many um of
+# each change, and the wires that each route retry takes up within this many um of a pin without access point
+if {![info exists eco(neighbour_reach)]} { set eco(neighbour_reach) 0 }
+if {![info exists eco(free_reach)]} { set eco(free_reach) 10 }
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
 load_stage $::env(ECO_FROM) $mode
@@ -91,35 +95,39 @@ foreach inst $changed {
     }
 }
 
-# Reroute the neighbours' nets too
-# The incremental route of run 6 stopped on DRT-1231, a pin of an untouched neighbour left with no access point.
-set reach [expr {2 * [$block getDefUnits]}]
-set bin [expr {10 * [$block getDefUnits]}]
-set areas [dict create]
-foreach inst $changed {
-    set box [$inst getBBox]
-    set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    dict lappend areas "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $area
-}
-foreach neighbour [$block getInsts] {
-    set box [$neighbour getBBox]
-    lassign [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] column row
-    set near 0
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            set key "[expr {$column + $dx}] [expr {$row + $dy}]"
-            if {![dict exists $areas $key]} continue
-            foreach area [dict get $areas $key] {
-                lassign $area x0 y0 x1 y1
-                if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} { set near 1 }
+# Reroute the neighbours' nets too, within eco(neighbour_reach) um of each change (none at 0)
+# Run 7's func ECO took up the nets of every cell within 2 um of its 342 changes, 29,876 nets, and its route
+# then needed over two hours and still stopped on DRT-1231, so the retry below is what frees a blocked pin.
+set units [$block getDefUnits]
+set reach [expr {round($eco(neighbour_reach) * $units)}]
+if {$reach > 0} {
+    set bin [expr {10 * $units}]
+    set areas [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        dict lappend areas "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $area
+    }
+    foreach neighbour [$block getInsts] {
+        set box [$neighbour getBBox]
+        lassign [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] column row
+        set near 0
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+                if {![dict exists $areas $key]} continue
+                foreach area [dict get $areas $key] {
+                    lassign $area x0 y0 x1 y1
+                    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} { set near 1 }
+                }
             }
         }
-    }
-    if {!$near} continue
-    foreach iterm [$neighbour getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        if {!$near} continue
+        foreach iterm [$neighbour getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
     }
 }
 puts "eco: [dict size $nets] nets to reroute"
@@ -142,16 +150,19 @@ if {[dict size $nets] > 0} {
         if {$attempt >= $eco(route_attempts) || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> name pin]} {
             error "eco: detailed route failed on attempt $attempt: $message"
         }
-        set inst [$block findInst [string map {\\ ""} $name]]
+        # The log prints the name as the database holds it, escaped brackets included (run 7)
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
         if {$inst eq "NULL"} {
             error "eco: detailed route failed on $name/$pin, which is not found: $message"
         }
         set box [$inst getBBox]
+        set free [expr {round($eco(free_reach) * $units)}]
         set freed 0
         foreach neighbour [$block getInsts] {
             set other [$neighbour getBBox]
-            if {[$other xMax] < [$box xMin] - 5 * $reach || [$other xMin] > [$box xMax] + 5 * $reach ||
-                [$other yMax] < [$box yMin] - 5 * $reach || [$other yMin] > [$box yMax] + 5 * $reach} continue
+            if {[$other xMax] < [$box xMin] - $free || [$other xMin] > [$box xMax] + $free ||
+                [$other yMax] < [$box yMin] - $free || [$other yMin] > [$box yMax] + $free} continue
             foreach iterm [$neighbour getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -159,7 +170,7 @@ if {[dict size $nets] > 0} {
                 incr freed
             }
         }
-        puts "eco: attempt $attempt stopped at $name/$pin without access point, $freed wires within 10 um taken up"
+        puts "eco: attempt $attempt stopped at $name/$pin without access point, $freed wires within $eco(free_reach) um taken up"
     }
 }
 global_connect
