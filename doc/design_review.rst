@@ -382,3 +382,27 @@ request pipeline.
        and not committed, both corners' delays changed when the SPEF was
        read.
      - run 7's ECO and final stages
+   * - 38
+     - Run 7's func ECO: rerouting the nets of every cell within 2 um of
+       its 342 changes took up 29,876 nets, and the route then ran for
+       2 h 26 min (33,427 violations after the first iteration, 2,096 after
+       the second) before it stopped on DRT-1231 at the SI pin of
+       ``g_port[3].u_ingress.d5_data_n[1]``. The retry of row 36 did not
+       start, since it looked the flop up by its name with the escapes
+       taken out, and the database holds the name escaped.
+     - major
+     - The ECO reroutes the changed cells' nets alone (library default
+       ``eco(neighbour_reach)`` 0), and the retry looks the instance up by
+       its name as logged, escapes included. A lookup of that flop in
+       run 7's tree database found it by the logged name and not by the
+       stripped one.
+     - run 7's second func ECO
+   * - 39
+     - CI on run 7's flow: the floorplan check traced every scan chain as
+       length 0, since scan stitching now puts a delay cell (HB4xp67) on
+       each scan input and the trace followed only buffers and inverters.
+     - minor
+     - The trace follows the delay cells too (16 chains of 1,566 and 1,567
+       flops on run 7's placement), and a failing case takes one flop off
+       chain 3.
+     - ``make floorplan-check``, ``make floorplan-check-chain-case``

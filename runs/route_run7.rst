@@ -161,9 +161,30 @@ the flow's own timing of the routed block:
 It buffered the ten memory clock pins, resized 3 cells for setup (to +5.1
 ps against its 5 ps margin), and added 332 delay cells for hold (to the
 10 ps margin), 342 new cells in all. With the nets of every cell within
-2 um of a change, it took up and rerouted 29,876 nets. That route was
-running when this record was last written, so the ECO's result, the shift
-ECO, fill and GDS are not in it.
+2 um of a change, it took up and rerouted 29,876 nets.
+
+The first attempt was ended by the stop of the session that started it.
+The second, from the same database and flow, repeated the repair exactly
+and routed for 2 h 26 min: 33,427 violations after the first iteration and
+2,096 after the second. Ten minutes into the third, the router stopped on
+DRT-1231, a pin without access point, at the SI pin of
+``g_port[3].u_ingress.d5_data_n[1]``, and the stage failed (8,783 s, 47.6
+GB peak):
+
+::
+
+   [ERROR DRT-1231] Pin g_port\[3\].u_ingress.d5_data_n\[1\]$_DFF_P_/SI does not have access point
+   Error: eco.tcl, 164 eco: detailed route failed on g_port\[3\].u_ingress.d5_data_n\[1\]$_DFF_P_/SI, which is not found: DRT-1231
+
+The ECO's retry, which takes up the wires around such a pin and routes
+again, did not start: it looked the flop up with the escapes taken out of
+its name, and the database holds the name escaped. Two changes went into
+the ECO (flow ``f4616e9``, on branch ``run7-eco``, which is ``463e834`` with
+that one commit, ``b043f68`` on main): the retry looks the instance up by
+the name as logged, and the ECO reroutes only the changed cells' nets,
+since taking up the neighbours' nets made the route as long as a detailed
+route of the whole block and did not keep DRT-1231 away. The ECO then
+started again from the routed database (review rows 38 and 39).
 
 Stage time and memory
 ---------------------
