@@ -23,9 +23,12 @@ whole `signoff run` (`runs/route_run6.rst`), and its figures are the last
 sign-off measurement in the table below. Run 7, the closure run, carries a
 fix for every miss of run 6 and the two RTL changes after freeze
 (`runs/route_run7.rst`). It reached global route with no overflow, setup met
-and hold at +9.8 ps at FF on the estimate (flow `463e834`), and was in
-detailed route when this table was last written, so it has no sign-off
-figure yet.
+and hold at +9.8 ps at FF on the estimate (flow `463e834`), and detailed
+route ended with no violation. Its timing ECO on the routed block was
+rerouting when this table was last written (flow `f4616e9`, after a route
+stop that the ECO's retry should have caught), so it has no sign-off figure
+yet. A route of this block takes up to 49 GB, so the router swaps on this
+48 GB machine, and each ECO route takes hours.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
