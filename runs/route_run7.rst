@@ -4,8 +4,8 @@ Closure run 7
 Run 7 takes the RTL after the two changes after freeze (commit ``7b1416e``)
 from synthesis to GDS with every fix that run 6's sign-off called for, at 8
 threads, from an empty build folder, and had reached the ECO when this
-record was last written. Synthesis through clock tree repair ran
-with the flow of commit ``1e13ea9``, shift hold through detailed route with
+record was last written, with no ECO database yet (see Timing ECO).
+Synthesis through clock tree repair ran with the flow of commit ``1e13ea9``, shift hold through detailed route with
 that of ``a4bdf75``, which differs only in how make starts a stage and in
 the routed-block stages (see Two flow faults), and the ECO with that of
 ``463e834``, which adds the memory clock buffers to the ECO. Every stage
@@ -185,6 +185,49 @@ the name as logged, and the ECO reroutes only the changed cells' nets,
 since taking up the neighbours' nets made the route as long as a detailed
 route of the whole block and did not keep DRT-1231 away. The ECO then
 started again from the routed database (review rows 38 and 39).
+
+The third attempt (flow ``f4616e9``) repeated the same repair (setup -6.2
+and hold -4.5 ps before it, 3 resizes and 342 new cells) and took up only
+the changed cells' 679 nets. Its route still took about 40 minutes an
+iteration, since the router again held 47 GB and the machine swapped:
+801 violations after the first iteration, 235 during the second. In the
+third it stopped on DRT-1231 at another SI pin,
+``g_port[2].u_ingress.u_queue.g_word[62].next_word_n[5]``; this time the
+retry started, took up 2,281 wires within 10 um and routed again:
+
+::
+
+   [ERROR DRT-1231] Pin g_port\[2\].u_ingress.u_queue.g_word\[62\].next_word_n\[5\]$_DFF_P_/SI does not have access point
+   eco: attempt 1 stopped at g_port\[2\].u_ingress.u_queue.g_word\[62\].next_word_n\[5\]$_DFF_P_/SI without access point, 2281 wires within 10 um taken up
+
+That second route could not end within the session's time, so it was
+stopped after 2 h 21 min of the stage. No ECO database of run 7 exists yet.
+
+A replay of the ECO's repair and placement, without the route, on the same
+database (a session run by hand, not committed) placed no new or resized
+cell within 1.5 um across or 0.3 um up or down of either flop whose SI pin
+lost its access point. Each of the two flops abuts an HB4xp67 delay cell
+that global route's hold repair had placed (``hold43141`` and
+``hold43325``), which detailed route had routed around without a fault. So
+the ECO's own cells did not take those access points away. Why the
+incremental route loses them is not known; the retry, which takes up the
+wires around the pin, is what the ECO relies on.
+
+Repeat from a clean clone
+-------------------------
+
+A clean clone of main at ``2ddc23f`` (the flow of this run with the two
+procedures that ``parasitics.tcl`` replaces taken out of ``common.tcl``, and
+the clock settings added to the ECO's hashed inputs) ran ``make signoff``
+at 8 threads into an empty build folder, beside this run's ECO. Its
+synthesis netlist and its floorplan, power grid, global placement,
+placement, tree and shift hold databases were byte for byte those of this
+run. Its clock tree repair log differed from this run's in one line, the
+wire length after legalization (1,018,148.2 against 1,018,148.6 um), and
+its global route log only in run time (2,810 s with the ECO beside it),
+though the repair and global route databases differ in their bytes. It
+was stopped as it started detailed route, whose 49 GB would not fit beside
+the ECO, so it has not yet reached the routed stages.
 
 Stage time and memory
 ---------------------
