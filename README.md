@@ -24,11 +24,13 @@ sign-off measurement in the table below. Run 7, the closure run, carries a
 fix for every miss of run 6 and the two RTL changes after freeze
 (`runs/route_run7.rst`). It reached global route with no overflow, setup met
 and hold at +9.8 ps at FF on the estimate (flow `463e834`), and detailed
-route ended with no violation. Its timing ECO on the routed block was
-rerouting when this table was last written (flow `f4616e9`, after a route
-stop that the ECO's retry should have caught), so it has no sign-off figure
-yet. A route of this block takes up to 49 GB, so the router swaps on this
-48 GB machine, and each ECO route takes hours.
+route ended with no violation. Its timing ECO on the routed block has not
+yet ended: each attempt's incremental route stopped on DRT-1231 (a pin
+without access point) or on the session's time, and the last one (flow
+`f4616e9`) was rerouting after its retry when it was stopped. So run 7 has
+no ECO database and no sign-off figure yet. A route of this block takes up
+to 49 GB, so the router swaps on this 48 GB machine, and each iteration of
+the ECO's route took about 40 minutes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
