@@ -34,7 +34,7 @@ shift_hold_inputs := flow/lib/shift_hold.tcl flow/lib/clock_util.tcl flow/$(FLOW
 global_route_inputs := flow/lib/global_route.tcl flow/lib/clock_util.tcl flow/lib/report_paths.tcl \
 	flow/$(FLOW_BLOCK)/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/6_cts.odb
 detail_route_inputs := flow/lib/detail_route.tcl $(FLOW_COMMON) $(B)/7_global_route.odb
-eco_inputs := flow/lib/eco.tcl flow/lib/parasitics.tcl flow/lib/extract.tcl flow/lib/clock_util.tcl flow/lib/report_paths.tcl \
+eco_inputs := flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/parasitics.tcl flow/lib/extract.tcl flow/lib/clock_util.tcl flow/lib/report_paths.tcl \
 	flow/$(FLOW_BLOCK)/clock.tcl flow/$(FLOW_BLOCK)/eco.tcl \
 	$(FLOW_COMMON) $(FLOW_SDC) $(B)/8_detail_route.odb
 eco_shift_inputs := $(filter-out $(B)/%,$(eco_inputs)) $(B)/8_1_eco.odb

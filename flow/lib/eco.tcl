@@ -5,11 +5,14 @@ source flow/lib/parasitics.tcl
 source flow/lib/report_paths.tcl
 source flow/lib/clock_util.tcl
 source $block_dir/clock.tcl
+source flow/lib/vt_swap.tcl
 source $block_dir/eco.tcl
 # Library defaults that a block's eco.tcl may set: the nets of unchanged cells rerouted within this many um of
 # each change, and the wires that each route retry takes up within this many um of a pin without access point
 if {![info exists eco(neighbour_reach)]} { set eco(neighbour_reach) 0 }
 if {![info exists eco(free_reach)]} { set eco(free_reach) 10 }
+# and the setup slack, in ps, that a cell keeps when a hold repair swaps it to a slower flavour
+if {![info exists eco(swap_setup_floor)]} { set eco(swap_setup_floor) 20 }
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
 load_stage $::env(ECO_FROM) $mode
@@ -23,6 +26,18 @@ if {$mode ne $design(main_mode)} {
 }
 
 # Time the routed wires as extracted
+read_parasitics $build/$::env(ECO_FROM).spef
+constrain_mode $mode
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Swap flavours first, since a swap needs no new route
+# Setup in the main mode only. A hold swap in another mode takes only cells that serve scan shifting alone, since
+# that session can't see the main mode's setup slack.
+if {$mode eq $design(main_mode)} {
+    puts "eco: [vt_swap_setup $eco(setup_margin) $eco(hold_margin)] cells swapped to a faster flavour for setup"
+}
+puts "eco: [vt_swap_hold $eco(hold_margin) $eco(swap_setup_floor) [expr {$mode ne $design(main_mode)}]] cells swapped to a slower flavour for hold"
 read_parasitics $build/$::env(ECO_FROM).spef
 constrain_mode $mode
 report_worst_slack -max -digits 1
