@@ -3,12 +3,12 @@
 SIGNOFF ?= signoff
 CONFIG := signoff/transport_switch.toml
 
-.PHONY: all test bench coverage mutants mutant-proofs xcheck xcheck-case lib-names lib-names-case model signoff clean
+.PHONY: all test flavours flavours-case bench coverage mutants mutant-proofs xcheck xcheck-case lib-names lib-names-case model signoff clean
 
 all: flow
 
 # Run what CI runs
-test: lib-names lib-names-case cell-lists-check cell-lists-check-case bench mutant-proofs xcheck xcheck-case ci-flow early floorplan-check
+test: lib-names lib-names-case cell-lists-check cell-lists-check-case flavours flavours-case bench mutant-proofs xcheck xcheck-case ci-flow early floorplan-check
 
 # Check the RTL and the testbench
 bench:
@@ -41,6 +41,16 @@ lib-names:
 # Show that the check fails on a library file that names the scan enable port
 lib-names-case:
 	! python3 scripts/check_lib_names.py --block $(FLOW_BLOCK) --setup flow/$(FLOW_BLOCK)/setup.tcl --library tests/cases/lib_names_block
+
+# Check that the kit's flavours of each cell share one layout, which the ECO's flavour swaps need
+FLAVOUR_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(1)_1x_220121a.lef
+flavours:
+	python3 scripts/check_flavours.py --lvt $(call FLAVOUR_LEF,L) --rvt $(call FLAVOUR_LEF,R) --slvt $(call FLAVOUR_LEF,SL)
+
+# Show that the check fails when one flavour's pin differs
+flavours-case:
+	@mkdir -p build/cases && sed -f tests/cases/flavour_lef_pin_moved.sed $(call FLAVOUR_LEF,R) > build/cases/flavour_pin_moved.lef
+	! python3 scripts/check_flavours.py --lvt $(call FLAVOUR_LEF,L) --rvt build/cases/flavour_pin_moved.lef --slvt $(call FLAVOUR_LEF,SL)
 
 # Check the protocol models (outside CI)
 model:

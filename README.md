@@ -111,7 +111,7 @@ package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): the library-name and cell-list checks, lock, design, bench, coverage and mutants by `signoff`, the mutant proofs, the four-state reset check, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check, each with its failing case |
+| `make test` | what CI runs (`.ci/run`): the library-name, cell-list and flavour-layout checks, lock, design, bench, coverage and mutants by `signoff`, the mutant proofs, the four-state reset check, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check, each with its failing case |
 | `make swap` | adds a 32 GB swap file (as root); detailed route and the ECO need about 58 GB, and stop with a message when memory and swap are short |
 | `make flow` | the whole flow to `build/flow/9_final.gds`: synthesis, floorplan, power grid, placement with scan, clock tree, global and detailed route, timing ECO, fill and GDS (`FLOW_THREADS`, default and recorded runs 8) |
 | `make place`, `make cts`, `make global-route`, `make detail-route`, `make eco` | the flow up to that stage |
