@@ -406,3 +406,19 @@ request pipeline.
        flops on run 7's placement), and a failing case takes one flop off
        chain 3.
      - ``make floorplan-check``, ``make floorplan-check-chain-case``
+   * - 40
+     - Run 7's ECO: every incremental route of this block sweeps the whole
+       die in its first two iterations and reruns pin access, about two
+       hours however few its nets (679 nets in the third attempt, 122 in
+       the fourth), and DRT-1231 stopped the third and fourth attempts in
+       their third iteration, both times at the SI pin of
+       ``g_port[2].u_ingress.u_queue.g_word[62].next_word_n[5]``.
+     - major
+     - The ECO swaps cells between the kit's flavours before any repair
+       that needs a route (``flow/lib/vt_swap.tcl``); the flavours share
+       one layout, which ``make flavours`` checks. On run 7 the swaps alone
+       took setup from -6.2 to +5.1 ps and hold from -4.5 to +3.8 ps in
+       func; the route is left for the memory clock buffers and 53 delay
+       cells. The DRT-1231 stops are not explained; the retry that takes
+       up the wires around the pin stays.
+     - run 7's fourth func ECO

@@ -3,8 +3,9 @@ Closure run 7
 
 Run 7 takes the RTL after the two changes after freeze (commit ``7b1416e``)
 from synthesis to GDS with every fix that run 6's sign-off called for, at 8
-threads, from an empty build folder, and had reached the ECO when this
-record was last written, with no ECO database yet (see Timing ECO).
+threads, from an empty build folder. When this record was last written its
+fourth ECO attempt, the first with flavour swaps, was routing again after a
+DRT-1231 stop (see Timing ECO).
 Synthesis through clock tree repair ran with the flow of commit ``1e13ea9``, shift hold through detailed route with
 that of ``a4bdf75``, which differs only in how make starts a stage and in
 the routed-block stages (see Two flow faults), and the ECO with that of
@@ -212,6 +213,64 @@ that global route's hold repair had placed (``hold43141`` and
 the ECO's own cells did not take those access points away. Why the
 incremental route loses them is not known; the retry, which takes up the
 wires around the pin, is what the ECO relies on.
+
+The fourth attempt changed how the ECO repairs (flow ``058fd36`` on branch
+``run7-eco``, ``42a4870`` on main). Every route of this block, however few
+its nets, sweeps the whole die in its first two iterations and rereads pin
+access (19 minutes), so it costs about two hours here, and DRT-1231 had
+stopped both routes that got that far. The kit's SL, L and R flavours of a
+cell share one layout: their LEF macros differ only in the implant layers
+(``make flavours`` now checks this in CI, with a failing case). A swap
+between flavours therefore changes no pin or blockage and needs no new
+route. The ECO now swaps first (``flow/lib/vt_swap.tcl``): for each setup
+endpoint under the 5 ps margin it makes the cells of the worst path faster,
+one at a time, keeping each cell's hold slack; for each hold endpoint under
+the 10 ps margin it makes the cell with the most setup slack on the worst
+path slower, keeping that cell's setup slack at 20 ps. Each swap also has to
+leave the block's worst setup and hold slacks no worse, or it is swapped
+back. That guard came from a trial on the routed database (a session run by
+hand, not committed): one of nineteen setup swaps made the worst setup
+slack read -1,120 ps in the session that swapped, while a fresh session on
+the saved database read +5.1 ps; the cause was not found, and the guard
+keeps any such swap out.
+
+On the routed database (flow ``058fd36``, the fourth attempt) the swaps
+came first: 6 cells to a faster flavour and 280 to a slower one, 284 of
+them scan flops going from L to R (the launch flop of an SI path, whose
+clock-to-output then rises), and the scan input delay cell of chain 8
+(``scan_in_delay_8``) from L to R. A fresh timing of the same session then
+read:
+
+::
+
+   worst slack max 5.1
+   worst slack min 3.8
+
+The memory clock buffers followed, then the repairs: no slew or
+capacitance miss, no setup miss, and 48 endpoints under the 10 ps hold
+margin, which 53 delay cells mended (``RSZ-0032``). With no resize, the
+route took up 122 nets instead of 679. Pin access took 20 minutes, the
+first iteration 38 minutes (372 violations) and the second 41 (60
+violations). In the third the router stopped on DRT-1231 once more, at the
+same SI pin as in the third attempt,
+``g_port[2].u_ingress.u_queue.g_word[62].next_word_n[5]``:
+
+::
+
+   [ERROR DRT-1231] Pin g_port\[2\].u_ingress.u_queue.g_word\[62\].next_word_n\[5\]$_DFF_P_/SI does not have access point
+   eco: attempt 1 stopped at g_port\[2\].u_ingress.u_queue.g_word\[62\].next_word_n\[5\]$_DFF_P_/SI without access point, 2284 wires within 10 um taken up
+
+The same pin failed in the same iteration with 679 nets and with 122, and
+the ECO's cells stand nowhere near it, so the fault follows the routed
+database and the router's third iteration, not the ECO's changes. Each
+failing pin so far is the SI pin of a flop that abuts the delay cell
+driving it, joined by a wire of a few hundred nanometres over the pin. One
+explanation that fits, not proved: the incremental route computes pin
+access with every routed wire present, the net's own short wire included,
+so such a pin can be left without access point; the net keeps its wires
+through the first two iterations, and the first repair iteration that
+takes the net up then finds no access point. The retry takes those wires
+up, so pin access sees the pin free.
 
 Repeat from a clean clone
 -------------------------
