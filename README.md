@@ -25,12 +25,15 @@ fix for every miss of run 6 and the two RTL changes after freeze
 (`runs/route_run7.rst`). It reached global route with no overflow, setup met
 and hold at +9.8 ps at FF on the estimate (flow `463e834`), and detailed
 route ended with no violation. Its timing ECO on the routed block has not
-yet ended: each attempt's incremental route stopped on DRT-1231 (a pin
-without access point) or on the session's time, and the last one (flow
-`f4616e9`) was rerouting after its retry when it was stopped. So run 7 has
-no ECO database and no sign-off figure yet. A route of this block takes up
-to 49 GB, so the router swaps on this 48 GB machine, and each iteration of
-the ECO's route took about 40 minutes.
+yet ended. The ECO now swaps cells between the kit's flavours first, which
+needs no new route: on run 7 that alone took setup from -6.2 to +5.1 ps and
+hold from -4.5 to +3.8 ps in func (flow `058fd36`). Its route, left with the
+memory clock buffers and 53 delay cells, stopped on DRT-1231 (a pin without
+access point) in its third iteration, at the same SI pin as the attempt
+before, and its retry was routing again when this was written. So run 7 has
+no ECO database and no sign-off figure yet. Every route of this block
+sweeps the whole die and takes up to 49 GB, so the router swaps on this
+48 GB machine and each of its first two iterations takes about 40 minutes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
