@@ -181,12 +181,18 @@ if {[dict size $nets] > 0} {
             foreach iterm [$neighbour getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                # Keep the clock nets: run 7's retry took up clock trunks that crossed the area, and their
+                # reroute under the clock's spacing rule left 50 of its 58 violations against the rails
+                if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
                 odb::dbWire_destroy [$net getWire]
                 incr freed
             }
         }
         puts "eco: attempt $attempt stopped at $name/$pin without access point, $freed wires within $eco(free_reach) um taken up"
     }
+    set violations [expr {[file exists $build/reports/$::env(ECO_TO)_drc.rpt] ?
+        [llength [regexp -all -inline {violation type} [exec cat $build/reports/$::env(ECO_TO)_drc.rpt]]] : 0}]
+    puts "eco: $violations route violations left"
 }
 global_connect
 check_placement -verbose
