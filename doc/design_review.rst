@@ -422,3 +422,15 @@ request pipeline.
        cells. The DRT-1231 stops are not explained; the retry that takes
        up the wires around the pin stays.
      - run 7's fourth func ECO
+   * - 41
+     - Run 7's fourth func ECO: its route retry took up every wire of
+       every cell within 10 um of the pin without access point, clock
+       trunks included. Rerouted under the clock's double-spacing rule,
+       they left 50 spacing violations against the supply rails, and the
+       route ended with 58 violations (2 of them shorts) that no later
+       iteration changed.
+     - major
+     - The retry keeps clock nets and nets with a non-default rule, and
+       the ECO prints the violations that its route leaves. Run 7 keeps
+       its ECO, whose database holds the 58 violations.
+     - not yet run: the next ECO with a retry

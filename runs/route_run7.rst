@@ -4,8 +4,8 @@ Closure run 7
 Run 7 takes the RTL after the two changes after freeze (commit ``7b1416e``)
 from synthesis to GDS with every fix that run 6's sign-off called for, at 8
 threads, from an empty build folder. When this record was last written its
-fourth ECO attempt, the first with flavour swaps, was routing again after a
-DRT-1231 stop (see Timing ECO).
+fourth func ECO, the first with flavour swaps, had ended with 58 route
+violations, and its shift ECO was routing (see Timing ECO).
 Synthesis through clock tree repair ran with the flow of commit ``1e13ea9``, shift hold through detailed route with
 that of ``a4bdf75``, which differs only in how make starts a stage and in
 the routed-block stages (see Two flow faults), and the ECO with that of
@@ -272,6 +272,44 @@ through the first two iterations, and the first repair iteration that
 takes the net up then finds no access point. The retry takes those wires
 up, so pin access sees the pin free.
 
+The retry took up 2,284 wires and routed again: pin access 20 minutes,
+then 2,494, 223, 170 and 58 violations after the first four iterations
+(37, 42, 2 and 1 minutes). No pin lost its access point this time, but the
+last 58 violations stayed through the 64th iteration, each later iteration
+ending at once without a change. They are the retry's doing: within 10 um
+of the flop it took up the wires of every net of every cell there, clock
+trunks included, and rerouted them under the clock's double-spacing rule.
+50 of the 58 are spacing between a clock net and a supply rail on M1 or M2,
+and two are shorts:
+
+::
+
+   52 Metal Spacing (50 of them a clock net of core_clk or mgmt_clk against VDD or VSS)
+    2 Short   (_011361_ against net25684 on M2; VDD against clknet_leaf_123_core_clk_regs on M3)
+    3 Lef58EolKeepOut, 1 Lef58SpacingEndOfLine   (_007371_ against _054402_ on M3)
+
+The retry now keeps clock nets and nets with a non-default rule, and the
+ECO prints the violations that its route leaves (``8df531d`` on main; run 7
+keeps the ECO of ``058fd36``, since changing it would rerun its func ECO).
+The stage took 13,878 s (3 h 51 min) with a peak of 48.9 GB, and the func
+ECO's own timing of its extracted result read:
+
+::
+
+   worst slack max 5.4
+   worst slack min 4.5
+   tns max 0.0
+
+The shift ECO started at once from that database. Its swaps took 8 cells
+whose loads are all scan inputs or delay cells (7 flops and one AO21x1, L
+to R); 31 endpoints stayed under the 10 ps hold margin (worst 4.5 ps, at
+``g_port[4].u_ingress.u_queue.u_buffer.u_ram/wd_in[6]``), so it added 32
+delay cells and took up 63 nets for another route of the whole die. That
+route could not end within this session, and a session's stop ends its
+runs, so run 7 again has no final database. The 58 violations of the func
+ECO's route stand in its database; whether the shift ECO's route clears
+them is not known.
+
 Repeat from a clean clone
 -------------------------
 
@@ -309,9 +347,11 @@ Stage          Time (s)  Peak memory (GB)
 6_2_shift_hold 216       2.9
 7_global_route 2,682     6.2
 8_detail_route 11,200    48.9, and swap
+8_0_extract    156       1.4
+8_1_eco        13,878    48.9, and swap (fourth func ECO, with one route retry)
 ============== ========= =================
 
-What is not yet recorded: the ECO in both modes,
+What is not yet recorded: the shift ECO,
 fill and GDS, the final layout picture, the worst paths of each mode and
 corner after extraction, sign-off and the own checks. They follow when the
 run has ended.
