@@ -347,7 +347,7 @@ Stage          Time (s)  Peak memory (GB)
 6_2_shift_hold 216       2.9
 7_global_route 2,682     6.2
 8_detail_route 11,200    48.9, and swap
-8_0_extract    156       1.4
+8_0_extract    164       1.4
 8_1_eco        13,878    48.9, and swap (fourth func ECO, with one route retry)
 ============== ========= =================
 

@@ -25,15 +25,18 @@ fix for every miss of run 6 and the two RTL changes after freeze
 (`runs/route_run7.rst`). It reached global route with no overflow, setup met
 and hold at +9.8 ps at FF on the estimate (flow `463e834`), and detailed
 route ended with no violation. Its timing ECO on the routed block has not
-yet ended. The ECO now swaps cells between the kit's flavours first, which
+ended. The ECO now swaps cells between the kit's flavours first, which
 needs no new route: on run 7 that alone took setup from -6.2 to +5.1 ps and
-hold from -4.5 to +3.8 ps in func (flow `058fd36`). Its route, left with the
-memory clock buffers and 53 delay cells, stopped on DRT-1231 (a pin without
-access point) in its third iteration, at the same SI pin as the attempt
-before, and its retry was routing again when this was written. So run 7 has
-no ECO database and no sign-off figure yet. Every route of this block
-sweeps the whole die and takes up to 49 GB, so the router swaps on this
-48 GB machine and each of its first two iterations takes about 40 minutes.
+hold from -4.5 to +3.8 ps in func (flow `058fd36`). The func ECO then
+buffered the memory clock pins, added 53 delay cells and rerouted. Its
+route stopped once on DRT-1231 (a pin without access point), and its retry
+rerouted clock trunks near that pin and ended with 58 violations, 2 of them
+shorts; its timing read +5.4 ps setup and +4.5 ps hold. The shift ECO added
+32 delay cells for the 10 ps hold margin and was routing again when this
+session ended, so run 7 has no final database and no sign-off figure yet.
+Every route of this block sweeps the whole die and takes up to 49 GB, so
+the router swaps on this 48 GB machine and each of its first two iterations
+takes about 40 minutes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -79,7 +82,9 @@ checks, and the scripts of the hand-off views.
 What is open:
 
 - Sign-off of run 7, and with it the electrical, slack, clock slew and RTL
-  rows of `signoff/pending`. Run 7's clock tree showed a new cause of clock
+  rows of `signoff/pending`. The func ECO's route left 58 violations
+  (clock trunks against the rails, after a route retry took them up); the
+  retry now keeps clock nets, but run 7's database holds them. Run 7's clock tree showed a new cause of clock
   slew, the memories' clock pins hung on a leaf up to 60 um away, which the
   func ECO now mends with a buffer beside each pin.
 - The hand-off views of a signed-off block, `views/` with its `[[rebuilt]]`
