@@ -5,7 +5,7 @@ Run 7 takes the RTL after the two changes after freeze (commit ``7b1416e``)
 from synthesis to GDS with every fix that run 6's sign-off called for, at 8
 threads, from an empty build folder. When this record was last written its
 fourth func ECO, the first with flavour swaps, had ended with 58 route
-violations, and its shift ECO was routing (see Timing ECO).
+violations, and its shift ECO was stopped in its route (see Timing ECO).
 Synthesis through clock tree repair ran with the flow of commit ``1e13ea9``, shift hold through detailed route with
 that of ``a4bdf75``, which differs only in how make starts a stage and in
 the routed-block stages (see Two flow faults), and the ECO with that of
@@ -305,8 +305,9 @@ whose loads are all scan inputs or delay cells (7 flops and one AO21x1, L
 to R); 31 endpoints stayed under the 10 ps hold margin (worst 4.5 ps, at
 ``g_port[4].u_ingress.u_queue.u_buffer.u_ram/wd_in[6]``), so it added 32
 delay cells and took up 63 nets for another route of the whole die. That
-route could not end within this session, and a session's stop ends its
-runs, so run 7 again has no final database. The 58 violations of the func
+route could not end before this session's landing time, and a session's
+stop ends its runs, so it was stopped in pin access, and run 7 again has no
+final database. The 58 violations of the func
 ECO's route stand in its database; whether the shift ECO's route clears
 them is not known.
 

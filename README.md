@@ -32,8 +32,9 @@ buffered the memory clock pins, added 53 delay cells and rerouted. Its
 route stopped once on DRT-1231 (a pin without access point), and its retry
 rerouted clock trunks near that pin and ended with 58 violations, 2 of them
 shorts; its timing read +5.4 ps setup and +4.5 ps hold. The shift ECO added
-32 delay cells for the 10 ps hold margin and was routing again when this
-session ended, so run 7 has no final database and no sign-off figure yet.
+32 delay cells for the 10 ps hold margin, and its route was stopped
+because it could not end before the session's landing time, so run 7 has
+no final database and no sign-off figure yet.
 Every route of this block sweeps the whole die and takes up to 49 GB, so
 the router swaps on this 48 GB machine and each of its first two iterations
 takes about 40 minutes.
