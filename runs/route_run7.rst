@@ -311,6 +311,16 @@ final database. The 58 violations of the func
 ECO's route stand in its database; whether the shift ECO's route clears
 them is not known.
 
+With the machine then free, sign-off's parasitics, slack and electrical
+checks ran with ``--only`` on the func ECO's database (``8_1_eco.odb``)
+through a scratch copy of the configuration that names that database, as a
+probe and not as this run's sign-off. Parasitics passed. Slack passed every
+setup and hold item in both modes at SS, TT and FF, and electrical every
+slew and capacitance item; each failed only on its two pending rows, since
+nothing was left under them ("remove the row"). The rows stay until a
+sign-off of the final block. The probe's clocks and routing checks had not
+ended when the session closed.
+
 Repeat from a clean clone
 -------------------------
 
