@@ -37,7 +37,9 @@ detail_route_inputs := flow/lib/detail_route.tcl $(FLOW_COMMON) $(B)/7_global_ro
 eco_inputs := flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/parasitics.tcl flow/lib/extract.tcl flow/lib/clock_util.tcl flow/lib/report_paths.tcl \
 	flow/$(FLOW_BLOCK)/clock.tcl flow/$(FLOW_BLOCK)/eco.tcl \
 	$(FLOW_COMMON) $(FLOW_SDC) $(B)/8_detail_route.odb
-eco_shift_inputs := $(filter-out $(B)/%,$(eco_inputs)) $(B)/8_1_eco.odb
+restore_inputs := flow/lib/wire_restore.tcl flow/lib/extract.tcl $(FLOW_COMMON) $(B)/8_1_eco.odb \
+	$(B)/reports/8_1_eco_drc.rpt $(B)/8_detail_route.odb
+eco_shift_inputs := $(filter-out $(B)/%,$(eco_inputs)) $(B)/8_1_restore.odb
 final_inputs := flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/8_eco.odb
 gds_inputs := flow/lib/stream.mk flow/lib/kit_lefs.tcl $(B)/9_final.odb
 synth_settings := design synth
@@ -51,6 +53,7 @@ shift_hold_settings := design place
 global_route_settings := design place margin route test
 detail_route_settings := design route
 eco_settings := design route test
+restore_settings := design
 eco_shift_settings := design route test
 final_settings := design
 gds_settings := design
@@ -77,7 +80,7 @@ $(B)/hash/$(1).sha: FORCE $$(filter $(B)/%,$$($(1)_inputs)) | $(B)/hash $(B)/log
 	@{ sha256sum $$($(1)_inputs); tclsh flow/lib/settings.tcl $$($(1)_settings); echo "$$(FLOW_RUN)"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
-$(foreach stage,tech synth floorplan pdn global_place place cts cts_repair shift_hold global_route detail_route eco eco_shift final gds,$(eval $(call stage_hash,$(stage))))
+$(foreach stage,tech synth floorplan pdn global_place place cts cts_repair shift_hold global_route detail_route eco restore eco_shift final gds,$(eval $(call stage_hash,$(stage))))
 
 # Run one stage, keeping its log with the stage's time and peak memory, and showing the end of it on failure
 run_stage = /usr/bin/time -f 'flow: $(2) took %e s, peak memory %M kB' -a -o $(B)/logs/$(2).log env $(1) > $(B)/logs/$(2).log 2>&1 \
@@ -157,10 +160,20 @@ $(B)/8_1_eco.odb: $(B)/hash/eco.sha
 	@$(call run_stage,ECO_MODE=func ECO_FROM=8_detail_route ECO_TO=8_1_eco $(OPENROAD) flow/lib/eco.tcl,8_1_eco)
 	@grep '^eco:' $(B)/logs/8_1_eco.log
 
+# Put back the clock wires that the func ECO's route left in violation, from the detailed route before it
+$(B)/reports/8_1_eco_drc.rpt: $(B)/8_1_eco.odb
+
+$(B)/8_1_restore.odb: $(B)/hash/restore.sha
+	@echo "flow: clock wires put back"
+	@$(call run_stage,RESTORE_FROM=8_1_eco RESTORE_WIRES=8_detail_route RESTORE_REPORT=$(B)/reports/8_1_eco_drc.rpt \
+	    RESTORE_TO=8_1_restore $(OPENROAD) flow/lib/wire_restore.tcl,8_1_restore)
+	@$(call run_stage,EXTRACT_STAGE=8_1_restore $(OPENROAD) flow/lib/extract.tcl,8_1_restore_extract)
+	@grep '^restore:' $(B)/logs/8_1_restore.log | tail -3
+
 $(B)/8_eco.odb: $(B)/hash/eco_shift.sha
 	@echo "flow: timing ECO, shift"
 	@$(call check_memory,the timing ECO)
-	@$(call run_stage,ECO_MODE=shift ECO_FROM=8_1_eco ECO_TO=8_eco $(OPENROAD) flow/lib/eco.tcl,8_2_eco)
+	@$(call run_stage,ECO_MODE=shift ECO_FROM=8_1_restore ECO_TO=8_eco $(OPENROAD) flow/lib/eco.tcl,8_2_eco)
 	@grep '^eco:' $(B)/logs/8_2_eco.log
 
 $(B)/9_final.odb: $(B)/hash/final.sha
