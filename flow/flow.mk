@@ -62,7 +62,7 @@ gds_settings := design
 FLOW_RUN := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null) threads=$(FLOW_THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: flow place cts global-route detail-route eco flow-clean FORCE
+.PHONY: flow place cts global-route detail-route eco wire-restore-case flow-clean FORCE
 
 flow: $(B)/9_final.gds
 place: $(B)/5_place.odb
@@ -169,6 +169,15 @@ $(B)/8_1_restore.odb: $(B)/hash/restore.sha
 	    RESTORE_TO=8_1_restore $(OPENROAD) flow/lib/wire_restore.tcl,8_1_restore)
 	@$(call run_stage,EXTRACT_STAGE=8_1_restore $(OPENROAD) flow/lib/extract.tcl,8_1_restore_extract)
 	@grep '^restore:' $(B)/logs/8_1_restore.log | tail -3
+
+# Show that the stage stops when a copied wire differs from its original (needs the func ECO's database)
+wire-restore-case: $(B)/8_1_eco.odb $(B)/8_detail_route.odb
+	@mkdir -p build/cases && sed -f tests/cases/wire_restore_point_moved.sed flow/lib/wire_restore.tcl > build/cases/wire_restore_point_moved.tcl
+	@cmp -s flow/lib/wire_restore.tcl build/cases/wire_restore_point_moved.tcl && { echo "wire-restore-case: the case changed nothing"; exit 1; } || true
+	! env RESTORE_FROM=8_1_eco RESTORE_WIRES=8_detail_route RESTORE_REPORT=$(B)/reports/8_1_eco_drc.rpt \
+	    RESTORE_TO=wire_restore_case $(OPENROAD) build/cases/wire_restore_point_moved.tcl > build/cases/wire_restore_point_moved.log 2>&1
+	grep 'differs from the one in' build/cases/wire_restore_point_moved.log
+	test ! -f $(B)/wire_restore_case.odb
 
 $(B)/8_eco.odb: $(B)/hash/eco_shift.sha
 	@echo "flow: timing ECO, shift"

@@ -193,6 +193,9 @@ if {[dict size $nets] > 0} {
     set violations [expr {[file exists $build/reports/$::env(ECO_TO)_drc.rpt] ?
         [llength [regexp -all -inline {violation type} [exec cat $build/reports/$::env(ECO_TO)_drc.rpt]]] : 0}]
     puts "eco: $violations route violations left"
+} else {
+    # No route ran: an empty report, so that the next stage reads none
+    close [open $build/reports/$::env(ECO_TO)_drc.rpt w]
 }
 global_connect
 check_placement -verbose
