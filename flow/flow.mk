@@ -40,7 +40,9 @@ eco_inputs := flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/parasitics.tcl flow
 restore_inputs := flow/lib/wire_restore.tcl flow/lib/extract.tcl $(FLOW_COMMON) $(B)/8_1_eco.odb \
 	$(B)/reports/8_1_eco_drc.rpt $(B)/8_detail_route.odb
 eco_shift_inputs := $(filter-out $(B)/%,$(eco_inputs)) $(B)/8_1_restore.odb
-final_inputs := flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/8_eco.odb
+mode_swap_inputs := flow/lib/mode_swap.tcl flow/lib/vt_swap.tcl flow/lib/parasitics.tcl flow/$(FLOW_BLOCK)/eco.tcl \
+	$(FLOW_COMMON) $(FLOW_SDC) $(B)/8_eco.odb
+final_inputs := flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/8_3_swap.odb
 gds_inputs := flow/lib/stream.mk flow/lib/kit_lefs.tcl $(B)/9_final.odb
 synth_settings := design synth
 floorplan_settings := design floorplan scan power
@@ -55,6 +57,7 @@ detail_route_settings := design route
 eco_settings := design route test
 restore_settings := design
 eco_shift_settings := design route test
+mode_swap_settings := design test
 final_settings := design
 gds_settings := design
 
@@ -80,7 +83,7 @@ $(B)/hash/$(1).sha: FORCE $$(filter $(B)/%,$$($(1)_inputs)) | $(B)/hash $(B)/log
 	@{ sha256sum $$($(1)_inputs); tclsh flow/lib/settings.tcl $$($(1)_settings); echo "$$(FLOW_RUN)"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
-$(foreach stage,tech synth floorplan pdn global_place place cts cts_repair shift_hold global_route detail_route eco restore eco_shift final gds,$(eval $(call stage_hash,$(stage))))
+$(foreach stage,tech synth floorplan pdn global_place place cts cts_repair shift_hold global_route detail_route eco restore eco_shift mode_swap final gds,$(eval $(call stage_hash,$(stage))))
 
 # Run one stage, keeping its log with the stage's time and peak memory, and showing the end of it on failure
 run_stage = /usr/bin/time -f 'flow: $(2) took %e s, peak memory %M kB' -a -o $(B)/logs/$(2).log env $(1) > $(B)/logs/$(2).log 2>&1 \
@@ -184,6 +187,12 @@ $(B)/8_eco.odb: $(B)/hash/eco_shift.sha
 	@$(call check_memory,the timing ECO)
 	@$(call run_stage,ECO_MODE=shift ECO_FROM=8_1_restore ECO_TO=8_eco $(OPENROAD) flow/lib/eco.tcl,8_2_eco)
 	@grep '^eco:' $(B)/logs/8_2_eco.log
+
+# Swap cells on the main mode's setup paths that the other modes' ECO slowed, keeping those modes' hold
+$(B)/8_3_swap.odb: $(B)/hash/mode_swap.sha
+	@echo "flow: setup swaps after the shift ECO"
+	@$(call run_stage,SWAP_FROM=8_eco SWAP_TO=8_3_swap $(OPENROAD) flow/lib/mode_swap.tcl,8_3_swap)
+	@grep '^swap:' $(B)/logs/8_3_swap.log | tail -3
 
 $(B)/9_final.odb: $(B)/hash/final.sha
 	@echo "flow: fill and final views"
