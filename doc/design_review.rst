@@ -433,4 +433,31 @@ request pipeline.
      - The retry keeps clock nets and nets with a non-default rule, and
        the ECO prints the violations that its route leaves. Run 7 keeps
        its ECO, whose database holds the 58 violations.
-     - not yet run: the next ECO with a retry
+     - not yet run: the next ECO with a retry; run 7's violations were
+       mended by finding 42
+   * - 42
+     - Run 7: the 58 violations of finding 41 stood in the func ECO's
+       database, and only the shift ECO's route was left before fill. The
+       clock trunks that the retry rerouted had been clean in the
+       detailed route before the ECO, with the same pins.
+     - major
+     - A stage between the two ECO modes (``wire_restore.tcl``) copies back
+       from the detailed route the wire of each clock net that the ECO's
+       route report names, if its pins are unchanged, and checks each copy
+       against its original. On run 7 it put back 18 nets, and the shift
+       ECO's route, which checks the whole block, ended with no violation.
+     - run 7's shift ECO; ``make wire-restore-case``
+   * - 43
+     - Run 7's final stage: func setup -49.7 ps at SS on 103 endpoints, the
+       packet buffers' write data of ports 1 and 2. The shift ECO, which
+       times only shift mode at 100 MHz, had put a delay cell behind each
+       of those queues' write-half flop, ahead of the buffer tree that
+       selects the write data.
+     - major
+     - A stage after the shift ECO (``mode_swap.tcl``) swaps the func setup
+       paths under the margin to faster flavours and undoes swaps until
+       shift hold is back at its floor: 107 swaps took func setup to +5.2
+       ps with hold at 9.0 ps in both modes. On main, the shift ECO first
+       times func and keeps every net under 200 ps of func setup slack
+       from its repairs (``eco(main_setup_keep)``).
+     - run 7's ``8_3_swap``; the ECO's own rule: not yet run in a flow

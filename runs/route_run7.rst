@@ -305,11 +305,103 @@ whose loads are all scan inputs or delay cells (7 flops and one AO21x1, L
 to R); 31 endpoints stayed under the 10 ps hold margin (worst 4.5 ps, at
 ``g_port[4].u_ingress.u_queue.u_buffer.u_ram/wd_in[6]``), so it added 32
 delay cells and took up 63 nets for another route of the whole die. That
-route could not end before this session's landing time, and a session's
-stop ends its runs, so it was stopped in pin access, and run 7 again has no
-final database. The 58 violations of the func
-ECO's route stand in its database; whether the shift ECO's route clears
-them is not known.
+route could not end before that session's landing time, and a session's
+stop ends its runs, so it was stopped in pin access.
+
+Clock wires put back
+~~~~~~~~~~~~~~~~~~~~
+
+The 58 violations had to go before fill, and the shift ECO's route was the
+one route left in the chain. A new stage between the two ECO modes,
+``8_1_restore`` (``flow/lib/wire_restore.tcl``, flow ``a477d56`` on branch
+``run7-eco``, ``e409b63`` on main), reads the func ECO's violation report and
+copies, for each clock net that it names, the wire that the net had in
+``8_detail_route.odb``, where those trunks were clean, if the net's pins are
+unchanged. It decodes the old wire and encodes it again in the ECO's
+database, and stops if the copy does not decode as its original (a copy of
+the stage that moves one coordinate of each copied wire stopped on the
+first net, ``delaynet_3_``: ``tests/cases/wire_restore_point_moved.sed``,
+``make wire-restore-case``). On run 7 it put back 18 nets named by 50 of
+the 58 violations: the ``core_clk`` and ``mgmt_clk`` trunks and the
+port-register clock delay nets (``delaynet_*``, ``net29185``, ``net29186``).
+``clknet_leaf_123_core_clk_regs`` kept its wire, since the memory clock
+buffer changed its pins. The other violations, on signal nets, were left to
+the next route. The stage took 26 s and its extraction 187 s.
+
+The shift ECO then ran again from the restored database (flow ``a477d56``).
+Its timing of the extracted wires read setup +1,241.7 ps at 100 MHz and hold
++4.1 ps; its swaps took 10 scan-only cells (9 flops and the AO21x1), 30
+endpoints stayed under the 10 ps margin, and it added 33 delay cells and
+took up 63 nets. The route checked the whole block, the restored wires and
+the 8 signal-net violations included:
+
+=========================== ========== ============
+Step                        Minutes    Violations
+=========================== ========== ============
+Pin access                  17.6
+Iteration 0                 39.3       265
+Iteration 1                 42.5       66
+Iteration 2                 1.6        64
+Iterations 3 to 5           2.7        1, 1, 0
+=========================== ========== ============
+
+The route ended with no violation and no DRT-1231 stop
+(``reports/8_eco_drc.rpt`` is empty). The stage took 7,487 s with a peak of
+48.9 GB. Its own timing after extraction, in shift mode:
+
+::
+
+   worst slack max 1241.3
+   worst slack min 9.0
+   tns max 0.0
+
+Setup swaps after the shift ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first final stage on that database read func setup at -49.7 ps at SS
+on 103 endpoints (tns -2,429 ps), all of them the write data of the packet
+buffers of ports 1 and 2. The shift ECO had put a delay cell
+(``hold44178``, ``hold44169``) behind the write-half flop of each of those
+two queues, ahead of the three-buffer tree that selects the memories'
+write data. In shift mode that net is a hold path into the memories at 100
+MHz; in func it is a setup path, 145 ps slower with the cell, and the shift
+session does not time func:
+
+::
+
+   g_port[2].u_ingress.u_queue.writer_half$_SDFFE_PP0P_/QN (SDFHx4_ASAP7_75t_L)   80.7  497.5
+   hold44178/Y (HB4xp67_ASAP7_75t_R)                                             144.9  642.4
+   place27092/Y, place27091/Y, place27089/Y (BUFx5_ASAP7_75t_L)                  335.3  977.8
+   ...
+   g_port[2].u_ingress.u_queue.u_buffer.u_ram/wd_in[49]                                 1347.6
+   slack (VIOLATED)                                                              -49.7
+
+Another route was out of reach in the session's time, so a stage that
+needs none went between the shift ECO and fill: ``8_3_swap``
+(``flow/lib/mode_swap.tcl``, flow ``4c73b34`` on branch ``run7-eco``,
+``f82576f`` on main). In func it swaps the cells of each setup path under
+the 5 ps margin to a faster flavour with the ECO's swap procedure (each
+swap kept only if the cell's func hold slack stays at the 10 ps margin and
+the block's worst slacks get no worse), then times shift mode and would
+undo swaps, last first, until shift hold is back at the margin or at its
+value before. Its first run printed the block's worst slacks in seconds
+as if they were ps, so its shift check compared nothing; the slacks are
+now converted, and the stage was run again. On run 7 it swapped 107 cells,
+most of them func hold cells on those write-data paths (HB4xp67 R to L)
+and the buffers of the two trees (BUFx5 L to SL), and undid none:
+
+::
+
+   swap: shift worst hold before 9.0 ps
+   swap: func worst setup before -49.7 ps, worst hold 9.0 ps, 103 endpoints under the 5 ps margin
+   swap: 107 cells swapped to a faster flavour in func
+   swap: shift worst hold after 9.0 ps (floor 9.0 ps)
+   swap: 107 swaps kept; func worst setup 5.2 ps, worst hold 9.0 ps, 0 endpoints with negative setup slack
+
+The stage took 14 minutes. The cause is mended in the ECO on main
+(``eco(main_setup_keep)``): the shift ECO first times func and makes every
+net under 200 ps of func setup slack dont-touch for its own repairs. Run 7
+keeps its shift ECO, since a new one would need another route.
 
 With the machine then free, sign-off's parasitics, slack and electrical
 checks ran with ``--only`` on the func ECO's database (``8_1_eco.odb``)
