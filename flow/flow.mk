@@ -25,7 +25,7 @@ floorplan_inputs := flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/lib/floor
 pdn_inputs := flow/lib/pdn.tcl $(FLOW_COMMON) $(B)/2_floorplan.odb
 global_place_inputs := flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/scan_enable.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/3_pdn.odb
 place_inputs := flow/lib/place.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/4_global_place.odb
-cts_inputs := flow/lib/cts.tcl flow/lib/clock_util.tcl flow/$(FLOW_BLOCK)/clock.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+cts_inputs := flow/lib/cts.tcl flow/lib/clock_util.tcl flow/lib/clock_attach.tcl flow/$(FLOW_BLOCK)/clock.tcl $(FLOW_COMMON) $(FLOW_SDC) \
 	$(B)/5_place.odb
 cts_repair_inputs := flow/lib/cts_repair.tcl flow/lib/clock_util.tcl flow/lib/report_paths.tcl \
 	flow/$(FLOW_BLOCK)/clock.tcl flow/$(FLOW_BLOCK)/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/6_0_cts_tree.odb
