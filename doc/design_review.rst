@@ -461,3 +461,20 @@ request pipeline.
        times func and keeps every net under 200 ps of func setup slack
        from its repairs (``eco(main_setup_keep)``).
      - run 7's ``8_3_swap``; the ECO's own rule: not yet run in a flow
+   * - 44
+     - Run 7's sign-off: the clock tree builder left the CLK pin of
+       ``g_port[4].u_ingress.u_queue.g_word[39].u_next_gate.u_icg`` on no
+       net, with only a warning (CTS-0179) for its six registers, so port
+       4's word-39 next-word pointer is never clocked. Structure,
+       crossings, equivalence, rtl and gate-level simulation (test
+       ``credits`` and a random seed) fail on it, and so does the own scan
+       shift check (chain 11).
+     - serious
+     - The tree stage records the clock pins on the roots before the tree,
+       puts any that the builder drops on the nearest net that clocks a
+       cell of its kind, and stops if one stays off
+       (``clock_attach.tcl``). For run 7, stage ``8_4_fix`` of its flow
+       branch does the same on the routed block and repairs hold (dry run:
+       4 delay cells, 9 nets to reroute).
+     - tree stage rerun on run 7's placement; run 7's ``8_4_fix``: not
+       yet routed

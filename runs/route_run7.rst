@@ -452,9 +452,117 @@ Stage          Time (s)  Peak memory (GB)
 8_detail_route 11,200    48.9, and swap
 8_0_extract    164       1.4
 8_1_eco        13,878    48.9, and swap (fourth func ECO, with one route retry)
+8_1_restore    26        1.5
+(extraction)   187       1.4
+8_2_eco        7,487     48.9, and swap (second shift ECO)
+8_3_swap       826       5.0 (second run; the first, with the unit fault, took 12.5 min)
+9_final        713       5.7
+9_gds          51        1.3
 ============== ========= =================
 
-What is not yet recorded: the shift ECO,
-fill and GDS, the final layout picture, the worst paths of each mode and
-corner after extraction, sign-off and the own checks. They follow when the
-run has ended.
+Final block
+-----------
+
+Fill and the final views took 713 s (flow ``4c73b34``), and the GDS 51 s,
+with the memories as empty cells. The final block has 171,531 standard
+cells (LVT 88.4%, RVT 9.1%, SLVT 2.5%) and 32,619 um2 of cell and SRAM
+area, 63% of the core. The flow's own timing after extraction, func mode:
+setup met (worst 0.0 ps as printed, tns 0), hold +9.0 ps.
+
+.. image:: images/final_run7.png
+
+The picture shows cell outlines, M1 and M4 of the final block, north up.
+
+.. image:: images/clock_final_run7.png
+
+The clock trees of the final block (``clock_tree_lines.tcl`` on
+``9_final.odb``), as in the tree section's picture.
+
+Sign-off
+--------
+
+``signoff run signoff/transport_switch.toml --record -j 12`` ran from main
+at ``f82576f`` (its working tree also held the ECO rule and documents
+committed next as ``b50565c``, which sign-off does not read) on run 7's
+final block, with the lock compared, in both modes at SS, TT and FF.
+
+SIGNOFF_RESULT
+
+Timing, from sign-off's own reports (``timing/MODE/CORNER``); paths into
+the memories are estimates, since their views are typical only:
+
+============ ============= =========== ============================================================
+Mode, corner Worst setup   Worst hold  Worst paths
+============ ============= =========== ============================================================
+func, SS     +5.2 ps       +22.2 ps    setup: ``g_port[1]...writer_half`` to the port 1 packet buffer
+func, TT     +139.9 ps     +16.1 ps    hold: ``lane_down0_tx_data[41]`` to a port 2 path priority flop
+func, FF     +210.6 ps     +9.0 ps     hold: ``g_port[4].u_egress.skid_data[104]`` to
+                                       ``g_port[2].u_ingress.u_queue.assembly[92]``
+shift, SS    +4,822 ps     +22.2 ps
+shift, TT    +4,875 ps     +16.1 ps
+shift, FF    +4,900 ps     +9.0 ps     hold: the same path as in func at FF
+============ ============= =========== ============================================================
+
+Every setup, hold, slew and capacitance item passed in both modes at every
+corner, so the slack and electrical checks failed only on their four
+pending rows from run 6 ("nothing fails under the pending row: remove the
+row"); the rows are now removed. The six registers of the next section are
+unclocked in this block and so untimed in these figures.
+
+The unclocked clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Structure, crossings, equivalence and gate-level simulation failed on one
+fault: the CLK pin of ``g_port[4].u_ingress.u_queue.g_word[39].u_next_gate.u_icg``
+is on no net, so the six registers of port 4's word-39 next-word pointer
+(``next_word_n[0]`` to ``[5]``) are never clocked:
+
+::
+
+   FAIL  structure  fail undriven: ... g_port[4].u_ingress.u_queue.g_word[39].u_next_gate.u_icg.CLK
+   FAIL  crossings  fail clocked/func: 6 registers whose clock pin can switch and takes no clock of the SDC
+   FAIL  equiv      fail clocks: 6 of 25063 registers' clocks and edges differ from the synthesised netlist
+   FAIL  gatesim    fail final/test=credits: ... egress 3 HopID 11: first beat ..., expected packet 129 from port 4
+                    fail final/test=random,seed=3: ... traffic did not drain within 6000 cycles
+
+The project's own scan shift check failed on the same fault (chain 11, all
+1,583 bits unknown). Reading each stage's database showed the pin on
+``core_clk`` in ``5_place.odb`` and on no net from ``6_0_cts_tree.odb`` on:
+the tree builder dropped it, and its log said so only as a warning for the
+six registers (``CTS-0179 No paths found for pin ...next_word_n[5]$_DFF_P_/CLK``).
+The gate stands 0.5 um from the word-38 gate, which the builder kept; why
+it dropped this one was not found.
+
+The tree stage on main now records every clock pin on the roots before the
+tree, puts any pin that the builder leaves on no net on the nearest net of
+its tree that already clocks a cell of its kind, and stops if one stays off
+(``flow/lib/clock_attach.tcl``, ``ff09383``). Run on run 7's placement it
+found this one pin and put it on ``clknet_leaf_361_core_clk``, the word-38
+gate's leaf, 3.2 um from its driver. For run 7 itself, a stage after the
+setup swaps (``flow/lib/clock_fix.tcl``, ``8_4_fix``, flow ``4d15d28`` on
+branch ``run7-eco``) does the same on the routed block, repairs hold in
+func and then in shift with func's setup-critical nets kept, and reroutes
+the changed nets. A dry run of it, stopped before the route, put the pin
+on the same leaf (3.3 um), read func setup +5.2 ps and hold +9.0 ps with
+the pin on the tree, added 4 delay cells for the 10 ps margin (shift hold
+then +10.0 ps) and left 9 nets to reroute. Its route, about 100 minutes on
+this block, and the sign-off after it did not fit in this session.
+
+Other checks
+~~~~~~~~~~~~
+
+CHECKS_TABLE
+
+Own checks (``make own-checks`` on ``9_final``):
+
+OWN_TABLE
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make -j2 views`` and ``make views-check`` ran on run 7's final block:
+the abstract's 1,633 pins match the layout's pin shapes and labels, each of
+the six timing models gives every port's slack within 1.0 ps or 0.5% of
+the block's, and each mode's plain SDC reads alone and gives the worst
+slack of every path group at SS as the mode's own constraints. The views
+were not committed, since the block is not signed off.
