@@ -34,28 +34,28 @@ routed. The table gives run 7's figures where its sign-off measured them
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF FAIL`: 23 checks pass; rtl, slack, clocks (clock slew at TT) and electrical fail, each now a row of `signoff/pending`, which was written after the run | `signoff run`, run 6, `e652750` |
+| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF FAIL`: structure, crossings, equiv and gatesim fail and rtl is open, all on six registers behind a clock gate whose clock pin the tree builder dropped; slack and electrical failed only on run 6's pending rows, which nothing failed under and which are now removed (see `runs/route_run7.rst` for the checks still running when it was written) | `signoff run`, run 7, `f82576f` |
 | Setup, routed and extracted | no negative slack | +5.2 ps at SS in func (write-half flop to the port 1 packet buffer, an estimate: SRAM views are typical only); shift +4,822 ps | `signoff run`, run 7 |
 | Hold, routed and extracted | no negative slack | +9.0 ps at FF, +16.1 ps at TT, +22.2 ps at SS, in func and shift (six unclocked registers untimed) | `signoff run`, run 7 |
 | Slew and capacitance | Liberty's limits | every pin within both limits in both modes at SS, TT and FF | `signoff run`, run 7 |
-| Detailed route | no violation, M2 to M7, supplies on M8 and M9 | 1 router violation left (M4 spacing at the `core_clk` pin); sign-off's routing check passes with 0 violations (it holds the clock's non-default-rule nets to the LEF's spacing) | flow run 6; `signoff run` |
-| DRC and LVS | none | DRC and LVS pass (the kit has no LVS deck: wiring traced to pins; DRC on 116 of 576 windows) | `signoff run`, run 6 |
+| Detailed route | no violation, M2 to M7, supplies on M8 and M9 | 0 router violations after the shift ECO's route (the func ECO's 58 mended by putting 18 clock nets' wires back) | flow run 7 |
+| DRC and LVS | none | DRC and LVS pass (the kit has no LVS deck: wiring traced to pins) | `signoff run`, run 7 |
 | Static IR drop | 3% per rail | 2.85% (19.9 mV) on VDD, 2.79% on VSS (SRAM power from typical-only views: an estimate) | `signoff run`, run 7 |
 | Power | none set | 95.8 mW at 1.06 GHz on the bench workload, 67.3 mW of it the SRAMs' assumed power (estimate: SRAM views are typical only) | `signoff run`, run 6 |
-| Sustained throughput, 17-beat packets, all ports loaded | at most 17 cycles | 17 | bench `workload`, `signoff run`, run 6 |
-| Cut-through latency without contention | at most 8 cycles | 7 | bench `latency`, `signoff run`, run 6 |
+| Sustained throughput, 17-beat packets, all ports loaded | at most 17 cycles | 17 | bench `workload`, `signoff run`, run 7 |
+| Cut-through latency without contention | at most 8 cycles | 7 | bench `latency`, `signoff run`, run 7 |
 | Size | about 50,000 cells (sign-off bar 150,000) | 144,630 cells by the sign-off count, 25,038 flops at `PATHS` 32; 168,800 standard cells in the final block | `signoff run`, run 6 |
 | Starting utilization, after the scan swap | 56% | 56.0% (21,006 um2 of cells, 8,219 um2 of SRAM, run 6's netlist at freeze); final 63% (32,619 um2) | flow run 6; flow run 7 |
 | Aspect ratio | 1.2:1 at most | 1.005 (core 227.934 x 228.96 um, fixed at RTL freeze) | flow run 6 |
-| SLVT share | at most 35% | 1.9% of 168,800 cells (LVT 89.8%, RVT 8.3%) | `make vt-share`, run 6 final |
+| SLVT share | at most 35% | 2.5% of 171,533 cells (LVT 88.4%, RVT 9.1%) | `make vt-share`, run 7 final |
 | Clock slew at the registers | 60 ps at TT | 133.6 ps on 938 of 25,039 clock pins (a gate drives up to 32 registers directly) | `signoff run`, run 6 |
-| Clock skew at port registers | 5% of the period (47.2 ps) from the mean | core_clk 44.9 ps at SS, 27.6 ps at FF from means of 387.8 and 250.3 ps; mgmt_clk 7.8 and 4.4 ps | `make clock-report`, run 6 final |
-| Layer RC fit against OpenRCX | total within 5%, each of M2 to M7 within 10% | total -0.04%; layers +5.75, +0.72, +4.15, -0.67, +1.04, -6.29% | `make rc-fit`, run 6 final |
+| Clock skew at port registers | 5% of the period (47.2 ps) from the mean | core_clk 28.4 ps at SS, 22.0 at TT, 18.7 at FF from means of 396.4, 305.2 and 253.6 ps; mgmt_clk 4.3, 2.5 and 2.4 ps | `make clock-report`, run 7 final |
+| Layer RC fit against OpenRCX | total within 5%, each of M2 to M7 within 10% | total -1.07%; capacitance M2 to M7 -5.92, -2.52, -0.58, -0.97, +0.74, -2.52%; resistance within 0.2% | `make rc-fit`, run 7 final |
 | Stage margins | 95% of the 1,000 worst endpoints within each stage's margin | 100% at placement (60 ps), clock tree (40 ps) and global route (25 ps); the margins are now 35, 25 and 10 ps, from run 6's spread | `make stage-margins`, run 6 final |
 | Scan | 16 balanced chains, shift through every chain | 16 chains of 1,566 and 1,567 flops, one lockup latch; 15 chains shift every bit, chain 11 shifts all bits unknown through the six unclocked registers | `make scan-shift`, run 7 final |
 | No control output unknown after reset (Icarus, four-state) | none | none of 36 | `make xcheck`, CI |
-| Testbench, gate-level simulation, equivalence | every run passes, proof complete | bench 16 of 16 items, gatesim 24 of 24, equiv pass, rtl fails (5 outputs and 2,537 registers differ over random runs: twin registers merged by synthesis, since taken out of the RTL) | `signoff run`, run 6 |
-| Coverage | 90% of lines and of branches | pass (100% of lines, 99.6% of branches in CI) | `signoff run`, run 6; CI |
+| Testbench, gate-level simulation, equivalence | every run passes, proof complete | bench 16 of 16 items; gatesim 22 of 24 (test credits and one random seed fail on the unclocked registers); equiv fails and rtl is open on the same six registers (run 6's 530 unmatched registers are gone) | `signoff run`, run 7 |
+| Coverage | 90% of lines and of branches | pass (100% of lines, 99.6% of branches in CI) | `signoff run`, run 7; CI |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control | pass, 27 of 30 and 20 of 20 on the RTL after freeze; the 3 survivors are proved to change no output (`make mutant-proofs`) | `signoff run --only mutants`, `59e6d23`; CI |
 
 Figures that involve the SRAMs (paths through them, power and IR drop) are
