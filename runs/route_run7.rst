@@ -486,7 +486,41 @@ at ``f82576f`` (its working tree also held the ECO rule and documents
 committed next as ``b50565c``, which sign-off does not read) on run 7's
 final block, with the lock compared, in both modes at SS, TT and FF.
 
-SIGNOFF_RESULT
+When this record was written the run had not ended: after about 140 minutes the checks below had reported, and ``routing``, ``levels``, ``goals``, ``faults``, ``record`` had not reported (so ``runs/signoff.csv`` is not renewed). Its verdict can only be ``SIGNOFF FAIL``, since structure, crossings, equiv and gatesim failed outside the pending list.
+
+=============== ======= =====================================================
+Check           Result  Items
+=============== ======= =====================================================
+rebuilt         N/A     no [[rebuilt]] view is listed
+lock            PASS    2 of 2 items passed
+frozen          N/A     the configuration freezes nothing
+antenna         N/A     the kit has no antenna rules
+design          PASS    14 of 14 items passed
+size            PASS    2 of 2 items passed
+placement       PASS    4 of 4 items passed
+structure       FAIL    6 of 7 items passed
+grid            PASS    7 of 7 items passed
+crossings       FAIL    5 of 6 items passed
+equiv           FAIL    5 of 6 items passed
+coverage        PASS    3 of 3 items passed
+bench           PASS    16 of 16 items passed
+electrical      FAIL    13 of 15 items passed
+parasitics      PASS    3 of 3 items passed
+slack           FAIL    48 of 50 items passed
+corners         PASS    11 of 11 items passed
+lvs             PASS    7 of 7 items passed
+gatesim         FAIL    22 of 24 items passed
+macros          PASS    11 of 11 items passed
+drc             PASS    3 of 3 items passed
+power           PASS    4 of 4 items passed
+mutants         PASS    2 of 2 items passed
+ir              PASS    2 of 2 items passed
+rtl             OPEN    4 of 6 items passed
+exceptions      PASS    3 of 3 items passed
+constrained     FAIL    14 of 19 items passed
+clocks          FAIL    16 of 17 items passed
+sdc             PASS    21 of 21 items passed
+=============== ======= =====================================================
 
 Timing, from sign-off's own reports (``timing/MODE/CORNER``); paths into
 the memories are estimates, since their views are typical only:
@@ -551,11 +585,45 @@ this block, and the sign-off after it did not fit in this session.
 Other checks
 ~~~~~~~~~~~~
 
-CHECKS_TABLE
+The routing check was the last one running. It checks the routed block in
+tiles and splits a tile that reports markers; when this record was written
+its reports for tiles 17 and 21 and their parts listed 354 markers on the
+router's own terms (226 Lef58EolKeepOut, 53 Metal Spacing, 32 Corner
+Spacing, 24 Lef58SpacingEndOfLine, 19 Min Width, mostly on M3), where the
+flow's router had ended with none. Whether the check counts them as
+violations, and where they come from (the restored clock wires, the shift
+ECO's route or the check's own tiling), was not read before the session
+ended; the run's ``report.json`` in the build folder will say.
+
+
+DRC passed 3 of 3 items and LVS 7 of 7 (the kit has no LVS deck: sign-off
+traces the wiring to the pins). IR drop passed at 2.85% (19.9 mV) on VDD
+and 2.79% on VSS, on the memories' assumed power (an estimate). The
+clocks check passed every item, clock slew at TT among them, and failed
+only on run 6's clock slew row, now removed: the bounded gate groups and
+the memory clock buffers closed run 6's 133.6 ps. Constrained failed on the
+six registers too (no clock in either mode, 18 endpoints unconstrained).
 
 Own checks (``make own-checks`` on ``9_final``):
 
-OWN_TABLE
+=================== ======= ==========================================================================
+Check               Result  Figure
+=================== ======= ==========================================================================
+scan-shift          FAIL    16 chains of 1,566 and 1,567 flops traced; 15 shift every bit, chain 11
+                            shifts all 1,583 bits unknown (through the six unclocked registers)
+clock-report        FAIL    clock_latency: the same 6 clock pins have no propagated edge; port
+                            register spread core_clk 28.4, 22.0, 18.7 ps at SS, TT, FF from means of
+                            396.4, 305.2 and 253.6 ps (bound 47.2); mgmt_clk 4.3, 2.5, 2.4 ps
+vt-share            PASS    SLVT 2.5% of 171,533 cells (at most 35%)
+rc-fit              PASS    total -1.07%; capacitance M2 to M7 -5.92, -2.52, -0.58, -0.97, +0.74,
+                            -2.52%; resistance within 0.2%
+stage-margins       PASS    95.7% at placement (35 ps), 100.0% after the tree (25 ps), 96.9% at
+                            global route (10 ps) of the 1,000 worst endpoints
+=================== ======= ==========================================================================
+
+``make own-checks`` stopped after the scan shift failure, so the other four
+ran as ``make -k -f scripts/checks.mk clock-report vt-share rc-fit
+stage-margins``.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -21,8 +21,8 @@ the flow library's guide is `flow/lib/README.rst`.
 Run 7, the closure run (`runs/route_run7.rst`), took the RTL after its two
 changes after freeze from synthesis to GDS with a fix for every miss of run
 6, and its whole `signoff run --record` ended in `SIGNOFF FAIL`. Every setup,
-hold, slew and capacitance item passed in both modes at SS, TT and FF, and
-DRC, LVS, IR drop, power, bench, coverage and mutants passed. The fail has
+hold, slew and capacitance item passed in both modes at SS, TT and FF, as
+did clock slew, DRC, LVS, IR drop, power, bench, coverage and mutants. The fail has
 one cause in the layout: the clock tree builder dropped the clock pin of one
 clock gate (port 4, word 39 of the packet queue's next-word pointers), so six
 registers are never clocked, and structure, crossings, equivalence,
@@ -48,10 +48,10 @@ routed. The table gives run 7's figures where its sign-off measured them
 | Starting utilization, after the scan swap | 56% | 56.0% (21,006 um2 of cells, 8,219 um2 of SRAM, run 6's netlist at freeze); final 63% (32,619 um2) | flow run 6; flow run 7 |
 | Aspect ratio | 1.2:1 at most | 1.005 (core 227.934 x 228.96 um, fixed at RTL freeze) | flow run 6 |
 | SLVT share | at most 35% | 2.5% of 171,533 cells (LVT 88.4%, RVT 9.1%) | `make vt-share`, run 7 final |
-| Clock slew at the registers | 60 ps at TT | 133.6 ps on 938 of 25,039 clock pins (a gate drives up to 32 registers directly) | `signoff run`, run 6 |
+| Clock slew at the registers | 60 ps at TT | every clock pin within the limit in both modes (the six pins behind the dropped gate have no clock) | `signoff run`, run 7 |
 | Clock skew at port registers | 5% of the period (47.2 ps) from the mean | core_clk 28.4 ps at SS, 22.0 at TT, 18.7 at FF from means of 396.4, 305.2 and 253.6 ps; mgmt_clk 4.3, 2.5 and 2.4 ps | `make clock-report`, run 7 final |
 | Layer RC fit against OpenRCX | total within 5%, each of M2 to M7 within 10% | total -1.07%; capacitance M2 to M7 -5.92, -2.52, -0.58, -0.97, +0.74, -2.52%; resistance within 0.2% | `make rc-fit`, run 7 final |
-| Stage margins | 95% of the 1,000 worst endpoints within each stage's margin | 100% at placement (60 ps), clock tree (40 ps) and global route (25 ps); the margins are now 35, 25 and 10 ps, from run 6's spread | `make stage-margins`, run 6 final |
+| Stage margins | 95% of the 1,000 worst endpoints within each stage's margin | 95.7% at placement (35 ps), 100.0% after the tree (25 ps), 96.9% at global route (10 ps) | `make stage-margins`, run 7 final |
 | Scan | 16 balanced chains, shift through every chain | 16 chains of 1,566 and 1,567 flops, one lockup latch; 15 chains shift every bit, chain 11 shifts all bits unknown through the six unclocked registers | `make scan-shift`, run 7 final |
 | No control output unknown after reset (Icarus, four-state) | none | none of 36 | `make xcheck`, CI |
 | Testbench, gate-level simulation, equivalence | every run passes, proof complete | bench 16 of 16 items; gatesim 22 of 24 (test credits and one random seed fail on the unclocked registers); equiv fails and rtl is open on the same six registers (run 6's 530 unmatched registers are gone) | `signoff run`, run 7 |
