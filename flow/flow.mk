@@ -25,7 +25,7 @@ floorplan_inputs := flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/lib/floor
 pdn_inputs := flow/lib/pdn.tcl $(FLOW_COMMON) $(B)/2_floorplan.odb
 global_place_inputs := flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/scan_enable.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/3_pdn.odb
 place_inputs := flow/lib/place.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/4_global_place.odb
-cts_inputs := flow/lib/cts.tcl flow/lib/clock_util.tcl flow/lib/clock_attach.tcl flow/$(FLOW_BLOCK)/clock.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+cts_inputs := flow/lib/cts.tcl flow/lib/clock_util.tcl flow/$(FLOW_BLOCK)/clock.tcl $(FLOW_COMMON) $(FLOW_SDC) \
 	$(B)/5_place.odb
 cts_repair_inputs := flow/lib/cts_repair.tcl flow/lib/clock_util.tcl flow/lib/report_paths.tcl \
 	flow/$(FLOW_BLOCK)/clock.tcl flow/$(FLOW_BLOCK)/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/6_0_cts_tree.odb
@@ -42,7 +42,9 @@ restore_inputs := flow/lib/wire_restore.tcl flow/lib/extract.tcl $(FLOW_COMMON) 
 eco_shift_inputs := $(filter-out $(B)/%,$(eco_inputs)) $(B)/8_1_restore.odb
 mode_swap_inputs := flow/lib/mode_swap.tcl flow/lib/vt_swap.tcl flow/lib/parasitics.tcl flow/$(FLOW_BLOCK)/eco.tcl \
 	$(FLOW_COMMON) $(FLOW_SDC) $(B)/8_eco.odb
-final_inputs := flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/8_3_swap.odb
+clock_fix_inputs := flow/lib/clock_fix.tcl flow/lib/clock_attach.tcl flow/lib/clock_util.tcl flow/lib/vt_swap.tcl \
+	flow/lib/parasitics.tcl flow/$(FLOW_BLOCK)/clock.tcl flow/$(FLOW_BLOCK)/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/8_3_swap.odb
+final_inputs := flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/report_paths.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B)/8_4_fix.odb
 gds_inputs := flow/lib/stream.mk flow/lib/kit_lefs.tcl $(B)/9_final.odb
 synth_settings := design synth
 floorplan_settings := design floorplan scan power
@@ -58,6 +60,7 @@ eco_settings := design route test
 restore_settings := design
 eco_shift_settings := design route test
 mode_swap_settings := design test
+clock_fix_settings := design route test
 final_settings := design
 gds_settings := design
 
@@ -83,7 +86,7 @@ $(B)/hash/$(1).sha: FORCE $$(filter $(B)/%,$$($(1)_inputs)) | $(B)/hash $(B)/log
 	@{ sha256sum $$($(1)_inputs); tclsh flow/lib/settings.tcl $$($(1)_settings); echo "$$(FLOW_RUN)"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
-$(foreach stage,tech synth floorplan pdn global_place place cts cts_repair shift_hold global_route detail_route eco restore eco_shift mode_swap final gds,$(eval $(call stage_hash,$(stage))))
+$(foreach stage,tech synth floorplan pdn global_place place cts cts_repair shift_hold global_route detail_route eco restore eco_shift mode_swap clock_fix final gds,$(eval $(call stage_hash,$(stage))))
 
 # Run one stage, keeping its log with the stage's time and peak memory, and showing the end of it on failure
 run_stage = /usr/bin/time -f 'flow: $(2) took %e s, peak memory %M kB' -a -o $(B)/logs/$(2).log env $(1) > $(B)/logs/$(2).log 2>&1 \
@@ -193,6 +196,14 @@ $(B)/8_3_swap.odb: $(B)/hash/mode_swap.sha
 	@echo "flow: setup swaps after the shift ECO"
 	@$(call run_stage,SWAP_FROM=8_eco SWAP_TO=8_3_swap $(OPENROAD) flow/lib/mode_swap.tcl,8_3_swap)
 	@grep '^swap:' $(B)/logs/8_3_swap.log | tail -3
+
+# Put clock pins that the tree builder dropped back on the core_clk tree, repair hold and reroute
+$(B)/8_4_fix.odb: $(B)/hash/clock_fix.sha
+	@echo "flow: clock pins on no net put back"
+	@$(call check_memory,the clock pin repair)
+	@$(call run_stage,FIX_FROM=8_3_swap FIX_SPEF=$(B)/8_eco.spef FIX_ROOT=core_clk FIX_TO=8_4_fix \
+	    $(OPENROAD) flow/lib/clock_fix.tcl,8_4_fix)
+	@grep '^fix:' $(B)/logs/8_4_fix.log | tail -3
 
 $(B)/9_final.odb: $(B)/hash/final.sha
 	@echo "flow: fill and final views"

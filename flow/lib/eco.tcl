@@ -13,8 +13,6 @@ if {![info exists eco(neighbour_reach)]} { set eco(neighbour_reach) 0 }
 if {![info exists eco(free_reach)]} { set eco(free_reach) 10 }
 # and the setup slack, in ps, that a cell keeps when a hold repair swaps it to a slower flavour
 if {![info exists eco(swap_setup_floor)]} { set eco(swap_setup_floor) 20 }
-# and the main mode's setup slack, in ps, under which another mode's repair leaves a net alone
-if {![info exists eco(main_setup_keep)]} { set eco(main_setup_keep) 200 }
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
 load_stage $::env(ECO_FROM) $mode
@@ -32,28 +30,6 @@ read_parasitics $build/$::env(ECO_FROM).spef
 constrain_mode $mode
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
-# In another mode, keep delay cells off the main mode's setup-critical nets
-# This session times only its own mode, at that mode's clock, so its hold repair can't see the main mode's setup.
-# On run 7 the shift ECO put a delay cell behind the write-half flop of two packet queues, ahead of the buffer
-# tree that selects the memories' write data, and func setup fell to -49.7 ps on 103 endpoints (mended by the
-# swaps of mode_swap.tcl). Nets whose main-mode setup slack is under eco(main_setup_keep) ps, about the delay of
-# the slowest hold cell at the slow corner, are made dont-touch for this session's repairs.
-set kept_nets {}
-if {$mode ne $design(main_mode)} {
-    constrain_mode $design(main_mode)
-    set kept [dict create]
-    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-        set slack [vt_slack $pin max]
-        if {$slack eq "" || $slack >= $eco(main_setup_keep)} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} { dict set kept [get_full_name $net] $net }
-    }
-    set kept_nets [dict values $kept]
-    if {[llength $kept_nets] > 0} { set_dont_touch $kept_nets }
-    puts "eco: [llength $kept_nets] nets under $eco(main_setup_keep) ps of $design(main_mode) setup slack kept from repair"
-    constrain_mode $mode
-}
 
 # Swap flavours first, since a swap needs no new route
 # Setup in the main mode only. A hold swap in another mode takes only cells that serve scan shifting alone, since
@@ -205,23 +181,13 @@ if {[dict size $nets] > 0} {
             foreach iterm [$neighbour getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-                # Keep the clock nets: run 7's retry took up clock trunks that crossed the area, and their
-                # reroute under the clock's spacing rule left 50 of its 58 violations against the rails
-                if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
                 odb::dbWire_destroy [$net getWire]
                 incr freed
             }
         }
         puts "eco: attempt $attempt stopped at $name/$pin without access point, $freed wires within $eco(free_reach) um taken up"
     }
-    set violations [expr {[file exists $build/reports/$::env(ECO_TO)_drc.rpt] ?
-        [llength [regexp -all -inline {violation type} [exec cat $build/reports/$::env(ECO_TO)_drc.rpt]]] : 0}]
-    puts "eco: $violations route violations left"
-} else {
-    # No route ran: an empty report, so that the next stage reads none
-    close [open $build/reports/$::env(ECO_TO)_drc.rpt w]
 }
-if {[llength $kept_nets] > 0} { unset_dont_touch $kept_nets }
 global_connect
 check_placement -verbose
 save_stage $::env(ECO_TO)

@@ -4,7 +4,7 @@ source flow/lib/common.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/report_paths.tcl
 set ::clock_tree_built 1
-load_stage 8_3_swap $design(main_mode)
+load_stage 8_4_fix $design(main_mode)
 set_propagated_clock [all_clocks]
 
 # Fill every empty site
