@@ -73,3 +73,20 @@ scheme = "qualified"
 from = ["access_rdata"]
 to = ["reg_rdata"]
 reason = "held in the core while the acknowledge is high, and taken into the management domain only after the synchronized acknowledge"
+
+# Hand-off views committed for the chip top, rebuilt by make views from the final block and compared
+[[rebuilt]]
+committed = "views/lef/*.lef"
+built = "build/views/lef/*.lef"
+
+[[rebuilt]]
+committed = "views/lib/*.lib"
+built = "build/views/lib/*.lib"
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built = "build/views/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "views/gds/*.gds.txt"
+built = "build/views/gds/*.gds.txt"

@@ -121,12 +121,12 @@ views-check-cases: $(view_lef) $(V)/gds/$(VIEW_TOP).gds $(V)/lib/$(VIEW_TOP)_fun
 	    $(VIEW_STA) scripts/check_view_sdc.tcl,^FAIL view_sdc func: line 3 .* reads outside)
 
 # Copy the views that are kept in the repository
-# Only the closing run's views are committed; the layout and parasitics are too large and stay in build/.
+# Only the closing run's views are committed. The layout, parasitics and netlists stay in build/, since the
+# project commits no GDS, SPEF or netlist.
 VIEWS_KEPT ?= views
 views-install: views-check
-	@mkdir -p $(VIEWS_KEPT)/gds $(VIEWS_KEPT)/lef $(VIEWS_KEPT)/lib $(VIEWS_KEPT)/sdc $(VIEWS_KEPT)/verilog
+	@mkdir -p $(VIEWS_KEPT)/gds $(VIEWS_KEPT)/lef $(VIEWS_KEPT)/lib $(VIEWS_KEPT)/sdc
 	cp $(V)/gds/$(VIEW_TOP).gds.txt $(VIEWS_KEPT)/gds/
 	cp $(view_lef) $(VIEWS_KEPT)/lef/
 	cp $(view_lib) $(VIEWS_KEPT)/lib/
 	cp $(view_sdc) $(VIEWS_KEPT)/sdc/
-	cp $(view_verilog_gz) $(VIEWS_KEPT)/verilog/
