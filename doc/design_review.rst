@@ -457,9 +457,10 @@ request pipeline.
      - A stage after the shift ECO (``mode_swap.tcl``) swaps the func setup
        paths under the margin to faster flavours and undoes swaps until
        shift hold is back at its floor: 107 swaps took func setup to +5.2
-       ps with hold at 9.0 ps in both modes. On main, the shift ECO first
-       times func and keeps every net under 200 ps of func setup slack
-       from its repairs (``eco(main_setup_keep)``).
+       ps with hold at 9.0 ps in both modes. A rule in the shift ECO itself,
+       keeping every net under 200 ps of func setup slack from its repairs
+       (``eco(main_setup_keep)``), is on branch ``flow-next``, outside flow
+       library 1.0; the clock pin repair stage uses the same rule.
      - run 7's ``8_3_swap``; the ECO's own rule: not yet run in a flow
    * - 44
      - Run 7's sign-off: the clock tree builder left the CLK pin of
@@ -470,11 +471,12 @@ request pipeline.
        ``credits`` and a random seed) fail on it, and so does the own scan
        shift check (chain 11).
      - serious
-     - The tree stage records the clock pins on the roots before the tree,
-       puts any that the builder drops on the nearest net that clocks a
-       cell of its kind, and stops if one stays off
-       (``clock_attach.tcl``). For run 7, stage ``8_4_fix`` of its flow
-       branch does the same on the routed block and repairs hold (dry run:
-       4 delay cells, 9 nets to reroute).
-     - tree stage rerun on run 7's placement; run 7's ``8_4_fix``: not
-       yet routed
+     - Stage ``8_4_fix`` (``clock_fix.tcl``) finds each clock pin that
+       was on a root before the tree and is on no net, puts it on the
+       nearest net that clocks a cell of its kind (``clock_attach.tcl``),
+       repairs hold and reroutes, and stops if one stays off. On run 7 it
+       put the pin on the word-38 gate's leaf, added 4 delay cells and
+       rerouted 9 nets with no violation left. Doing the same in the tree
+       stage itself is on branch ``flow-next``, outside flow library 1.0.
+     - run 7's ``8_4_fix`` and the sign-off of the repaired block; the
+       tree stage's version rerun on run 7's placement only

@@ -276,8 +276,9 @@ rather than on an early tree of their own. The routed block's timing ECO
 puts a buffer beside each memory's clock pin, driven from that leaf, since
 the leaf's driver can stand up to 60 um away. Every clock pin on the clock
 ports before the tree must be on the tree after it: on run 7 the tree
-builder dropped one clock gate's pin, and the tree stage now puts such a pin
-on the nearest net that clocks a cell of its kind.
+builder dropped one clock gate's pin, and a stage after the timing ECO
+puts such a pin on the nearest net that clocks a cell of its kind, repairs
+hold and reroutes.
 
 The scan enable reaches the scan flops and the test enables of every clock
 gate, copies included, through a buffer tree of at most 32 loads a buffer.

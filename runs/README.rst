@@ -27,6 +27,7 @@ Run   Design                       Stage       WNS (ps)   TNS (ns) Hold  Overflo
 7     7b1416e, flow 463e834        clock tree  -8.4       -0.10    -43.5 --       --  24,316      55.8 / 62 %
 7     7b1416e, flow 463e834        global      0.0        0        +9.8  0        --  24,389      55.8 / 62 %
 7     7b1416e, flow 463e834        routed      -6.2       --       -4.5  0        0   --          --
+7     7b1416e, flow 4d15d28        final       +4.6       0        +8.9  0        0   24,401      55.8 / 63 %
 ===== ============================ =========== ========== ======== ===== ======== === =========== ===============
 
 Utilization is given at the floorplan (on the netlist after the scan swap)
@@ -39,8 +40,10 @@ Run 6's routed row is sign-off's timing of the final block, extracted, with
 the router's violation count; its hold column is the worst at any corner
 (SS). Run 7's clock tree row is after the stage's repair, whose hold repair
 stopped short (see its record). Run 7's routed row is the flow's own
-timing of the extracted block before the ECO, both corners annotated. The records below explain the runs that
-decided something.
+timing of the extracted block before the ECO, both corners annotated. Its
+final row is sign-off's timing of the signed-off block after the ECOs and
+the clock pin repair; its hold column is the worst at any corner (FF). The
+records below explain the runs that decided something.
 
 .. toctree::
 

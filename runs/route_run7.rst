@@ -3,10 +3,12 @@ Closure run 7
 
 Run 7 takes the RTL after the two changes after freeze (commit ``7b1416e``)
 from synthesis to GDS with every fix that run 6's sign-off called for, at 8
-threads, from an empty build folder. When this record was last written its
-fourth func ECO, the first with flavour swaps, had ended with 58 route
-violations, and its shift ECO was stopped in its route (see Timing ECO).
-Synthesis through clock tree repair ran with the flow of commit ``1e13ea9``, shift hold through detailed route with
+threads, from an empty build folder. Its first final block failed sign-off
+on one clock gate whose clock pin the tree builder had dropped; a stage
+after the ECOs put the pin back and rerouted, and the repaired block is
+the one signed off below (see Clock pin repair and Sign-off of the
+repaired block). Flow library 1.0 on main is this run's flow, stage for
+stage. Synthesis through clock tree repair ran with the flow of commit ``1e13ea9``, shift hold through detailed route with
 that of ``a4bdf75``, which differs only in how make starts a stage and in
 the routed-block stages (see Two flow faults), and the ECO with that of
 ``463e834``, which adds the memory clock buffers to the ECO. Every stage
@@ -288,9 +290,11 @@ and two are shorts:
     2 Short   (_011361_ against net25684 on M2; VDD against clknet_leaf_123_core_clk_regs on M3)
     3 Lef58EolKeepOut, 1 Lef58SpacingEndOfLine   (_007371_ against _054402_ on M3)
 
-The retry now keeps clock nets and nets with a non-default rule, and the
-ECO prints the violations that its route leaves (``8df531d`` on main; run 7
-keeps the ECO of ``058fd36``, since changing it would rerun its func ECO).
+A retry that keeps clock nets and nets with a non-default rule, and an ECO
+that prints the violations that its route leaves, were written next
+(``8df531d``, now on branch ``flow-next``). Run 7 keeps the ECO of
+``058fd36``, since changing it would rerun its func ECO, and flow library
+1.0 keeps it too.
 The stage took 13,878 s (3 h 51 min) with a peak of 48.9 GB, and the func
 ECO's own timing of its extracted result read:
 
@@ -398,10 +402,12 @@ and the buffers of the two trees (BUFx5 L to SL), and undid none:
    swap: shift worst hold after 9.0 ps (floor 9.0 ps)
    swap: 107 swaps kept; func worst setup 5.2 ps, worst hold 9.0 ps, 0 endpoints with negative setup slack
 
-The stage took 14 minutes. The cause is mended in the ECO on main
-(``eco(main_setup_keep)``): the shift ECO first times func and makes every
-net under 200 ps of func setup slack dont-touch for its own repairs. Run 7
-keeps its shift ECO, since a new one would need another route.
+The stage took 14 minutes. A fix at the cause was written next
+(``eco(main_setup_keep)`` in the ECO, ``b50565c``, now on branch
+``flow-next``): the shift ECO first times func and makes every net under
+200 ps of func setup slack dont-touch for its own repairs. Run 7 keeps its
+shift ECO, since a new one would need another route, and flow library 1.0
+keeps the swap stage.
 
 With the machine then free, sign-off's parasitics, slack and electrical
 checks ran with ``--only`` on the func ECO's database (``8_1_eco.odb``)
@@ -456,30 +462,35 @@ Stage          Time (s)  Peak memory (GB)
 (extraction)   187       1.4
 8_2_eco        7,487     48.9, and swap (second shift ECO)
 8_3_swap       826       5.0 (second run; the first, with the unit fault, took 12.5 min)
-9_final        713       5.7
-9_gds          51        1.3
+8_4_fix        6,713     48.9, and swap (clock pin repair with its route)
+9_final        551       5.7 (first final, before 8_4_fix: 713 s)
+9_gds          46        1.3 (first: 51 s)
 ============== ========= =================
 
 Final block
 -----------
 
-Fill and the final views took 713 s (flow ``4c73b34``), and the GDS 51 s,
-with the memories as empty cells. The final block has 171,531 standard
-cells (LVT 88.4%, RVT 9.1%, SLVT 2.5%) and 32,619 um2 of cell and SRAM
-area, 63% of the core. The flow's own timing after extraction, func mode:
-setup met (worst 0.0 ps as printed, tns 0), hold +9.0 ps.
+After the clock pin repair, fill and the final views took 551 s (flow
+``4d15d28`` of branch ``run7-eco``, which is flow library 1.0), and the GDS
+46 s, with the memories as empty cells. The final block has 171,535
+standard cells (LVT 151,688 or 88.4%, RVT 15,548 or 9.1%, SLVT 4,299 or
+2.5%) and 32,620 um2 of cell and SRAM area, 63% of the core. The flow's own
+timing after extraction, func mode: setup met (worst 0.0 ps as printed, tns
+0), hold +8.9 ps. The first final block, before the repair, had 171,531
+cells.
 
 .. image:: images/final_run7.png
 
-The picture shows cell outlines, M1 and M4 of the final block, north up.
+The picture shows cell outlines, M1 and M4 of the repaired final block,
+north up.
 
 .. image:: images/clock_final_run7.png
 
 The clock trees of the final block (``clock_tree_lines.tcl`` on
 ``9_final.odb``), as in the tree section's picture.
 
-Sign-off
---------
+First sign-off
+--------------
 
 ``signoff run signoff/transport_switch.toml --record -j 12`` ran from main
 at ``f82576f`` (its working tree also held the ECO rule and documents
@@ -567,7 +578,8 @@ six registers (``CTS-0179 No paths found for pin ...next_word_n[5]$_DFF_P_/CLK``
 The gate stands 0.5 um from the word-38 gate, which the builder kept; why
 it dropped this one was not found.
 
-The tree stage on main now records every clock pin on the roots before the
+A version of the tree stage written next (now on branch ``flow-next``)
+records every clock pin on the roots before the
 tree, puts any pin that the builder leaves on no net on the nearest net of
 its tree that already clocks a cell of its kind, and stops if one stays off
 (``flow/lib/clock_attach.tcl``, ``ff09383``). Run on run 7's placement it
@@ -579,8 +591,8 @@ func and then in shift with func's setup-critical nets kept, and reroutes
 the changed nets. A dry run of it, stopped before the route, put the pin
 on the same leaf (3.3 um), read func setup +5.2 ps and hold +9.0 ps with
 the pin on the tree, added 4 delay cells for the 10 ps margin (shift hold
-then +10.0 ps) and left 9 nets to reroute. Its route, about 100 minutes on
-this block, and the sign-off after it did not fit in this session.
+then +10.0 ps) and left 9 nets to reroute. Its run through the route is
+in Clock pin repair below.
 
 Other checks
 ~~~~~~~~~~~~
@@ -590,10 +602,12 @@ tiles and splits a tile that reports markers; when this record was written
 its reports for tiles 17 and 21 and their parts listed 354 markers on the
 router's own terms (226 Lef58EolKeepOut, 53 Metal Spacing, 32 Corner
 Spacing, 24 Lef58SpacingEndOfLine, 19 Min Width, mostly on M3), where the
-flow's router had ended with none. Whether the check counts them as
-violations, and where they come from (the restored clock wires, the shift
-ECO's route or the check's own tiling), was not read before the session
-ended; the run's ``report.json`` in the build folder will say.
+flow's router had ended with none. The run was ended with the session before the check
+reported. Run alone afterwards on a copy of that final block
+(``signoff run --only routing``), the check passed 6 of 6 items in 1,908 s
+with no router violation. Its tile reports at its two tile sizes (17 and
+21) name different places, as the false tile-edge markers that the check
+leaves out would.
 
 
 DRC passed 3 of 3 items and LVS 7 of 7 (the kit has no LVS deck: sign-off
@@ -634,3 +648,134 @@ the six timing models gives every port's slack within 1.0 ps or 0.5% of
 the block's, and each mode's plain SDC reads alone and gives the worst
 slack of every path group at SS as the mode's own constraints. The views
 were not committed, since the block is not signed off.
+
+Clock pin repair
+----------------
+
+Stage ``8_4_fix`` (``flow/lib/clock_fix.tcl``, flow ``4d15d28``) ran on
+``8_3_swap.odb`` with the shift ECO's SPEF. It found the one clock pin on
+no net that had been on ``core_clk`` before the tree, put it on
+``clknet_leaf_361_core_clk`` (the word-38 gate's leaf, driver 3.3 um
+away), repaired hold in func and then in shift with func's setup-critical
+nets kept, and rerouted the changed nets:
+
+::
+
+   fix: g_port\[4\].u_ingress.u_queue.g_word\[39\].u_next_gate.u_icg/CLK is on no net
+   fix: func worst setup 5.2 ps, worst hold 9.0 ps with the pins on the tree
+   fix: shift worst hold 10.0 ps, 84723 nets of func kept
+   fix: 4 cells added or resized, 9 nets to reroute
+   fix: 0 route violations left
+
+The four cells are HB4xp67 (R) delay cells of the func hold repair, which
+took func hold on the SPEF from 9.0 to 10.0 ps at the 10 ps margin (on the
+SI pins of queue flops); shift then read 10.0 ps and needed none. The
+route checked the whole block as the ECOs' routes do: pin access 18 min,
+then iterations with 40, 24, 24, 1, 1 and 0 violations (the first two 33
+and 43 minutes), 79 minutes of routing in all. The stage took 6,713 s with
+a peak of 48.9 GB and swap. No DRT-1231 stop came.
+
+Sign-off of the repaired block
+------------------------------
+
+``signoff run signoff/transport_switch.toml --record -j 12`` ran from main
+at ``08d097f``, with the pending list emptied, on the repaired final block,
+with the lock compared, in both modes at SS, TT and FF. A first start with
+the old pending rows still in place was stopped after eight minutes, since
+structure and crossings already reported "nothing fails under the pending
+row: remove the row". The run took 7,515 s (2 h 5 min) and ended in ``SIGNOFF PASS``.
+
+=============== ======= =========================================================
+Check           Result  Items
+=============== ======= =========================================================
+frozen          N/A     the configuration freezes nothing
+lock            PASS    2 of 2 items passed
+rebuilt         N/A     no [[rebuilt]] view is listed
+antenna         N/A     the kit has no antenna rules
+size            PASS    2 of 2 items passed
+design          PASS    14 of 14 items passed
+placement       PASS    4 of 4 items passed
+structure       PASS    7 of 7 items passed
+crossings       PASS    6 of 6 items passed
+equiv           PASS    6 of 6 items passed
+rtl             PASS    6 of 6 items passed
+bench           PASS    16 of 16 items passed
+lvs             PASS    7 of 7 items passed
+coverage        PASS    3 of 3 items passed
+grid            PASS    7 of 7 items passed
+parasitics      PASS    3 of 3 items passed
+electrical      PASS    13 of 13 items passed
+slack           PASS    48 of 48 items passed
+corners         PASS    11 of 11 items passed
+gatesim         PASS    24 of 24 items passed
+power           PASS    4 of 4 items passed
+macros          PASS    11 of 11 items passed
+drc             PASS    3 of 3 items passed
+ir              PASS    2 of 2 items passed
+mutants         PASS    2 of 2 items passed
+exceptions      PASS    3 of 3 items passed
+clocks          PASS    16 of 16 items passed
+constrained     PASS    19 of 19 items passed
+sdc             PASS    21 of 21 items passed
+routing         PASS    6 of 6 items passed
+levels          N/A     no macro is a hardened block with a gds and no netlist
+goals           PASS    3 of 3 items passed
+faults          N/A     no [[fault]] is listed for this run
+record          N/A     15 figures were written to runs/signoff.csv, not compared
+=============== ======= =========================================================
+
+The rebuilt check was N/A because the views were committed after this
+run; ``signoff run --only rebuilt`` then passed on them (see below). The
+routing check noted that nets with a non-default rule were held to the
+LEF's spacing, not to that rule's. DRC ran the deck on 116 of the die's
+576 windows, as it draws them. Sign-off's power is 99.2 mW on the bench's
+workload at TT, 67.3 mW of it the memories' assumed power (an estimate),
+and the IR drop 2.85% (19.9 mV) on VDD and 2.79% (19.5 mV) on VSS.
+
+Timing, from sign-off's own reports (``timing/MODE/CORNER``); paths into
+the memories are estimates, since their views are typical only:
+
+============ ============= =========== ============================================================
+Mode, corner Worst setup   Worst hold  Worst paths
+============ ============= =========== ============================================================
+func, SS     +4.6 ps       +22.6 ps    setup: ``dp_rx_data[11]`` to port 4's ``rx_q_data[11]``
+func, TT     +139.9 ps     +16.1 ps    hold: ``lane_down0_tx_data[41]`` to a port 2 path priority flop
+func, FF     +210.7 ps     +8.9 ps     hold: ``g_port[2].u_ingress.d6_data[43]`` to the port 2 packet
+                                       buffer
+shift, SS    +4,822 ps     +22.6 ps
+shift, TT    +4,875 ps     +16.1 ps
+shift, FF    +4,900 ps     +8.9 ps
+============ ============= =========== ============================================================
+
+The setup path that bound the first final block (the write-half flop to
+the port 1 packet buffer) is now third at +5.2 ps, behind an input port
+path at +4.6 ps and a port 2 egress path at +5.0 ps. The six registers of
+port 4's word-39 next-word pointer are clocked and timed.
+
+Own checks (``make own-checks`` on the repaired ``9_final``, all five
+passed):
+
+=================== ======= ==========================================================================
+Check               Result  Figure
+=================== ======= ==========================================================================
+scan-shift          PASS    16 chains of 1,566 and 1,567 flops traced, 25,059 of 25,059 scan flops;
+                            every bit of every chain came out after exactly its chain length
+clock-report        PASS    port register spread core_clk 28.1, 21.7, 18.5 ps at SS, TT, FF from means
+                            of 395.5, 304.4 and 252.8 ps (bound 47.2); mgmt_clk 4.2, 2.5, 2.4 ps
+vt-share            PASS    SLVT 2.5% of 171,537 cells (at most 35%)
+rc-fit              PASS    total -1.07%; capacitance M2 to M7 -5.93, -2.52, -0.58, -0.97, +0.74,
+                            -2.52%; resistance within 0.2%
+stage-margins       PASS    95.5% at placement (35 ps), 100.0% after the tree (25 ps), 97.1% at global route (10 ps) of the 1,000 worst endpoints
+=================== ======= ==========================================================================
+
+The scan shift check took about 40 minutes in Icarus (3,150 cycles over
+171,547 instances).
+
+``make -j2 views`` and ``make views-check`` ran on the repaired block: the
+abstract's 1,633 pins match the layout's pin shapes and labels, each of the
+six timing models gives every port's slack within 1.0 ps or 0.5% of the
+block's, and each mode's plain SDC reads alone and gives the worst slack of
+every path group at SS as the mode's own constraints. The abstract, the
+six timing models, both SDCs and the layout note are committed in
+``views/`` and named under ``[[rebuilt]]``; ``signoff run --only rebuilt``
+then passed 10 of 10 items against the views just built.
