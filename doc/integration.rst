@@ -8,15 +8,20 @@ handed over as the views that ``make views`` builds from the final routed
 block into ``build/views/``. What the block does at its pins is specified in
 :doc:`interface`, and how it is built in :doc:`specification`.
 
-Every figure on this page names the run that gave it. Today that is run 6,
-whose final block is not signed off (see the README's targets). The figures
-will be taken again from the closing run.
+Every figure on this page names the run that gave it, which is run 7. Its
+final block, repaired where the tree builder had dropped one clock pin, is
+the block of release 1.0, and its sign-off in both modes at SS, TT and FF
+ended in ``SIGNOFF PASS``.
 
 Views
 -----
 
 ``make views`` writes every view from ``build/flow/9_final.*``, and
-``make views-check`` checks them (see Checks of the views below).
+``make views-check`` checks them (see Checks of the views below). The
+abstract, the timing models, the constraints and the layout note of run 7
+are also committed under ``views/``, and sign-off rebuilds and compares
+them. The layout, the parasitics and the netlists are not committed, so
+you build them with ``make views``.
 
 ============ ========================================== ===================================================
 View         File under ``build/views/``                Written by
@@ -42,9 +47,11 @@ Outline and pins
 ----------------
 
 The die is 232.254 um wide and 233.28 um high, with the core 2.16 um inside
-it on every side (run 6). Signal pins sit on the die edge, on M4 on the west
+it on every side (run 7). Signal pins sit on the die edge, on M4 on the west
 and east edges and on M5 on the north and south edges, one pin on each
-routing track (48 nm pitch). Each signal pin is 24 nm wide and 84 nm deep.
+routing track (48 nm pitch). The two tracks on each side of a clock pin are
+left free, because the clock roots are routed with double spacing. Each
+signal pin is 24 nm wide and 84 nm deep.
 
 .. list-table::
    :header-rows: 1
@@ -83,12 +90,12 @@ routing track (48 nm pitch). Each signal pin is 24 nm wide and 84 nm deep.
    * - register port, resets, ``scan_out``, ``scan_en``, ``test_mode``, ``mgmt_clk``
      - west
      - M4
-     - y 114.30 to 118.96
+     - y 114.20 to 119.05
      - as placed by the pin placer
    * - ``scan_in``, six ``reg_`` pins, ``core_clk``
      - west
      - M4
-     - y 180.01 to 181.07
+     - y 179.92 to 181.07
      - ``scan_in``, then the ``reg_`` pins, ``core_clk`` at the north end
    * - ``VDD``, ``VSS``
      - top
@@ -103,7 +110,7 @@ Each data port has 302 pins, in this order from its first pin: ``rx_valid``,
 ``credit_tx_hopid``, ``credit_tx_shared``, ``credit_tx_valid``, ``active``,
 ``tx_ready``, ``tx_valid``, ``tx_first``, ``tx_last``,
 ``tx_charge_hopid[0:5]``, ``tx_charge_shared`` and ``tx_data[0:127]``, each
-bus from bit 0. The west edge has 121 pins. Run 6 has 1,631 signal pins and
+bus from bit 0. The west edge has 121 pins. Run 7 has 1,631 signal pins and
 the two supply pins, and the abstract gives the position of each.
 
 The abstract obstructs M1 to M7 over the whole block, so that no top-level
@@ -117,33 +124,34 @@ Clocks
 ``core_clk`` (943.4 ps in func) and ``mgmt_clk`` (5 ns) are asynchronous to
 each other. In shift both run at 10 ns from the tester. Each has its own
 tree inside the block, built from its west-edge pin with LVT buffers. The
-memories are clocked from the leaves of the register tree.
+memories are clocked from the leaves of the register tree, each through a
+buffer beside its clock pin.
 
 The port budgets count from the mean clock arrival at the block's
 registers, measured from the clock pin with extracted wires. The table
-gives that mean, from run 6's sign-off run (the header of each view SDC
-gives the same), and the arrivals at the registers on port paths and at the
-memories, from ``make clock-report`` on run 6 at SS and FF.
+gives that mean, as the header of each view SDC states it, and the arrivals
+at the registers on port paths and at the memories, from ``make
+clock-report``. All of them are from run 7's final block.
 
 ======== ====== =============== ======================= ===================
 Clock    Corner Mean at the     Port registers          Memories, mean
                 registers (ps)  (ps, least to most)     (ps)
 ======== ====== =============== ======================= ===================
-core_clk SS     383.2           342.9 to 412.0          400.9
-core_clk TT     296.3           not measured            not measured
-core_clk FF     246.8           222.7 to 268.6          265.4
-mgmt_clk SS     93.4            86.0 to 99.0            none
-mgmt_clk TT     68.2            not measured            none
-mgmt_clk FF     54.2            50.1 to 58.1            none
+core_clk SS     388.2           367.4 to 409.0          431.2
+core_clk TT     298.4           282.7 to 317.7          332.7
+core_clk FF     247.4           234.3 to 266.3          276.7
+mgmt_clk SS     89.5            85.5 to 92.4            none
+mgmt_clk TT     65.3            63.0 to 67.9            none
+mgmt_clk FF     51.7            49.9 to 54.2            none
 ======== ====== =============== ======================= ===================
 
-The port registers of ``core_clk`` lie within 44.9 ps of their own mean at
-SS and 27.6 ps at FF, against the bound of 47.2 ps (5% of the period), and
-those of ``mgmt_clk`` within 7.8 and 4.4 ps (run 6). The timing models give the
-least and greatest arrival at the block's registers as the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin.
-Balance your tree to the block's mean: a clock edge at the block's pin
-reaches its registers that much later.
+The port registers of ``core_clk`` lie within 28.1 ps of their own mean at
+SS, 21.7 ps at TT and 18.5 ps at FF, against the bound of 47.2 ps (5% of the
+period), and those of ``mgmt_clk`` within 4.2, 2.5 and 2.4 ps (run 7). The
+timing models give the least and greatest arrival at the block's registers
+as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each
+clock pin. Balance your tree to the block's mean: a clock edge at the
+block's pin reaches its registers that much later.
 
 Port budgets
 ------------
@@ -208,7 +216,7 @@ crossings are synchronized inside the block. In func ``scan_en`` and
 The timing models state each port against the edge at the block's clock
 pin, with no port driver, no clock uncertainty and no on-chip variation.
 Your timer adds the uncertainty and the derates. The tables give the worst
-arcs of each group in func (run 6). A setup or hold figure is the time
+arcs of each group in func (run 7). A setup or hold figure is the time
 before or after the clock edge at the block's pin at which the data must be
 stable. Clock-to-output is at 10 fF.
 
@@ -216,42 +224,43 @@ stable. Clock-to-output is at 10 fF.
 Inputs           SS setup / hold  TT setup / hold  FF setup / hold
                  (ps)             (ps)             (ps)
 ================ ================ ================ ================
-lane adapters    28.1 / 259.9     -10.4 / 214.5    -25.7 / 189.6
-tunnel, dp       5.8 / 264.9      -38.1 / 216.7    -52.2 / 192.4
-``reg_``         131.9 / 0.7      85.4 / 3.5       60.9 / 8.5
-``core_rst_n``   -143.7 / 196.3   -135.9 / 173.4   -128.4 / 158.2
-``mgmt_rst_n``   40.2 / -10.5     23.5 / 1.0       13.2 / 2.5
-``scan_in``      -2.2 / 317.2     -4.0 / 244.6     -5.0 / 204.5
+lane adapters    58.9 / 249.3     -1.0 / 205.7     -30.2 / 181.8
+tunnel, dp       -1.5 / 243.1     -30.6 / 201.8    -45.1 / 179.6
+``reg_``         134.9 / 2.1      87.4 / 4.5       62.8 / 9.4
+``core_rst_n``   -134.5 / 190.1   -131.7 / 171.4   -127.5 / 159.1
+``mgmt_rst_n``   49.1 / -18.4     29.0 / -4.4      17.6 / -1.8
+``scan_in``      34.5 / 294.2     22.4 / 229.8     15.5 / 192.7
 ================ ================ ================ ================
 
 ================ ================ ================ ================
 Outputs          SS clock to      TT clock to      FF clock to
                  output (ps)      output (ps)      output (ps)
 ================ ================ ================ ================
-lane adapters    499.5 to 768.3   377.9 to 590.4   308.0 to 486.7
-tunnel, dp       500.1 to 696.4   376.1 to 528.3   304.6 to 431.3
-``reg_``         193.5 to 227.9   139.4 to 159.6   107.8 to 121.1
-``scan_out``     511.1 to 799.4   384.8 to 595.0   312.3 to 477.1
+lane adapters    508.3 to 730.4   384.8 to 566.3   313.9 to 475.3
+tunnel, dp       507.2 to 647.1   382.0 to 502.7   311.0 to 421.0
+``reg_``         189.3 to 228.5   134.4 to 155.6   103.0 to 117.1
+``scan_out``     523.0 to 691.6   396.5 to 514.6   323.9 to 426.5
 ================ ================ ================ ================
 
 ``make views-check`` holds every port of each model to the block's own
 timing at its corner, without derates. Inputs agree within 1 ps. Outputs
-need care in two ways (run 6):
+need care in two ways (run 7):
 
 - An output's model gives one clock-to-output arc for each edge, taken from
-  the block's late path, so it shows up to 38.8 ps (SS), 28.1 ps (TT) and
-  22.8 ps (FF) more hold slack at an output than the block has. Keep that
+  the block's late path, so it shows up to 37.5 ps (SS), 27.4 ps (TT) and
+  21.9 ps (FF) more hold slack at an output than the block has. Keep that
   much hold margin at the block's outputs, or time hold with the netlist
   and the SPEF.
 - The model gives each output a pin capacitance, which your timer adds to
-  the load, so its clock-to-output reads up to 14.1 ps later than the
+  the load, so its clock-to-output reads up to 14.0 ps later than the
   block's (SS). That errs on the safe side for setup.
 
 On-chip variation makes the block's own port timing in func worse than the
-nominal model: by up to 38.4 ps of setup and 75.2 ps of hold at SS, 28.6 and
-54.3 ps at TT, and 23.2 and 42.7 ps at FF (run 6, largest at ``scan_out[0]``
-and ``lane_down0_active``). In shift, where ``test_mode`` takes the reset
-synchronizers out of the path, it takes up to 184.2 ps of ``core_rst_n``'s
+nominal model: by up to 35.9 ps of setup and 67.8 ps of hold at SS, 27.7 and
+50.0 ps at TT, and 23.3 and 40.1 ps at FF (run 7). The setup figures are
+largest at ``dp_rx_data[11]`` and ``lane_down0_active``, and the hold figures
+at the ``dp_`` credit outputs. In shift, where ``test_mode`` takes the reset
+synchronizers out of the path, it takes up to 65.7 ps of ``core_rst_n``'s
 setup at SS. Derate the block's instance as you derate your
 own cells. A derate on the model's arcs does not reach the block's own clock
 and data paths, so keep the difference as margin at the ports too.
@@ -259,9 +268,12 @@ and data paths, so keep the difference as margin at the ports too.
 The shift models time ``scan_en`` and ``test_mode`` as data, but without
 the checks at the clock gates' test enables, which ``write_timing_model``
 leaves out. The shift constraints hold both at 1, so sign-off does not time
-them. Timed as data on the block, ``scan_en`` reaches the clock gates
-12.47 ns after the clock edge at SS (run 6, the unbuffered scan enable net
-that the README lists), so change ``scan_en`` only while the clocks are
+them. Timed as data on the block at SS, with the shift constraints'
+derates, ``scan_en`` reaches the last clock gate's test enable 502 ps after
+the block's pin, through the scan enable's buffer tree (run 7). Changed
+within the 3 ns shift budget, it meets the gates' setup and hold checks with
+at least 1,239.5 ps and 167.0 ps to spare. Those checks were timed at SS
+only, so change ``scan_en`` within that budget or while the clocks are
 stopped.
 
 Resets
@@ -291,34 +303,34 @@ the synchronizers out of the path, and the reset pins are then timed as
 Scan
 ----
 
-The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``, 25,034
-scan flops in all (run 6, ``make scan-shift``).
+The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``, 25,059
+scan flops in all, and ``make scan-shift`` shifts every bit of every chain
+through it (run 7).
 
 ======== ================= ======== ====================================================
 Chains   Length (flops)    Output   Content
 ======== ================= ======== ====================================================
-0        1,565             inverted the ``mgmt_clk`` flops, the lockup latch
+0        1,567             inverted the ``mgmt_clk`` flops, the lockup latch
                                     ``scan_lockup_0`` (``DLLx1``), then ``core_clk`` flops
-1 to 9   1,565             inverted ``core_clk`` flops
-10 to 15 1,564             true     ``core_clk`` flops
+1 and 2  1,567             inverted ``core_clk`` flops
+3 to 15  1,566             true     ``core_clk`` flops
 ======== ================= ======== ====================================================
 
-To shift, hold ``test_mode`` and ``scan_en`` high and run both clocks at
-100 MHz (10 ns). ``test_mode``
-opens every clock gate through its test enable and bypasses the reset
-synchronizers, so keep it high for the whole test, and pulse ``scan_en``
-low for capture. ``scan_in[0]`` is timed against ``mgmt_clk`` and the other
-scan pins against ``core_clk``, with 3 ns budgets in and out. The lockup
-latch is open in the low phase of ``mgmt_clk``, so chain 0 shifts correctly
-while the two clocks rise together at the block's pins or less than half
-the shift period apart, which is what the shift constraints' bound of 5 ns
-on those paths assumes.
+To shift, hold ``test_mode`` and ``scan_en`` high and run both clocks at 100
+MHz (10 ns). ``scan_en`` opens every clock gate through its test enable, and
+``test_mode`` bypasses the reset synchronizers, so keep ``test_mode`` high
+for the whole test and pulse ``scan_en`` low for capture. ``scan_in[0]`` is
+timed against ``mgmt_clk`` and the other scan pins against ``core_clk``,
+with 3 ns budgets in and out. The lockup latch is open in the low phase of
+``mgmt_clk``, so chain 0 shifts correctly while the two clocks rise together
+at the block's pins or less than half the shift period apart, which is what
+the shift constraints' bound of 5 ns on those paths assumes.
 
 Note that OpenSTA passes no clock edge through a clock gate whose test
 enable is held at 1, so with the shift constraints as given it leaves the
-gated registers untimed, among them the first and last flops of most
-chains. The shift timing models are therefore written with ``scan_en`` and
-``test_mode`` free, which times the scan and the functional paths both.
+gated registers untimed. The shift timing models are therefore written with
+``scan_en`` and ``test_mode`` free, which times the scan and the functional
+paths both.
 
 Power
 -----
@@ -331,29 +343,33 @@ M8 straps (1.6 um, 21.6 um pitch), M7 (0.544 um, 10.8 um), M6 (0.288 um,
 M4 rails are tied to the M5 straps above them.
 
 Run your M9 straps onto the block's pins, at their pitch and offset, and
-keep every other M8 and M9 wire off the block. Sign-off of run 6 read a
-static drop of 2.83% (19.8 mV) on the worse rail, fed at the block's M9
-pins, at 95.8 mW. Your drop from the bumps to the block's pins adds to the
-block's own, so share the chip's drop limit out between the two levels.
+keep every other M8 and M9 wire off the block. Sign-off of run 7 read a
+static drop of 2.85% (19.9 mV) on the worse rail, ``VDD``, fed at the
+block's M9 pins, at 99.2 mW. Your drop from the bumps to the block's pins
+adds to the block's own, so share the chip's drop limit out between the two
+levels.
 
 The requirements assume 6 mW for each packet buffer (``fakeram7_64x256``)
 and 1.5 mW for each path table (``fakeram7_64x28``), 37.5 mW for the ten
-memories. Sign-off's power analysis adds those figures to the internal power
-that the memories' typical-only Liberty gives them on the bench's activity
+memories. Sign-off's power analysis adds those figures to the power that
+the memories' typical-only Liberty gives them on the bench's activity
 (2.98 mW each, 29.8 mW in all), so the drop figure rests on 67.3 mW of memory
-power within the 95.8 mW. That counts the memories twice, which errs on the
-safe side: with the requirements' 37.5 mW alone the block would draw about
-66 mW. Both memory figures are estimates.
+power within the 99.2 mW (run 7). That counts the memories twice, which
+errs on the safe side: with the requirements' 37.5 mW alone the block would
+draw about 69 mW. Both memory figures, and the drop and power that rest on
+them, are estimates.
 
 Hold margin
 -----------
 
 The block's hold repair aimed at 10 ps of slack beyond the 8 ps hold
 uncertainty, since hold inside a block reads 4 to 6 ps worse in flat timing
-at the top than alone. The sign-off run of run 6 read a worst hold of -6.5 ps
-at SS and -4.1 ps at FF, on one path from ``scan_in[15]`` to the first flop
-of chain 15, and every other hold path met. That path starts at the pin, so
-its margin is yours to give with the input's minimum delay.
+at the top than alone. Sign-off of run 7 read a worst hold of +8.9 ps at
+FF, +16.1 ps at TT and +22.6 ps at SS, the same in func and shift. The
+worst path at FF ends at the write data of port 2's packet buffer, so that
+figure is an estimate. Paths from the input pins have at least +17.0 ps at
+FF (``lane_down1_rx_data[120]``), and their margin grows with the minimum
+input delay that you give.
 
 Memories
 --------

@@ -1,0 +1,73 @@
+Release 1.0
+===========
+
+Release 1.0 of the Portsoy-RTR transport switch is the block of run 7,
+from the RTL after its two changes after freeze (commit ``7b1416e``) to
+GDS with flow library 1.0, and everything needed to rebuild and judge it
+from the committed files.
+
+Contents
+--------
+
+============================ =================================================================
+Part                         Where
+============================ =================================================================
+RTL                          ``rtl/``, with the memory wrappers' models in ``models/``
+Testbench and protocol       ``tb/`` (the sign-off bench, 16 tests), ``model/`` (two Murphi
+models                       models), the mutant proofs in ``scripts/mutant_proof.sh``
+Constraints                  ``constraints/func.sdc`` and ``constraints/shift.sdc``
+Flow library 1.0             ``flow/lib/``, with its guide ``flow/lib/README.rst``, and the
+                             block's four files in ``flow/transport_switch/``
+Sign-off configuration       ``signoff/transport_switch.toml`` and its locked limits, and
+                             ``signoff/pending``
+Own checks                   ``scripts/checks.mk`` (scan shift, clock report, SLVT share,
+                             layer RC fit, stage margins) and their failing cases
+Hand-off views               ``views/`` (abstract, timing models, netlists, constraints, the
+                             layout note); the GDS and SPEF are rebuilt by ``make views``
+Documents                    ``doc/specification.rst``, ``doc/interface.rst``,
+                             ``doc/integration.rst``, ``doc/design_review.rst``
+Run records                  ``runs/``, with ``runs/route_run7.rst`` for this block and
+                             ``runs/signoff.csv`` for its sign-off figures
+============================ =================================================================
+
+Sign-off result
+---------------
+
+The whole ``signoff run`` of run 7's final block, with the locked limits
+compared, in the func and shift modes at SS, TT and FF, ended in
+``SIGNOFF PASS`` with nothing pending. Its figures are in
+``runs/signoff.csv``, and the README's table gives the main ones with the
+run of each. The project's own checks (scan shift through every chain,
+clock latency and skew at the port registers, SLVT share, layer RC fit and
+stage margins) passed on the same block, and so did the checks of the
+hand-off views. Figures for paths through the memories, power and IR drop
+are estimates, since the memories have typical-only views.
+
+Open items
+----------
+
+============================== ==============================================================
+Item                           Reason
+============================== ==============================================================
+Rebuild from a clean clone     ``make signoff`` from a clean clone at 8 threads takes about
+                               18 hours, longer than one working session, and has not yet
+                               been run through. The tag ``v1.0`` is set on the commit that
+                               it reproduces.
+Mending stages in the flow     Stages ``8_1_restore``, ``8_3_swap`` and ``8_4_fix`` mend
+                               faults that run 7 met after its ECOs. The fixes at their
+                               cause, in the ECO and tree stages, have not run through a
+                               routed block and are not in flow library 1.0.
+Size                           About 145,000 cells by the sign-off count at the lowest
+                               accepted ``PATHS``, three times the planned 50,000, within the
+                               sign-off bar of 150,000 (Specification, Units).
+Register access under one-beat A path-table access waits for a pause in the traffic once
+traffic                        one lookup has been displaced (Interface, Register port).
+Credits of a disabled path     Software can't read the credits still held for a path, so it
+                               waits for traffic to drain before reusing the path's words
+                               (Interface, Credits).
+Memory power counted twice     The power and drop analysis adds the assumed memory power to
+                               the typical-only Liberty's, so the drop figure is pessimistic
+                               (Integration, Power).
+Router memory                  Detailed route needs about 58 GB, so a 48 GB machine needs the
+                               swap file of ``make swap``.
+============================== ==============================================================
