@@ -747,6 +747,23 @@ shift, TT    +4,875 ps     +16.1 ps
 shift, FF    +4,900 ps     +8.9 ps
 ============ ============= =========== ============================================================
 
+The worst setup path is an input of the ``dp_`` port, whose 470 ps budget
+counts from the clock arrival at the reference register (0.4185 ns at SS).
+Its two delay cells come from hold repair at the port, since the input's
+minimum delay is 0:
+
+::
+
+   0.4700    0.8885 v input external delay
+   0.0083    0.8968 v dp_rx_data[11] (in)
+   0.1571    1.0539 v hold30560/Y (HB4xp67_ASAP7_75t_R)
+   0.0616    1.1155 v input27554/Y (BUFx2_ASAP7_75t_L)
+   0.1467    1.2622 v hold30561/Y (HB4xp67_ASAP7_75t_R)
+             1.2632   data arrival time
+   0.0007    1.3180 ^ g_port[4].u_ingress.rx_q_data[11]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+            -0.0300   clock uncertainty, -0.0202 library setup time
+             0.0046   slack (MET)
+
 The setup path that bound the first final block (the write-half flop to
 the port 1 packet buffer) is now third at +5.2 ps, behind an input port
 path at +4.6 ps and a port 2 egress path at +5.0 ps. The six registers of
