@@ -761,7 +761,8 @@ minimum delay is 0:
    0.1467    1.2622 v hold30561/Y (HB4xp67_ASAP7_75t_R)
              1.2632   data arrival time
    0.0007    1.3180 ^ g_port[4].u_ingress.rx_q_data[11]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-            -0.0300   clock uncertainty, -0.0202 library setup time
+  -0.0300    1.2880   clock uncertainty
+  -0.0202    1.2678   library setup time
              0.0046   slack (MET)
 
 The setup path that bound the first final block (the write-half flop to
