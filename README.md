@@ -31,29 +31,29 @@ column names another.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS` | `signoff run`, run 7 |
-| Setup, routed and extracted | no negative slack | +4.6 ps at SS in func (`dp_rx_data[11]` to port 4's rx register); shift +4,822 ps | `signoff run`, run 7 |
-| Hold, routed and extracted | no negative slack | +8.9 ps at FF, +16.1 ps at TT, +22.6 ps at SS, in func and shift (worst at FF into the port 2 packet buffer, an estimate: SRAM views are typical only) | `signoff run`, run 7 |
-| Slew and capacitance | Liberty's limits | every pin within both limits in both modes at SS, TT and FF | `signoff run`, run 7 |
-| Detailed route | no violation, M2 to M7, supplies on M8 and M9 | 0 router violations after the clock pin repair's route; sign-off's routing check passed with no violation, open or short | flow and `signoff run`, run 7 |
-| DRC and LVS | none | DRC and LVS pass (the kit has no LVS deck: wiring traced to pins) | `signoff run`, run 7 |
-| Static IR drop | 3% per rail | 2.85% (19.9 mV) on VDD, 2.79% (19.5 mV) on VSS (SRAM power from typical-only views: an estimate) | `signoff run`, run 7 |
-| Power | none set | 99.2 mW at TT on the bench workload, 67.3 mW of it the SRAMs' assumed power (estimate: SRAM views are typical only) | `signoff run`, run 7 |
-| Sustained throughput, 17-beat packets, all ports loaded | at most 17 cycles | 17 | bench `workload`, `signoff run`, run 7 |
-| Cut-through latency without contention | at most 8 cycles | 7 | bench `latency`, `signoff run`, run 7 |
-| Size | about 50,000 cells (sign-off bar 150,000) | 143,927 cells by the sign-off count (155,737 with buffers and ties), 25,063 registers at `PATHS` 32; 171,535 standard cells in the final block | `signoff run`, run 7 |
-| Starting utilization, after the scan swap | 56% | 55.8% at the floorplan; final 63% (32,620 um2 of cells and SRAM) | flow run 7 |
-| Aspect ratio | 1.2:1 at most | 1.005 (core 227.934 x 228.96 um, fixed at RTL freeze) | flow run 7 |
-| SLVT share | at most 35% | 2.5% of 171,537 cells (LVT 88.4%, RVT 9.1%) | `make vt-share`, run 7 |
-| Clock slew at the registers | 60 ps at TT | every clock pin within the limit in both modes | `signoff run`, run 7 |
-| Clock skew at port registers | 5% of the period (47.2 ps) from the mean | core_clk 28.1 ps at SS, 21.7 at TT, 18.5 at FF from means of 395.5, 304.4 and 252.8 ps; mgmt_clk 4.2, 2.5 and 2.4 ps | `make clock-report`, run 7 |
-| Layer RC fit against OpenRCX | total within 5%, each of M2 to M7 within 10% | total -1.07%; capacitance M2 to M7 -5.93, -2.52, -0.58, -0.97, +0.74, -2.52%; resistance within 0.2% | `make rc-fit`, run 7 |
-| Stage margins | 95% of the 1,000 worst endpoints within each stage's margin | 95.5% at placement (35 ps), 100.0% after the tree (25 ps), 97.1% at global route (10 ps) of the 1,000 worst endpoints | `make stage-margins`, run 7 |
-| Scan | 16 balanced chains, shift through every chain | 16 chains of 1,566 and 1,567 flops (25,059 in all), one lockup latch; every bit of every chain shifts through | `make scan-shift`, run 7 |
+| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS` | `signoff run`, run 7, `08d097f` |
+| Setup, routed and extracted | no negative slack | +4.6 ps at SS in func (`dp_rx_data[11]` to port 4's rx register); shift +4,822 ps | `signoff run`, run 7, `08d097f` |
+| Hold, routed and extracted | no negative slack | +8.9 ps at FF, +16.1 ps at TT, +22.6 ps at SS, in func and shift (worst at FF into the port 2 packet buffer, an estimate: SRAM views are typical only) | `signoff run`, run 7, `08d097f` |
+| Slew and capacitance | Liberty's limits | every pin within both limits in both modes at SS, TT and FF | `signoff run`, run 7, `08d097f` |
+| Detailed route | no violation, M2 to M7, supplies on M8 and M9 | 0 router violations after the clock pin repair's route; sign-off's routing check passed with no violation, open or short | flow and `signoff run`, run 7, `08d097f` |
+| DRC and LVS | none | DRC and LVS pass (the kit has no LVS deck: wiring traced to pins) | `signoff run`, run 7, `08d097f` |
+| Static IR drop | 3% per rail | 2.85% (19.9 mV) on VDD, 2.79% (19.5 mV) on VSS (SRAM power from typical-only views: an estimate) | `signoff run`, run 7, `08d097f` |
+| Power | none set | 99.2 mW at TT on the bench workload, 67.3 mW of it the SRAMs' assumed power (estimate: SRAM views are typical only) | `signoff run`, run 7, `08d097f` |
+| Sustained throughput, 17-beat packets, all ports loaded | at most 17 cycles | 17 | bench `workload`, `signoff run`, run 7, `08d097f` |
+| Cut-through latency without contention | at most 8 cycles | 7 | bench `latency`, `signoff run`, run 7, `08d097f` |
+| Size | about 50,000 cells (sign-off bar 150,000) | 143,927 cells by the sign-off count (155,737 with buffers and ties), 25,063 registers at `PATHS` 32; 171,535 standard cells in the final block | `signoff run`, run 7, `08d097f` |
+| Starting utilization, after the scan swap | 56% | 55.8% at the floorplan; final 63% (32,620 um2 of cells and SRAM) | flow run 7, `4d15d28` |
+| Aspect ratio | 1.2:1 at most | 1.005 (core 227.934 x 228.96 um, fixed at RTL freeze) | flow run 7, `4d15d28` |
+| SLVT share | at most 35% | 2.5% of 171,537 cells (LVT 88.4%, RVT 9.1%) | `make vt-share`, run 7, `08d097f` |
+| Clock slew at the registers | 60 ps at TT | every clock pin within the limit in both modes | `signoff run`, run 7, `08d097f` |
+| Clock skew at port registers | 5% of the period (47.2 ps) from the mean | core_clk 28.1 ps at SS, 21.7 at TT, 18.5 at FF from means of 395.5, 304.4 and 252.8 ps; mgmt_clk 4.2, 2.5 and 2.4 ps | `make clock-report`, run 7, `08d097f` |
+| Layer RC fit against OpenRCX | total within 5%, each of M2 to M7 within 10% | total -1.07%; capacitance M2 to M7 -5.93, -2.52, -0.58, -0.97, +0.74, -2.52%; resistance within 0.2% | `make rc-fit`, run 7, `08d097f` |
+| Stage margins | 95% of the 1,000 worst endpoints within each stage's margin | 95.5% at placement (35 ps), 100.0% after the tree (25 ps), 97.1% at global route (10 ps) of the 1,000 worst endpoints | `make stage-margins`, run 7, `08d097f` |
+| Scan | 16 balanced chains, shift through every chain | 16 chains of 1,566 and 1,567 flops (25,059 in all), one lockup latch; every bit of every chain shifts through | `make scan-shift`, run 7, `08d097f` |
 | No control output unknown after reset (Icarus, four-state) | none | none of 36 | `make xcheck`, CI |
-| Testbench, gate-level simulation, equivalence | every run passes, proof complete | bench 16 of 16 items, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 | `signoff run`, run 7 |
-| Coverage | 90% of lines and of branches | 100% of lines (1,106), 99.6% of branches (479 of 481) | `signoff run`, run 7 |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 27 of 30 (90%) and 20 of 20 (100%); the 3 survivors are proved to change no output (`make mutant-proofs`) | `signoff run`, run 7; CI |
+| Testbench, gate-level simulation, equivalence | every run passes, proof complete | bench 16 of 16 items, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 | `signoff run`, run 7, `08d097f` |
+| Coverage | 90% of lines and of branches | 100% of lines (1,106), 99.6% of branches (479 of 481) | `signoff run`, run 7, `08d097f` |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 27 of 30 (90%) and 20 of 20 (100%); the 3 survivors are proved to change no output (`make mutant-proofs`) | `signoff run`, run 7, `08d097f`; CI |
 
 Figures that involve the SRAMs (paths through them, power and IR drop) are
 estimates, since the kit gives the SRAMs typical-only views.
