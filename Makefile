@@ -64,10 +64,11 @@ FLOW_EMPTY_CELLS := fakeram7_.*
 include flow/flow.mk
 include scripts/checks.mk
 
-# Rebuild the block to GDS and its views, sign it off, and run the project's own checks and the views' checks
+# Rebuild the block to GDS and its views, sign it off at the release bars (nothing may be open),
+# and run the project's own checks and the views' checks
 signoff: flow
 	$(MAKE) -j3 views
-	$(SIGNOFF) run $(CONFIG); status=$$?; \
+	$(SIGNOFF) run $(CONFIG) --release; status=$$?; \
 	    $(MAKE) own-checks || status=1; \
 	    $(MAKE) views-check || status=1; \
 	    exit $$status
