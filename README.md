@@ -11,18 +11,18 @@ path. It is built for ASAP7 at 1.06 GHz (943 ps) at the slow corner (SS,
 
 ![Final block, run 7](runs/images/final_run7.png)
 
-The specification is in `doc/specification.rst`, the pins and registers in
-`doc/interface.rst`, the review findings in `doc/design_review.rst`, and what
-the chip top needs in `doc/integration.rst`. Run records are in `runs/`, and
-the flow library's guide is `flow/lib/README.rst`.
+The documents are in `doc/`: the specification, the interface (pins and
+registers), the design review's findings, the integration notes (what the
+chip top needs) and the release note. Run records are in `runs/`, and the
+flow library's guide is in `flow/lib/`.
 
 ## Targets and results
 
-Run 7, the closure run (`runs/route_run7.rst`), took the RTL after its two
+Run 7, the closure run (run record "Closure run 7"), took the RTL after its two
 changes after freeze from synthesis to GDS with flow library 1.0, and its
 whole `signoff run --record` from main, with the locked limits compared,
 ended in `SIGNOFF PASS`. It is the block of release 1.0
-(`doc/release.rst`), whose tag `v1.0` waits for the rebuild from a clean
+(release note "Release 1.0"), whose tag `v1.0` waits for the rebuild from a clean
 clone. The flow that made it is `4d15d28` of branch `run7-eco`, whose
 stages equal flow library 1.0 on main stage for stage (tag
 `flow-lib-1.0`), and the sign-off ran from main at `08d097f` with its
@@ -68,7 +68,7 @@ views that the chip top reads are in `views/` (abstract, timing models and
 constraints, with the layout note), and sign-off rebuilds and compares
 them. The GDS, SPEF and netlists are built by `make views` into
 `build/views/`, since the project commits no layout, parasitics or
-netlist. `doc/integration.rst` tells the chip top how to use them.
+netlist. The integration notes tell the chip top how to use them.
 
 What is open:
 
@@ -86,17 +86,17 @@ What is open:
   routed progress, not with threads.
 - Size. The RTL is about three times the planned 50,000 cells at the lowest
   accepted `PATHS`, as the specification now states. The lever is the
-  register count, not `PATHS` (`runs/paths_setting.rst`).
+  register count, not `PATHS` (run record "PATHS setting").
 - A path-table access during uninterrupted one-beat packets whose HopID
   changes from each packet to the next waits for the traffic to pause once
   one lookup has been displaced, because a second displacement would pass the
-  8-cycle latency limit (`doc/interface.rst`, Register port).
+  8-cycle latency limit (Interface, section Register port).
 - Software can't read the credits still held for a path, so it must wait for
-  traffic to drain before reusing a disabled path's words (`doc/interface.rst`,
-  Credits).
+  traffic to drain before reusing a disabled path's words (Interface,
+  section Credits).
 - The sign-off power and drop analysis counts the memories' power twice
   (their Liberty's internal power and the assumed figures), so the drop
-  figure is pessimistic (`doc/integration.rst`, Power).
+  figure is pessimistic (Integration, section Power).
 
 ## Tools
 
