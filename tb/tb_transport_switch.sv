@@ -1225,6 +1225,24 @@ module tb_transport_switch;
             end
         end
         wait_idle();
+
+        // Every ingress to every egress, loopback included, on HopID 0
+        // HopID 0 is also the reset value of each egress's refusal window path.
+        for (int e = 0; e < PORTS; e++) begin
+            grant_egress(e, 0, 21, 100);
+        end
+        for (int shift = 0; shift < PORTS; shift++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                set_path(p, 0, 1, (p + shift) % PORTS, 21, 0, 1, 18);
+            end
+            wait_cycles(20);
+            for (int p = 0; p < PORTS; p++) begin
+                send_packet(p, 0, random_length(rng.range(1, 17)));
+                send_packet(p, 0, random_length(rng.range(1, 3)));
+            end
+            wait_idle(2000, 12);
+        end
+        $display("latency: every ingress to every egress on HopID 0");
         $display("FIGURE cut_through_cycles %0d", model.max_latency);
         model.check_latency = 0;
         model.check_settled();
