@@ -1261,7 +1261,12 @@ module tb_transport_switch;
 
     // Contention: alternation, priority and weights
     task automatic test_contention();
-        int first_ingress[3];
+        int e;
+        int words;
+        int pair[2];
+        int roles[4];
+        int role_paths[4];
+        string expected;
         int weights[3];
         int run;
         int count;
@@ -1341,85 +1346,109 @@ module tb_transport_switch;
         end
         restart_core();
 
-        // Case (e): ingresses 1 and 3 stream 17-beat packets to egress 0
-        set_path(1, 11, 1, 0, 11, 0, 1, 18);
-        set_path(3, 13, 1, 0, 13, 0, 1, 18);
-        grant_egress(0, 0, 11, 60);
-        grant_egress(0, 0, 13, 60);
-        wait_cycles(30);
-        arrivals[0].delete();
-        for (int i = 0; i < 10; i++) begin
-            send_packet(1, 11, 256);
-            send_packet(3, 13, 256);
-        end
-        wait_idle();
-        order = arrival_order(0);
-        $display("egress 0 order %s", order);
+        // Case (e): ingresses 1 and 3 stream 17-beat packets to egress 0, then the same on every
+        // other egress from the ingresses one and three above it
+        // A second pass gives each path 36 words, so that both ingresses keep packets waiting in
+        // their buffers and every boundary finds both requesting. Packets from the buffer take 18
+        // cycles, so that pass leaves out the spacing check.
+        for (int pass = 0; pass < 2 * PORTS; pass++) begin
+            e = pass % PORTS;
+            words = pass < PORTS ? 18 : 36;
+            pair = '{(e + 1) % PORTS, (e + 3) % PORTS};
+            set_path(pair[0], 11, 1, e, 11, 0, 1, words);
+            set_path(pair[1], 13, 1, e, 13, 0, 1, words);
+            grant_egress(e, 0, 11, 60);
+            grant_egress(e, 0, 13, 60);
+            wait_cycles(30);
+            arrivals[e].delete();
+            for (int i = 0; i < 10; i++) begin
+                send_packet(pair[0], 11, 256);
+                send_packet(pair[1], 13, 256);
+            end
+            wait_idle();
+            order = arrival_order(e);
+            $display("egress %0d order %s", e, order);
 
-        // Check each boundary at which the other ingress had a whole packet waiting for 20 cycles
-        count = 0;
-        for (int i = 1; i < arrivals[0].size(); i++) begin
-            bit waiting;
-            waiting = 0;
-            for (int j = i; j < arrivals[0].size(); j++) begin
-                if (arrivals[0][j].ingress != arrivals[0][i - 1].ingress
-                    && arrivals[0][j].item.last_cycle + 20 <= arrivals[0][i - 1].last_cycle) begin
-                    waiting = 1;
+            // Check each boundary at which the other ingress had a whole packet waiting for 20 cycles
+            count = 0;
+            for (int i = 1; i < arrivals[e].size(); i++) begin
+                bit waiting;
+                waiting = 0;
+                for (int j = i; j < arrivals[e].size(); j++) begin
+                    if (arrivals[e][j].ingress != arrivals[e][i - 1].ingress
+                        && arrivals[e][j].item.last_cycle + 20 <= arrivals[e][i - 1].last_cycle) begin
+                        waiting = 1;
+                    end
+                end
+                if (waiting) begin
+                    count++;
+                    if (arrivals[e][i].ingress == arrivals[e][i - 1].ingress) begin
+                        model.fail($sformatf("egress %0d: ingress %0d served twice in a row at packet %0d while the other waits",
+                                             e, arrivals[e][i].ingress, i));
+                    end
+                    if (arrivals[e][i].first_cycle != arrivals[e][i - 1].last_cycle + 1) begin
+                        model.fail($sformatf("egress %0d: %0d empty cycles at the boundary before packet %0d",
+                                             e, arrivals[e][i].first_cycle - arrivals[e][i - 1].last_cycle - 1, i));
+                    end
+                end
+                if (arrivals[e][i].last_cycle - arrivals[e][i].first_cycle > 17) begin
+                    model.fail($sformatf("egress %0d: packet %0d takes %0d cycles", e, i,
+                                         arrivals[e][i].last_cycle - arrivals[e][i].first_cycle + 1));
                 end
             end
-            if (waiting) begin
-                count++;
-                if (arrivals[0][i].ingress == arrivals[0][i - 1].ingress) begin
-                    model.fail($sformatf("egress 0: ingress %0d served twice in a row at packet %0d while the other waits",
-                                         arrivals[0][i].ingress, i));
-                end
-                if (arrivals[0][i].first_cycle != arrivals[0][i - 1].last_cycle + 1) begin
-                    model.fail($sformatf("egress 0: %0d empty cycles at the boundary before packet %0d",
-                                         arrivals[0][i].first_cycle - arrivals[0][i - 1].last_cycle - 1, i));
-                end
+            if (count < 8) begin
+                model.fail($sformatf("egress %0d: only %0d boundaries with both ingresses waiting", e, count));
             end
-            if (arrivals[0][i].last_cycle - arrivals[0][i].first_cycle > 17) begin
-                model.fail($sformatf("egress 0: packet %0d takes %0d cycles", i,
-                                     arrivals[0][i].last_cycle - arrivals[0][i].first_cycle + 1));
+            spacing = real'(arrivals[e][arrivals[e].size() - 1].first_cycle - arrivals[e][0].first_cycle)
+                      / real'(arrivals[e].size() - 1);
+            $display("egress %0d: two ingresses with %0d words, mean spacing %0.2f cycles, %0d boundaries checked",
+                     e, words, spacing, count);
+            if (words == 18 && spacing > 18.0) begin
+                model.fail($sformatf("egress %0d: shared by two ingresses, %0.2f cycles a packet", e, spacing));
             end
-        end
-        if (count < 8) begin
-            model.fail($sformatf("egress 0: only %0d boundaries with both ingresses waiting", count));
-        end
-        spacing = real'(arrivals[0][arrivals[0].size() - 1].first_cycle - arrivals[0][0].first_cycle)
-                  / real'(arrivals[0].size() - 1);
-        $display("egress 0: two ingresses, mean spacing %0.2f cycles, %0d boundaries checked", spacing, count);
-        if (spacing > 18.0) begin
-            model.fail($sformatf("egress 0: shared by two ingresses, %0.2f cycles a packet", spacing));
+            set_path(pair[0], 11, 0, e, 11, 0, 1, words);
+            set_path(pair[1], 13, 0, e, 13, 0, 1, words);
+            wait_idle();
         end
 
-        // Priority: three waiting requests behind a long packet
-        set_path(3, 24, 1, 4, 24, 0, 1, 18);
-        set_path(0, 22, 1, 4, 22, 7, 1, 8);
-        set_path(1, 23, 1, 4, 23, 3, 1, 8);
-        set_path(2, 21, 1, 4, 21, 0, 1, 8);
-        grant_egress(4, 0, 24, 60);
-        grant_egress(4, 0, 22, 30);
-        grant_egress(4, 0, 23, 30);
-        grant_egress(4, 0, 21, 30);
-        wait_cycles(30);
-        first_ingress = '{2, 0, 1};
-        for (int round = 0; round < 3; round++) begin
-            arrivals[4].delete();
-            send_packet(3, 24, 256);
-            for (int k = 0; k < 3; k++) begin
-                send_item item;
-                int ingress;
-                ingress = (first_ingress[round] + k) % 3;
-                item = make_packet(ingress, 21 + (ingress + 1) % 3, random_length(2));
-                item.not_before = cycle + 6 + k;
-                send(ingress, item);
+        // Priority: three waiting requests behind a long packet, on every egress
+        // Egress 4 takes the long packet from ingress 3 and the others from ingresses 2, 1 and 0 at
+        // priorities 7, 3 and 0, which is the opposite of the round-robin order from ingress 3. The
+        // other egresses take the same roles from the ingresses rotated with them.
+        for (int e = PORTS - 1; e >= 0; e--) begin
+            roles = '{(e + 4) % PORTS, (e + 3) % PORTS, (e + 2) % PORTS, (e + 1) % PORTS};
+            role_paths = '{24, 22, 23, 21};
+            set_path(roles[0], 24, 1, e, 24, 0, 1, 18);
+            set_path(roles[1], 22, 1, e, 22, 7, 1, 8);
+            set_path(roles[2], 23, 1, e, 23, 3, 1, 8);
+            set_path(roles[3], 21, 1, e, 21, 0, 1, 8);
+            grant_egress(e, 0, 24, 60);
+            grant_egress(e, 0, 22, 30);
+            grant_egress(e, 0, 23, 30);
+            grant_egress(e, 0, 21, 30);
+            wait_cycles(30);
+            expected = $sformatf("%0d%0d%0d%0d", roles[0], roles[1], roles[2], roles[3]);
+            for (int round = 0; round < 3; round++) begin
+                arrivals[e].delete();
+                send_packet(roles[0], 24, 256);
+                for (int k = 0; k < 3; k++) begin
+                    send_item item;
+                    int role;
+                    role = 1 + (round + k) % 3;
+                    item = make_packet(roles[role], role_paths[role], random_length(2));
+                    item.not_before = cycle + 6 + k;
+                    send(roles[role], item);
+                end
+                wait_idle(2000, 20);
+                order = arrival_order(e);
+                if (order != expected) begin
+                    model.fail($sformatf("egress %0d: ingress order %s, priorities give %s", e, order, expected));
+                end
             end
-            wait_idle(2000, 20);
-            order = arrival_order(4);
-            if (order != "3012") begin
-                model.fail($sformatf("egress 4: ingress order %s, priorities give 3012", order));
-            end
+            set_path(roles[0], 24, 0, e, 24, 0, 1, 18);
+            set_path(roles[1], 22, 0, e, 22, 7, 1, 8);
+            set_path(roles[2], 23, 0, e, 23, 3, 1, 8);
+            set_path(roles[3], 21, 0, e, 21, 0, 1, 8);
         end
 
         // Weights: three ingresses at equal priority, all buffered before credits arrive
