@@ -2164,6 +2164,34 @@ module tb_transport_switch;
         wait_idle(3000, 20);
         check_port_counters(1);
 
+        // Dropped packets that pause after their first beat, or end at the next first beat, on every port
+        // The rx register keeps the first flag through a pause, so a pause must not end the drop.
+        for (int p = 0; p < PORTS; p++) begin
+            set_path(p, 9, 1, (p + 1) % PORTS, 9, 0, 1, 9);
+            grant_egress((p + 1) % PORTS, 0, 9, 40);
+        end
+        wait_cycles(30);
+        for (int p = 0; p < PORTS; p++) begin
+            item = make_packet(p, 9, 40, 0);
+            item.gap[1] = 3;
+            send(p, item);
+            item = make_packet(p, 9, 40, 0);
+            item.gap[1] = 2;
+            item.last[2] = 0;
+            send(p, item);
+            send_packet(p, 9, 33, 2);
+            item = make_packet(p, 9, 200, 0);
+            item.last[12] = 0;
+            send(p, item);
+            send_packet(p, 9, 0);
+        end
+        wait_idle(3000, 20);
+        model.check_settled();
+        for (int p = 0; p < PORTS; p++) begin
+            check_port_counters(p);
+            set_path(p, 9, 0, (p + 1) % PORTS, 9, 0, 1, 9);
+        end
+
         // Errors on another port while its partner sends normal traffic
         set_path(3, 2, 1, 0, 2, 0, 1, 12);
         grant_egress(0, 0, 2, 60);
