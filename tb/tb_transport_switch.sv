@@ -2356,6 +2356,37 @@ module tb_transport_switch;
             model.fail("the one-beat stream ended before the register reads");
         end
         wait_idle();
+
+        // One path-table read on each port while every one-beat packet reads the table
+        // The packets alternate between paths 10 and 12, so no lookup reuses an entry, and each read
+        // must displace a lookup after waiting 16 cycles.
+        for (int p = 0; p < PORTS; p++) begin
+            set_path(p, 12, 1, (p + 3) % PORTS, 12, 0, 1, 24);
+            grant_egress((p + 3) % PORTS, 0, 12, 200);
+        end
+        wait_cycles(30);
+        for (int p = 0; p < PORTS; p++) begin
+            for (int i = 0; i < 400; i++) begin
+                send_packet(p, 10 + 2 * (i % 2), random_length(1));
+            end
+        end
+        wait_cycles(20);
+        worst_wait = 0;
+        for (int p = 0; p < PORTS; p++) begin
+            reg_check(path_address(p, 12));
+            if (reg_last_cycles > worst_wait) begin
+                worst_wait = reg_last_cycles;
+            end
+            if (reg_last_cycles > bound) begin
+                model.fail($sformatf("path-table read of port %0d during one-beat traffic on two paths took %0d management cycles, %0d when idle",
+                                     p, reg_last_cycles, idle_wait));
+            end
+        end
+        $display("path-table reads under traffic on two paths: longest %0d management cycles", worst_wait);
+        if (send_queue[PORTS - 1].size() == 0) begin
+            model.fail("the two-path stream ended before the register reads");
+        end
+        wait_idle();
         model.check_latency = 0;
         $display("latency under register access: %0d cycles at most", model.max_latency);
         settle_and_check();
