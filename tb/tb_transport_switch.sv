@@ -1916,6 +1916,34 @@ module tb_transport_switch;
             wait_idle(2000, 16);
         end
 
+        // A cut-through packet diverted at its second-to-last beat, and at once a packet of the same
+        // ingress to another egress, on every ingress and egress
+        // Ready falls when beat 13 is on tx, so the skid register takes beat 14 and beat 15 is the
+        // first written to the buffer. The last beat follows in the next cycle, and the next
+        // packet's first beat in the one after, so no cycle between them completes the stall record.
+        for (int e = 0; e < PORTS; e++) begin
+            grant_egress(e, 0, 11, 40);
+            grant_egress(e, 0, 12, 40);
+        end
+        for (int shift = 0; shift < PORTS; shift++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                set_path(p, 11, 1, (p + shift) % PORTS, 11, 0, 1, 9);
+                set_path(p, 12, 1, (p + shift + 1) % PORTS, 12, 0, 1, 2);
+            end
+            wait_cycles(20);
+            for (int p = 0; p < PORTS; p++) begin
+                stall_beat[(p + shift) % PORTS] = 13;
+                stall_length[(p + shift) % PORTS] = 4;
+                send_packet(p, 11, 256);
+                send_packet(p, 12, random_length(1));
+            end
+            wait_idle(2000, 16);
+        end
+        for (int p = 0; p < PORTS; p++) begin
+            set_path(p, 11, 0, p, 11, 0, 1, 9);
+            set_path(p, 12, 0, p, 12, 0, 1, 2);
+        end
+
         // Case (b): stalled low-priority packet to dp, priority-7 stream to another egress
         set_path(0, 6, 1, 4, 6, 0, 1, 18);
         set_path(0, 7, 1, 2, 7, 7, 1, 18);
