@@ -1640,6 +1640,26 @@ module tb_transport_switch;
         restart_core();
         passed_over_every_path();
         restart_core();
+        passed_over_frees_source();
+
+        // Dedicated packets leave while the pool is granted again, on every port
+        // Path 22 has no allocation, so each of its packets is charged to a pool of 4 words, and the
+        // one-beat stream of path 23 around them leaves a dedicated packet in the cycles in which
+        // the pool's returned words are granted.
+        for (int p = 0; p < PORTS; p++) begin
+            set_pool(p, 4);
+            set_path(p, 22, 1, (p + 1) % PORTS, 22, 0, 1, 0);
+            set_path(p, 23, 1, (p + 1) % PORTS, 23, 0, 1, 24);
+            grant_egress((p + 1) % PORTS, 0, 22, 100);
+            grant_egress((p + 1) % PORTS, 0, 23, 200);
+        end
+        wait_cycles(30);
+        for (int p = 0; p < PORTS; p++) begin
+            for (int i = 0; i < 80; i++) begin
+                send_packet(p, (i % 5 == 0) ? 22 : 23, random_length(1));
+            end
+        end
+        restart_core();
 
         // Round robin drain while another path returns a word every cycle
         // Path 17 is disabled with a word returned to it, which must not take a turn.
@@ -1804,7 +1824,7 @@ module tb_transport_switch;
         int egress;
         for (int p = 0; p < PORTS; p++) begin
             for (int h = 0; h < 32; h++) begin
-                set_path(p, h, 1, (p + 1 + h % 4) % PORTS, h, 0, 1, 1);
+                set_path(p, h, 1, (p + 1 + h % 4) % PORTS, h, sweep_priority(h), 1, 1);
             end
         end
         for (int e = 0; e < PORTS; e++) begin
@@ -1840,10 +1860,100 @@ module tb_transport_switch;
                 end
             end
         end
+        $display("passed over on every path: every packet left after its own egress's grant");
+
+        // Release the eight paths that share an egress one shared word at a time
+        // Each ingress chooses among its passed-over paths by the priority of their entries, so
+        // the packets must leave in falling priority. Only the path at priority 1 goes unchecked.
+        // Every grant ends every pass-over at its egress, and each path that then fails the credit
+        // check takes about 8 cycles to be passed over again, so the words are 90 cycles apart.
+        for (int group = 0; group < 4; group++) begin
+            for (int e = 0; e < PORTS; e++) begin
+                arrivals[e].delete();
+            end
+            for (int p = 0; p < PORTS; p++) begin
+                for (int h = group; h < 32; h += 4) begin
+                    send_packet(p, h, random_length(1));
+                end
+            end
+            wait_cycles(100);
+            for (int word = 0; word < 8; word++) begin
+                for (int e = 0; e < PORTS; e++) begin
+                    grant_egress(e, 1, 0, 1);
+                end
+                wait_cycles(90);
+            end
+            for (int p = 0; p < PORTS; p++) begin
+                egress = (p + 1 + group) % PORTS;
+                if (arrivals[egress].size() != 8) begin
+                    model.fail($sformatf("ingress %0d: %0d of 8 packets left egress %0d on one shared word each",
+                                         p, arrivals[egress].size(), egress));
+                end
+                for (int i = 1; i < arrivals[egress].size(); i++) begin
+                    if (sweep_priority(arrivals[egress][i].hopid) > sweep_priority(arrivals[egress][i - 1].hopid)) begin
+                        model.fail($sformatf("ingress %0d: path %0d (priority %0d) left egress %0d after path %0d (priority %0d)",
+                                             p, arrivals[egress][i].hopid, sweep_priority(arrivals[egress][i].hopid),
+                                             egress, arrivals[egress][i - 1].hopid,
+                                             sweep_priority(arrivals[egress][i - 1].hopid)));
+                    end
+                end
+            end
+        end
         for (int e = 0; e < PORTS; e++) begin
             no_returns[e] = 0;
         end
-        $display("passed over on every path: every packet left after its own egress's grant");
+        $display("passed over on every path: buffered paths left in order of priority");
+    endtask
+
+    // Priority of path h in the passed-over sweep: 1 to 7 over each group of four paths, and 7 again
+    function automatic int sweep_priority(int hopid);
+        return hopid / 4 == 7 ? 7 : hopid / 4 + 1;
+    endfunction
+
+    // A path passed over for credit leaves its ingress's source to new packets
+    // Path 20 of every ingress waits at priority 7 on an egress that has no credit for it, while path
+    // 21 sends one-beat packets to another egress. Once path 20 is passed over, every path-21
+    // packet must cut through. The starved egress is each egress in turn, and it must see no grant
+    // meanwhile, because any grant there ends the pass-over. The ingress whose path 21 would lead
+    // there sends to the next egress instead, after the ingress that uses it.
+    task automatic passed_over_frees_source();
+        int egress;
+        for (int e = 0; e < PORTS; e++) begin
+            grant_egress(e, 0, 21, 100);
+        end
+        for (int starved = 0; starved < PORTS; starved++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                egress = (p + 1) % PORTS == starved ? (p + 2) % PORTS : (p + 1) % PORTS;
+                set_path(p, 20, 1, starved, 24 + p, 7, 1, 2);
+                set_path(p, 21, 1, egress, 21, 0, 1, 8);
+            end
+            wait_cycles(20);
+            for (int p = 0; p < PORTS; p++) begin
+                send_packet(p, 20, random_length(1));
+            end
+            wait_cycles(60);
+            model.check_latency = 1;
+            for (int p = 0; p < PORTS; p++) begin
+                for (int i = 0; i < 8; i++) begin
+                    send_item item;
+                    item = make_packet(p, 21, random_length(1));
+                    item.gap[0] = 3;
+                    item.not_before = (p + 1) % PORTS == starved ? cycle + 50 : 0;
+                    send(p, item);
+                end
+            end
+            wait_cycles(130);
+            model.check_latency = 0;
+            for (int p = 0; p < PORTS; p++) begin
+                grant_egress(starved, 0, 24 + p, 1);
+            end
+            wait_idle(2000, 20);
+        end
+        for (int p = 0; p < PORTS; p++) begin
+            set_path(p, 20, 0, 0, 20, 7, 1, 2);
+            set_path(p, 21, 0, (p + 1) % PORTS, 21, 0, 1, 8);
+        end
+        $display("passed over at every egress: the other path's packets cut through");
     endtask
 
     // Egress stalls
