@@ -1483,7 +1483,58 @@ module tb_transport_switch;
                 run = 1;
             end
         end
+        for (int i = 0; i < 3; i++) begin
+            set_path(i, 25 + i, 0, 3, 25 + i, 2, weights[i], 12);
+        end
+        stream_priority();
         settle_and_check();
+    endtask
+
+    // Priority against a stream, on every egress and for every ordered pair of ingresses
+    // One ingress sends eleven back-to-back two-beat packets at priority 7, and another a one-beat
+    // packet at priority 0 once the stream holds the egress. The stream's next request is at every
+    // boundary, and round robin from the streaming ingress would pick the other, so the one-beat
+    // packet must leave last.
+    task automatic stream_priority();
+        bit late;
+        for (int p = 0; p < PORTS; p++) begin
+            for (int e = 0; e < PORTS; e++) begin
+                set_path(p, e, 1, e, 10 + p, 7, 1, 11);
+                set_path(p, 5 + e, 1, e, 20 + p, 0, 1, 1);
+                grant_egress(e, 0, 10 + p, 44);
+                grant_egress(e, 0, 20 + p, 20);
+            end
+        end
+        wait_cycles(60);
+        for (int e = 0; e < PORTS; e++) begin
+            for (int high = 0; high < PORTS; high++) begin
+                for (int low = 0; low < PORTS; low++) begin
+                    send_item item;
+                    if (low == high) begin
+                        continue;
+                    end
+                    arrivals[e].delete();
+                    for (int k = 0; k < 11; k++) begin
+                        send_packet(high, e, random_length(2));
+                    end
+                    item = make_packet(low, 5 + e, random_length(1));
+                    item.not_before = cycle + 8;
+                    send(low, item);
+                    wait_idle(1000, 12);
+                    late = 0;
+                    foreach (arrivals[e][k]) begin
+                        if (arrivals[e][k].ingress == low && k != arrivals[e].size() - 1) begin
+                            late = 1;
+                        end
+                    end
+                    if (late || arrivals[e].size() != 12) begin
+                        model.fail($sformatf("egress %0d: priority-0 packet of ingress %0d left among the priority-7 stream of ingress %0d (%s)",
+                                             e, low, high, arrival_order(e)));
+                    end
+                end
+            end
+        end
+        $display("priority against a stream: checked on every egress for every pair of ingresses");
     endtask
 
     // Two one-beat packets of a path, the first before its egress credit arrives
