@@ -1225,6 +1225,24 @@ module tb_transport_switch;
             end
         end
         wait_idle();
+
+        // Every ingress to every egress, loopback included, on HopID 0
+        // HopID 0 is also the reset value of each egress's refusal window path.
+        for (int e = 0; e < PORTS; e++) begin
+            grant_egress(e, 0, 21, 100);
+        end
+        for (int shift = 0; shift < PORTS; shift++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                set_path(p, 0, 1, (p + shift) % PORTS, 21, 0, 1, 18);
+            end
+            wait_cycles(20);
+            for (int p = 0; p < PORTS; p++) begin
+                send_packet(p, 0, random_length(rng.range(1, 17)));
+                send_packet(p, 0, random_length(rng.range(1, 3)));
+            end
+            wait_idle(2000, 12);
+        end
+        $display("latency: every ingress to every egress on HopID 0");
         $display("FIGURE cut_through_cycles %0d", model.max_latency);
         model.check_latency = 0;
         model.check_settled();
@@ -1243,7 +1261,12 @@ module tb_transport_switch;
 
     // Contention: alternation, priority and weights
     task automatic test_contention();
-        int first_ingress[3];
+        int e;
+        int words;
+        int pair[2];
+        int roles[4];
+        int role_paths[4];
+        string expected;
         int weights[3];
         int run;
         int count;
@@ -1323,85 +1346,109 @@ module tb_transport_switch;
         end
         restart_core();
 
-        // Case (e): ingresses 1 and 3 stream 17-beat packets to egress 0
-        set_path(1, 11, 1, 0, 11, 0, 1, 18);
-        set_path(3, 13, 1, 0, 13, 0, 1, 18);
-        grant_egress(0, 0, 11, 60);
-        grant_egress(0, 0, 13, 60);
-        wait_cycles(30);
-        arrivals[0].delete();
-        for (int i = 0; i < 10; i++) begin
-            send_packet(1, 11, 256);
-            send_packet(3, 13, 256);
-        end
-        wait_idle();
-        order = arrival_order(0);
-        $display("egress 0 order %s", order);
+        // Case (e): ingresses 1 and 3 stream 17-beat packets to egress 0, then the same on every
+        // other egress from the ingresses one and three above it
+        // A second pass gives each path 36 words, so that both ingresses keep packets waiting in
+        // their buffers and every boundary finds both requesting. Packets from the buffer take 18
+        // cycles, so that pass leaves out the spacing check.
+        for (int pass = 0; pass < 2 * PORTS; pass++) begin
+            e = pass % PORTS;
+            words = pass < PORTS ? 18 : 36;
+            pair = '{(e + 1) % PORTS, (e + 3) % PORTS};
+            set_path(pair[0], 11, 1, e, 11, 0, 1, words);
+            set_path(pair[1], 13, 1, e, 13, 0, 1, words);
+            grant_egress(e, 0, 11, 60);
+            grant_egress(e, 0, 13, 60);
+            wait_cycles(30);
+            arrivals[e].delete();
+            for (int i = 0; i < 10; i++) begin
+                send_packet(pair[0], 11, 256);
+                send_packet(pair[1], 13, 256);
+            end
+            wait_idle();
+            order = arrival_order(e);
+            $display("egress %0d order %s", e, order);
 
-        // Check each boundary at which the other ingress had a whole packet waiting for 20 cycles
-        count = 0;
-        for (int i = 1; i < arrivals[0].size(); i++) begin
-            bit waiting;
-            waiting = 0;
-            for (int j = i; j < arrivals[0].size(); j++) begin
-                if (arrivals[0][j].ingress != arrivals[0][i - 1].ingress
-                    && arrivals[0][j].item.last_cycle + 20 <= arrivals[0][i - 1].last_cycle) begin
-                    waiting = 1;
+            // Check each boundary at which the other ingress had a whole packet waiting for 20 cycles
+            count = 0;
+            for (int i = 1; i < arrivals[e].size(); i++) begin
+                bit waiting;
+                waiting = 0;
+                for (int j = i; j < arrivals[e].size(); j++) begin
+                    if (arrivals[e][j].ingress != arrivals[e][i - 1].ingress
+                        && arrivals[e][j].item.last_cycle + 20 <= arrivals[e][i - 1].last_cycle) begin
+                        waiting = 1;
+                    end
+                end
+                if (waiting) begin
+                    count++;
+                    if (arrivals[e][i].ingress == arrivals[e][i - 1].ingress) begin
+                        model.fail($sformatf("egress %0d: ingress %0d served twice in a row at packet %0d while the other waits",
+                                             e, arrivals[e][i].ingress, i));
+                    end
+                    if (arrivals[e][i].first_cycle != arrivals[e][i - 1].last_cycle + 1) begin
+                        model.fail($sformatf("egress %0d: %0d empty cycles at the boundary before packet %0d",
+                                             e, arrivals[e][i].first_cycle - arrivals[e][i - 1].last_cycle - 1, i));
+                    end
+                end
+                if (arrivals[e][i].last_cycle - arrivals[e][i].first_cycle > 17) begin
+                    model.fail($sformatf("egress %0d: packet %0d takes %0d cycles", e, i,
+                                         arrivals[e][i].last_cycle - arrivals[e][i].first_cycle + 1));
                 end
             end
-            if (waiting) begin
-                count++;
-                if (arrivals[0][i].ingress == arrivals[0][i - 1].ingress) begin
-                    model.fail($sformatf("egress 0: ingress %0d served twice in a row at packet %0d while the other waits",
-                                         arrivals[0][i].ingress, i));
-                end
-                if (arrivals[0][i].first_cycle != arrivals[0][i - 1].last_cycle + 1) begin
-                    model.fail($sformatf("egress 0: %0d empty cycles at the boundary before packet %0d",
-                                         arrivals[0][i].first_cycle - arrivals[0][i - 1].last_cycle - 1, i));
-                end
+            if (count < 8) begin
+                model.fail($sformatf("egress %0d: only %0d boundaries with both ingresses waiting", e, count));
             end
-            if (arrivals[0][i].last_cycle - arrivals[0][i].first_cycle > 17) begin
-                model.fail($sformatf("egress 0: packet %0d takes %0d cycles", i,
-                                     arrivals[0][i].last_cycle - arrivals[0][i].first_cycle + 1));
+            spacing = real'(arrivals[e][arrivals[e].size() - 1].first_cycle - arrivals[e][0].first_cycle)
+                      / real'(arrivals[e].size() - 1);
+            $display("egress %0d: two ingresses with %0d words, mean spacing %0.2f cycles, %0d boundaries checked",
+                     e, words, spacing, count);
+            if (words == 18 && spacing > 18.0) begin
+                model.fail($sformatf("egress %0d: shared by two ingresses, %0.2f cycles a packet", e, spacing));
             end
-        end
-        if (count < 8) begin
-            model.fail($sformatf("egress 0: only %0d boundaries with both ingresses waiting", count));
-        end
-        spacing = real'(arrivals[0][arrivals[0].size() - 1].first_cycle - arrivals[0][0].first_cycle)
-                  / real'(arrivals[0].size() - 1);
-        $display("egress 0: two ingresses, mean spacing %0.2f cycles, %0d boundaries checked", spacing, count);
-        if (spacing > 18.0) begin
-            model.fail($sformatf("egress 0: shared by two ingresses, %0.2f cycles a packet", spacing));
+            set_path(pair[0], 11, 0, e, 11, 0, 1, words);
+            set_path(pair[1], 13, 0, e, 13, 0, 1, words);
+            wait_idle();
         end
 
-        // Priority: three waiting requests behind a long packet
-        set_path(3, 24, 1, 4, 24, 0, 1, 18);
-        set_path(0, 22, 1, 4, 22, 7, 1, 8);
-        set_path(1, 23, 1, 4, 23, 3, 1, 8);
-        set_path(2, 21, 1, 4, 21, 0, 1, 8);
-        grant_egress(4, 0, 24, 60);
-        grant_egress(4, 0, 22, 30);
-        grant_egress(4, 0, 23, 30);
-        grant_egress(4, 0, 21, 30);
-        wait_cycles(30);
-        first_ingress = '{2, 0, 1};
-        for (int round = 0; round < 3; round++) begin
-            arrivals[4].delete();
-            send_packet(3, 24, 256);
-            for (int k = 0; k < 3; k++) begin
-                send_item item;
-                int ingress;
-                ingress = (first_ingress[round] + k) % 3;
-                item = make_packet(ingress, 21 + (ingress + 1) % 3, random_length(2));
-                item.not_before = cycle + 6 + k;
-                send(ingress, item);
+        // Priority: three waiting requests behind a long packet, on every egress
+        // Egress 4 takes the long packet from ingress 3 and the others from ingresses 2, 1 and 0 at
+        // priorities 7, 3 and 0, which is the opposite of the round-robin order from ingress 3. The
+        // other egresses take the same roles from the ingresses rotated with them.
+        for (int e = PORTS - 1; e >= 0; e--) begin
+            roles = '{(e + 4) % PORTS, (e + 3) % PORTS, (e + 2) % PORTS, (e + 1) % PORTS};
+            role_paths = '{24, 22, 23, 21};
+            set_path(roles[0], 24, 1, e, 24, 0, 1, 18);
+            set_path(roles[1], 22, 1, e, 22, 7, 1, 8);
+            set_path(roles[2], 23, 1, e, 23, 3, 1, 8);
+            set_path(roles[3], 21, 1, e, 21, 0, 1, 8);
+            grant_egress(e, 0, 24, 60);
+            grant_egress(e, 0, 22, 30);
+            grant_egress(e, 0, 23, 30);
+            grant_egress(e, 0, 21, 30);
+            wait_cycles(30);
+            expected = $sformatf("%0d%0d%0d%0d", roles[0], roles[1], roles[2], roles[3]);
+            for (int round = 0; round < 3; round++) begin
+                arrivals[e].delete();
+                send_packet(roles[0], 24, 256);
+                for (int k = 0; k < 3; k++) begin
+                    send_item item;
+                    int role;
+                    role = 1 + (round + k) % 3;
+                    item = make_packet(roles[role], role_paths[role], random_length(2));
+                    item.not_before = cycle + 6 + k;
+                    send(roles[role], item);
+                end
+                wait_idle(2000, 20);
+                order = arrival_order(e);
+                if (order != expected) begin
+                    model.fail($sformatf("egress %0d: ingress order %s, priorities give %s", e, order, expected));
+                end
             end
-            wait_idle(2000, 20);
-            order = arrival_order(4);
-            if (order != "3012") begin
-                model.fail($sformatf("egress 4: ingress order %s, priorities give 3012", order));
-            end
+            set_path(roles[0], 24, 0, e, 24, 0, 1, 18);
+            set_path(roles[1], 22, 0, e, 22, 7, 1, 8);
+            set_path(roles[2], 23, 0, e, 23, 3, 1, 8);
+            set_path(roles[3], 21, 0, e, 21, 0, 1, 8);
         end
 
         // Weights: three ingresses at equal priority, all buffered before credits arrive
@@ -1436,7 +1483,58 @@ module tb_transport_switch;
                 run = 1;
             end
         end
+        for (int i = 0; i < 3; i++) begin
+            set_path(i, 25 + i, 0, 3, 25 + i, 2, weights[i], 12);
+        end
+        stream_priority();
         settle_and_check();
+    endtask
+
+    // Priority against a stream, on every egress and for every ordered pair of ingresses
+    // One ingress sends eleven back-to-back two-beat packets at priority 7, and another a one-beat
+    // packet at priority 0 once the stream holds the egress. The stream's next request is at every
+    // boundary, and round robin from the streaming ingress would pick the other, so the one-beat
+    // packet must leave last.
+    task automatic stream_priority();
+        bit late;
+        for (int p = 0; p < PORTS; p++) begin
+            for (int e = 0; e < PORTS; e++) begin
+                set_path(p, e, 1, e, 10 + p, 7, 1, 11);
+                set_path(p, 5 + e, 1, e, 20 + p, 0, 1, 1);
+                grant_egress(e, 0, 10 + p, 44);
+                grant_egress(e, 0, 20 + p, 20);
+            end
+        end
+        wait_cycles(60);
+        for (int e = 0; e < PORTS; e++) begin
+            for (int high = 0; high < PORTS; high++) begin
+                for (int low = 0; low < PORTS; low++) begin
+                    send_item item;
+                    if (low == high) begin
+                        continue;
+                    end
+                    arrivals[e].delete();
+                    for (int k = 0; k < 11; k++) begin
+                        send_packet(high, e, random_length(2));
+                    end
+                    item = make_packet(low, 5 + e, random_length(1));
+                    item.not_before = cycle + 8;
+                    send(low, item);
+                    wait_idle(1000, 12);
+                    late = 0;
+                    foreach (arrivals[e][k]) begin
+                        if (arrivals[e][k].ingress == low && k != arrivals[e].size() - 1) begin
+                            late = 1;
+                        end
+                    end
+                    if (late || arrivals[e].size() != 12) begin
+                        model.fail($sformatf("egress %0d: priority-0 packet of ingress %0d left among the priority-7 stream of ingress %0d (%s)",
+                                             e, low, high, arrival_order(e)));
+                    end
+                end
+            end
+        end
+        $display("priority against a stream: checked on every egress for every pair of ingresses");
     endtask
 
     // Two one-beat packets of a path, the first before its egress credit arrives
@@ -1592,6 +1690,26 @@ module tb_transport_switch;
         end
         restart_core();
         passed_over_every_path();
+        restart_core();
+        passed_over_frees_source();
+
+        // Dedicated packets leave while the pool is granted again, on every port
+        // Path 22 has no allocation, so each of its packets is charged to a pool of 4 words, and the
+        // one-beat stream of path 23 around them leaves a dedicated packet in the cycles in which
+        // the pool's returned words are granted.
+        for (int p = 0; p < PORTS; p++) begin
+            set_pool(p, 4);
+            set_path(p, 22, 1, (p + 1) % PORTS, 22, 0, 1, 0);
+            set_path(p, 23, 1, (p + 1) % PORTS, 23, 0, 1, 24);
+            grant_egress((p + 1) % PORTS, 0, 22, 100);
+            grant_egress((p + 1) % PORTS, 0, 23, 200);
+        end
+        wait_cycles(30);
+        for (int p = 0; p < PORTS; p++) begin
+            for (int i = 0; i < 80; i++) begin
+                send_packet(p, (i % 5 == 0) ? 22 : 23, random_length(1));
+            end
+        end
         restart_core();
 
         // Round robin drain while another path returns a word every cycle
@@ -1757,7 +1875,7 @@ module tb_transport_switch;
         int egress;
         for (int p = 0; p < PORTS; p++) begin
             for (int h = 0; h < 32; h++) begin
-                set_path(p, h, 1, (p + 1 + h % 4) % PORTS, h, 0, 1, 1);
+                set_path(p, h, 1, (p + 1 + h % 4) % PORTS, h, sweep_priority(h), 1, 1);
             end
         end
         for (int e = 0; e < PORTS; e++) begin
@@ -1793,10 +1911,100 @@ module tb_transport_switch;
                 end
             end
         end
+        $display("passed over on every path: every packet left after its own egress's grant");
+
+        // Release the eight paths that share an egress one shared word at a time
+        // Each ingress chooses among its passed-over paths by the priority of their entries, so
+        // the packets must leave in falling priority. Only the path at priority 1 goes unchecked.
+        // Every grant ends every pass-over at its egress, and each path that then fails the credit
+        // check takes about 8 cycles to be passed over again, so the words are 90 cycles apart.
+        for (int group = 0; group < 4; group++) begin
+            for (int e = 0; e < PORTS; e++) begin
+                arrivals[e].delete();
+            end
+            for (int p = 0; p < PORTS; p++) begin
+                for (int h = group; h < 32; h += 4) begin
+                    send_packet(p, h, random_length(1));
+                end
+            end
+            wait_cycles(100);
+            for (int word = 0; word < 8; word++) begin
+                for (int e = 0; e < PORTS; e++) begin
+                    grant_egress(e, 1, 0, 1);
+                end
+                wait_cycles(90);
+            end
+            for (int p = 0; p < PORTS; p++) begin
+                egress = (p + 1 + group) % PORTS;
+                if (arrivals[egress].size() != 8) begin
+                    model.fail($sformatf("ingress %0d: %0d of 8 packets left egress %0d on one shared word each",
+                                         p, arrivals[egress].size(), egress));
+                end
+                for (int i = 1; i < arrivals[egress].size(); i++) begin
+                    if (sweep_priority(arrivals[egress][i].hopid) > sweep_priority(arrivals[egress][i - 1].hopid)) begin
+                        model.fail($sformatf("ingress %0d: path %0d (priority %0d) left egress %0d after path %0d (priority %0d)",
+                                             p, arrivals[egress][i].hopid, sweep_priority(arrivals[egress][i].hopid),
+                                             egress, arrivals[egress][i - 1].hopid,
+                                             sweep_priority(arrivals[egress][i - 1].hopid)));
+                    end
+                end
+            end
+        end
         for (int e = 0; e < PORTS; e++) begin
             no_returns[e] = 0;
         end
-        $display("passed over on every path: every packet left after its own egress's grant");
+        $display("passed over on every path: buffered paths left in order of priority");
+    endtask
+
+    // Priority of path h in the passed-over sweep: 1 to 7 over each group of four paths, and 7 again
+    function automatic int sweep_priority(int hopid);
+        return hopid / 4 == 7 ? 7 : hopid / 4 + 1;
+    endfunction
+
+    // A path passed over for credit leaves its ingress's source to new packets
+    // Path 20 of every ingress waits at priority 7 on an egress that has no credit for it, while path
+    // 21 sends one-beat packets to another egress. Once path 20 is passed over, every path-21
+    // packet must cut through. The starved egress is each egress in turn, and it must see no grant
+    // meanwhile, because any grant there ends the pass-over. The ingress whose path 21 would lead
+    // there sends to the next egress instead, after the ingress that uses it.
+    task automatic passed_over_frees_source();
+        int egress;
+        for (int e = 0; e < PORTS; e++) begin
+            grant_egress(e, 0, 21, 100);
+        end
+        for (int starved = 0; starved < PORTS; starved++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                egress = (p + 1) % PORTS == starved ? (p + 2) % PORTS : (p + 1) % PORTS;
+                set_path(p, 20, 1, starved, 24 + p, 7, 1, 2);
+                set_path(p, 21, 1, egress, 21, 0, 1, 8);
+            end
+            wait_cycles(20);
+            for (int p = 0; p < PORTS; p++) begin
+                send_packet(p, 20, random_length(1));
+            end
+            wait_cycles(60);
+            model.check_latency = 1;
+            for (int p = 0; p < PORTS; p++) begin
+                for (int i = 0; i < 8; i++) begin
+                    send_item item;
+                    item = make_packet(p, 21, random_length(1));
+                    item.gap[0] = 3;
+                    item.not_before = (p + 1) % PORTS == starved ? cycle + 50 : 0;
+                    send(p, item);
+                end
+            end
+            wait_cycles(130);
+            model.check_latency = 0;
+            for (int p = 0; p < PORTS; p++) begin
+                grant_egress(starved, 0, 24 + p, 1);
+            end
+            wait_idle(2000, 20);
+        end
+        for (int p = 0; p < PORTS; p++) begin
+            set_path(p, 20, 0, 0, 20, 7, 1, 2);
+            set_path(p, 21, 0, (p + 1) % PORTS, 21, 0, 1, 8);
+        end
+        $display("passed over at every egress: the other path's packets cut through");
     endtask
 
     // Egress stalls
@@ -1867,6 +2075,34 @@ module tb_transport_switch;
             send_packet(2, 4, random_length(1), 2);
             send_packet(2, 4, random_length(2));
             wait_idle(2000, 16);
+        end
+
+        // A cut-through packet diverted at its second-to-last beat, and at once a packet of the same
+        // ingress to another egress, on every ingress and egress
+        // Ready falls when beat 13 is on tx, so the skid register takes beat 14 and beat 15 is the
+        // first written to the buffer. The last beat follows in the next cycle, and the next
+        // packet's first beat in the one after, so no cycle between them completes the stall record.
+        for (int e = 0; e < PORTS; e++) begin
+            grant_egress(e, 0, 11, 40);
+            grant_egress(e, 0, 12, 40);
+        end
+        for (int shift = 0; shift < PORTS; shift++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                set_path(p, 11, 1, (p + shift) % PORTS, 11, 0, 1, 9);
+                set_path(p, 12, 1, (p + shift + 1) % PORTS, 12, 0, 1, 2);
+            end
+            wait_cycles(20);
+            for (int p = 0; p < PORTS; p++) begin
+                stall_beat[(p + shift) % PORTS] = 13;
+                stall_length[(p + shift) % PORTS] = 4;
+                send_packet(p, 11, 256);
+                send_packet(p, 12, random_length(1));
+            end
+            wait_idle(2000, 16);
+        end
+        for (int p = 0; p < PORTS; p++) begin
+            set_path(p, 11, 0, p, 11, 0, 1, 9);
+            set_path(p, 12, 0, p, 12, 0, 1, 2);
         end
 
         // Case (b): stalled low-priority packet to dp, priority-7 stream to another egress
@@ -2117,6 +2353,34 @@ module tb_transport_switch;
         wait_idle(3000, 20);
         check_port_counters(1);
 
+        // Dropped packets that pause after their first beat, or end at the next first beat, on every port
+        // The rx register keeps the first flag through a pause, so a pause must not end the drop.
+        for (int p = 0; p < PORTS; p++) begin
+            set_path(p, 9, 1, (p + 1) % PORTS, 9, 0, 1, 9);
+            grant_egress((p + 1) % PORTS, 0, 9, 40);
+        end
+        wait_cycles(30);
+        for (int p = 0; p < PORTS; p++) begin
+            item = make_packet(p, 9, 40, 0);
+            item.gap[1] = 3;
+            send(p, item);
+            item = make_packet(p, 9, 40, 0);
+            item.gap[1] = 2;
+            item.last[2] = 0;
+            send(p, item);
+            send_packet(p, 9, 33, 2);
+            item = make_packet(p, 9, 200, 0);
+            item.last[12] = 0;
+            send(p, item);
+            send_packet(p, 9, 0);
+        end
+        wait_idle(3000, 20);
+        model.check_settled();
+        for (int p = 0; p < PORTS; p++) begin
+            check_port_counters(p);
+            set_path(p, 9, 0, (p + 1) % PORTS, 9, 0, 1, 9);
+        end
+
         // Errors on another port while its partner sends normal traffic
         set_path(3, 2, 1, 0, 2, 0, 1, 12);
         grant_egress(0, 0, 2, 60);
@@ -2279,6 +2543,37 @@ module tb_transport_switch;
         $display("path-table reads under traffic: longest %0d management cycles, %0d when idle", worst_wait, idle_wait);
         if (send_queue[0].size() == 0) begin
             model.fail("the one-beat stream ended before the register reads");
+        end
+        wait_idle();
+
+        // One path-table read on each port while every one-beat packet reads the table
+        // The packets alternate between paths 10 and 12, so no lookup reuses an entry, and each read
+        // must displace a lookup after waiting 16 cycles.
+        for (int p = 0; p < PORTS; p++) begin
+            set_path(p, 12, 1, (p + 3) % PORTS, 12, 0, 1, 24);
+            grant_egress((p + 3) % PORTS, 0, 12, 200);
+        end
+        wait_cycles(30);
+        for (int p = 0; p < PORTS; p++) begin
+            for (int i = 0; i < 400; i++) begin
+                send_packet(p, 10 + 2 * (i % 2), random_length(1));
+            end
+        end
+        wait_cycles(20);
+        worst_wait = 0;
+        for (int p = 0; p < PORTS; p++) begin
+            reg_check(path_address(p, 12));
+            if (reg_last_cycles > worst_wait) begin
+                worst_wait = reg_last_cycles;
+            end
+            if (reg_last_cycles > bound) begin
+                model.fail($sformatf("path-table read of port %0d during one-beat traffic on two paths took %0d management cycles, %0d when idle",
+                                     p, reg_last_cycles, idle_wait));
+            end
+        end
+        $display("path-table reads under traffic on two paths: longest %0d management cycles", worst_wait);
+        if (send_queue[PORTS - 1].size() == 0) begin
+            model.fail("the two-path stream ended before the register reads");
         end
         wait_idle();
         model.check_latency = 0;
