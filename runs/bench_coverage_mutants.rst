@@ -358,3 +358,75 @@ unknown before the resets, and none is X or Z in the 200 core cycles after
 them, with both resets at 4 cycles. No data output was unknown either. The
 check also passes with both resets at 1 cycle. ``make xcheck-case`` fails as
 it must, on ``tunnel_active`` left undriven.
+
+
+Another draw
+------------
+
+The three rounds above judged the bench on the check's default draw. A
+probe with another draw, ``signoff run --only mutants --seed 7`` on the
+frozen RTL of run 7, failed: 21 of 30 caught over all modules (70 %, bar
+85 %) and 15 of 20 in control (75 %, bar 70 %). Most survivors again sat on
+one port, egress or ingress pair that the directed cases never reached, so
+the new checks run on every port or every pair:
+
+- ``latency`` sends HopID 0 from every ingress to every egress, loopback
+  included, each within 8 cycles (mutants 15 and 112).
+- ``contention`` runs case (e) on every egress, again with 36-word paths so
+  that both ingresses always wait, and puts a priority-0 packet beside a
+  priority-7 stream of back-to-back packets for every ordered pair of
+  ingresses (mutants 30 and 107).
+- ``errors`` sends dropped packets that pause after their first beat and
+  dropped packets ended by the next first beat, on every port (mutant 28).
+- ``registers`` reads the path table of every port while its one-beat
+  packets alternate between two paths, within the same bound as with
+  reused entries, in case (l) (mutant 1).
+- ``stalls`` diverts a cut-through packet at its second-to-last beat and
+  sends a packet to another egress at once, on every ingress and egress
+  (mutant 22).
+- ``credits`` releases passed-over paths in falling priority, one shared
+  word at a time, checks that a passed-over path never delays its ingress's
+  other packets past 8 cycles, and charges every fifth one-beat packet of a
+  dedicated stream to a 4-word pool (mutants 8, 18 and 113).
+
+Mutant 12 (the acknowledge synchronizer's reset stuck low) is proved to
+change no output in functional mode by ``m012_ack_sync_reset``, and
+``m012_one_edge_reset`` shows the difference that a reset of one edge in test
+mode would make, which the 4-cycle minimum reset excludes. The check still
+counts it as a survivor, because its own proof leaves out the kit cells of
+the reset synchronizer.
+
+========================= ============================== ==============================
+Figure                    Before (``2845f26``)           After (``4855529``)
+========================= ============================== ==============================
+Mutants caught, all,      21 of 30 (70 %)                28 of 30 (93.3 %)
+seed 7
+Mutants caught, control,  15 of 20 (75 %)                18 of 20 (90 %)
+seed 7
+Mutants, default draw     27 of 30, 20 of 20 (run 7)     27 of 30, 20 of 20
+Lines, branches covered   100 %, 99.6 % (run 7)          100 %, 99.58 % (479 of 481)
+Bench, 12 runs            all pass                       all pass, packet 17, cut-through 7
+Mutants check time        1951 s at -j 6                 2006 s (seed 7), 1777 s (default)
+========================= ============================== ==============================
+
+Every run of this round shared the machine with a detailed route. The
+bench check notes that the runs now take 63 s against its 40 s guideline.
+Three mutants of the seed-7 draw still survive, and no proof covers them:
+
+- 26, bit 3 of path 22's head pointer reset value at port 3. The value is
+  read only before the path's first word is linked, and an empty path is
+  never resumed, so no output seems to change. A proof over the whole
+  ingress was undecided after 300 s.
+- 105, the queue reset held in ``new_turn`` at port 2. A new packet ties
+  with a buffered one only in the one idle cycle of the buffer's read
+  stream, which no run times a fresh path to.
+- 106, bit 3 of port 1's ``turn_count`` stuck high. The queue's candidate is
+  two cycles old, so after each buffered packet the next fetch goes to
+  another eligible path whatever its weight, and the turn count matters only
+  when cut-through traffic delays a fetch. Weights among one ingress's
+  buffered paths therefore have little effect. The Interface allows up to
+  ``weight`` packets a turn, so this is within it, but it is a reading of
+  the RTL that no run has checked yet.
+
+Gate-level simulation of the longer bench has not run yet. It runs in the
+release sign-off.

@@ -53,7 +53,7 @@ column names another.
 | No control output unknown after reset (Icarus, four-state) | none | none of 36 | `make xcheck`, CI |
 | Testbench, gate-level simulation, equivalence | every run passes, proof complete | bench 16 of 16 items, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 | `signoff run`, run 7, `08d097f` |
 | Coverage | 90% of lines and of branches | 100% of lines (1,106), 99.6% of branches (479 of 481) | `signoff run`, run 7, `08d097f` |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 27 of 30 (90%) and 20 of 20 (100%); the 3 survivors are proved to change no output (`make mutant-proofs`) | `signoff run`, run 7, `08d097f`; CI |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 27 of 30 (90%) and 20 of 20 (100%); the 3 survivors are proved to change no output (`make mutant-proofs`). Another draw (seed 7): 28 of 30 (93.3%) and 18 of 20 (90%) after the bench's fourth round, 3 survivors unproved | `signoff run`, run 7, `08d097f`; seed 7 `--only mutants` on `4855529`; CI |
 
 Figures that involve the SRAMs (paths through them, power and IR drop) are
 estimates, since the kit gives the SRAMs typical-only views.
@@ -73,7 +73,12 @@ netlist. The integration notes tell the chip top how to use them.
 What is open:
 
 - `make signoff` from a clean clone of the release commit has not yet been
-  run through. It takes about 18 hours at 8 threads, most of it in
+  run through. A clone of `2845f26` reached detailed route in its first
+  session. Its databases through placement, the tree and the tree's shift
+  hold stage equal run 7's byte for byte, and the logs of the tree repair
+  and global route equal run 7's but for one wire-length sum 0.4 um apart;
+  those two databases differ from run 7's in 6 and 1,268 bytes of their
+  object tables. It takes about 18 hours at 8 threads, most of it in
   detailed route and the two ECOs, so the tag `v1.0` waits for it. The
   clean build in CI's flow target matched run 7 byte for byte through
   global placement.
@@ -94,6 +99,11 @@ What is open:
 - Software can't read the credits still held for a path, so it must wait for
   traffic to drain before reusing a disabled path's words (Interface,
   section Credits).
+- Three mutants of the seed-7 draw survive the bench and no proof covers
+  them (a head pointer's reset value, a queue's turn tie and its turn count).
+  By reading the RTL, weights among one ingress's buffered paths have little
+  effect, which the Interface's "up to `weight` packets a turn" allows; no run
+  checks it yet (run record "Bench coverage and mutants", Another draw).
 - The sign-off power and drop analysis counts the memories' power twice
   (their Liberty's internal power and the assumed figures), so the drop
   figure is pessimistic (Integration, section Power).
