@@ -66,10 +66,12 @@ include scripts/checks.mk
 
 # Rebuild the block to GDS and its views, sign it off at the release bars (nothing may be open),
 # and run the project's own checks and the views' checks
+# Build the views beside the own checks, since neither reads the other, and keep going past a failure
+# so that every miss shows in one run.
 signoff: flow
-	$(MAKE) -j3 views
-	$(SIGNOFF) run $(CONFIG) --release; status=$$?; \
-	    $(MAKE) own-checks || status=1; \
+	status=0; \
+	    $(MAKE) -j4 -k views own-checks || status=1; \
+	    $(SIGNOFF) run $(CONFIG) --release || status=1; \
 	    $(MAKE) views-check || status=1; \
 	    exit $$status
 

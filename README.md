@@ -125,7 +125,7 @@ package `rumur`).
 | `make swap` | adds a 32 GB swap file (as root); detailed route and the ECO need about 58 GB, and stop with a message when memory and swap are short |
 | `make flow` | the whole flow to `build/flow/9_final.gds`: synthesis, floorplan, power grid, placement with scan, clock tree, global and detailed route, timing ECO in both modes with the clock wire restore, setup swaps and clock pin repair after it, fill and GDS (`FLOW_THREADS`, default and recorded runs 8) |
 | `make place`, `make cts`, `make global-route`, `make detail-route`, `make eco` | the flow up to that stage |
-| `make signoff` | `make flow`, the views, the whole `signoff run --release` (the release bars: nothing may be open), `make own-checks` and `make views-check` |
+| `make signoff` | `make flow`, the views beside `make own-checks`, the whole `signoff run --release` (the release bars: nothing may be open) and `make views-check`, going on past a failure |
 | `make views` | the hand-off views of the final block in `build/views/` (`make -j3 views` writes three timing models at a time) |
 | `make views-check`, `make views-check-cases` | the views against the block, and each check failing on its bad input |
 | `make views-install` | copies the views that the chip top reads into `views/` |
