@@ -1308,6 +1308,7 @@ module tb_transport_switch;
             end
             wait_idle();
         end
+        tie_after_buffered();
         restart_core();
 
         // A packet that its ingress's read stream kept from cut-through, and the next packet of its
@@ -1488,6 +1489,84 @@ module tb_transport_switch;
         end
         stream_priority();
         settle_and_check();
+    endtask
+
+    // A tie after one that the buffer won goes to the new packet
+    // On every ingress a path-24 packet of priority 7 waits passed over while a stream of two-beat
+    // packets goes to the same egress, and its credit arrives at the same point of the stream in
+    // three rounds. In the first round the stream has priority 3, so the buffered packet wins at
+    // once. In the others the stream has priority 7 too. Every such round ends with a tie won by the
+    // buffer, so the third starts on the new packet's turn and must let exactly one more stream
+    // packet ahead of the buffered one than the first.
+    task automatic tie_after_buffered();
+        int ahead[3][PORTS];
+        int e;
+        longint start;
+        send_item item;
+        for (int p = 0; p < PORTS; p++) begin
+            set_path(p, 20, 1, (p + 1) % PORTS, 20, 3, 1, 12);
+            set_path(p, 21, 1, (p + 1) % PORTS, 21, 7, 1, 12);
+            set_path(p, 24, 1, (p + 1) % PORTS, 24, 7, 1, 1);
+        end
+
+        // Hold the returns, so that no grant reaches an egress before the path-24 credit
+        for (e = 0; e < PORTS; e++) begin
+            no_returns[e] = 1;
+            grant_egress(e, 0, 20, 20);
+            grant_egress(e, 0, 21, 40);
+        end
+        wait_cycles(30);
+
+        for (int round = 0; round < 3; round++) begin
+            for (e = 0; e < PORTS; e++) begin
+                arrivals[e].delete();
+            end
+            for (int p = 0; p < PORTS; p++) begin
+                send_packet(p, 24, random_length(1));
+            end
+            wait_cycles(40);
+            start = cycle + 2;
+            for (int p = 0; p < PORTS; p++) begin
+                for (int k = 0; k < 20; k++) begin
+                    item = make_packet(p, round == 0 ? 20 : 21, random_length(2));
+                    if (k == 0) begin
+                        item.not_before = start;
+                    end
+                    send(p, item);
+                end
+            end
+            for (e = 0; e < PORTS; e++) begin
+                grant_egress(e, 0, 24, 1, start + 16);
+            end
+            wait_idle(3000, 20);
+
+            // Count the stream's packets ahead of the buffered one
+            for (int p = 0; p < PORTS; p++) begin
+                e = (p + 1) % PORTS;
+                ahead[round][p] = -1;
+                foreach (arrivals[e][i]) begin
+                    if (arrivals[e][i].hopid == 24) begin
+                        ahead[round][p] = i;
+                    end
+                end
+                if (ahead[round][p] < 1 || ahead[round][p] >= arrivals[e].size() - 1) begin
+                    model.fail($sformatf("ingress %0d: the buffered packet left at %0d of %0d, not within the stream",
+                                         p, ahead[round][p], arrivals[e].size()));
+                end
+            end
+        end
+
+        for (int p = 0; p < PORTS; p++) begin
+            $display("ingress %0d: %0d, %0d and %0d stream packets ahead of the buffered one", p,
+                     ahead[0][p], ahead[1][p], ahead[2][p]);
+            if (ahead[2][p] != ahead[0][p] + 1) begin
+                model.fail($sformatf("ingress %0d: a tie after one won by the buffer let %0d stream packets ahead, %0d with priority alone",
+                                     p, ahead[2][p], ahead[0][p]));
+            end
+        end
+        for (e = 0; e < PORTS; e++) begin
+            no_returns[e] = 0;
+        end
     endtask
 
     // Priority against a stream, on every egress and for every ordered pair of ingresses
