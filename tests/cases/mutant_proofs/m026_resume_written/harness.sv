@@ -1,0 +1,16 @@
+// Ingress that resumes only a path whose last beat is in the buffer
+
+`define INGRESS_MODULE port_ingress_mutant
+
+module harness (
+    input  logic       clk,
+    input  logic       rst,
+    input  logic [4:0] grant_ct,
+    `include "ingress_inputs.svh"
+);
+
+    logic [4:0] req_ct;
+
+    `include "ingress_ports.svh"
+
+endmodule
