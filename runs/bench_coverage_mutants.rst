@@ -430,3 +430,109 @@ Three mutants of the seed-7 draw still survive, and no proof covers them:
 
 Gate-level simulation of the longer bench has not run yet. It runs in the
 release sign-off.
+
+Answers to the three survivors
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The check mutates the netlist that Yosys reads, so each survivor was
+reproduced as the nearest RTL edit in a copy of the RTL, in its own port
+alone, and the bench was built with Verilator on that copy and on the RTL.
+Mutant 105 now fails a bench run, mutant 26 is proved to change no output,
+and mutant 106 stays a survivor because the Interface allows what it does.
+
+======== ================================================ ===================================================
+Mutant   Change                                           Answer
+======== ================================================ ===================================================
+26       bit 3 of path 22's head reset value inverted in  proved, ``m026_head_reset`` with
+         port 3's queue, so the head names word 8         ``m026_resume_written``, ``m026_divert_record``
+                                                          and ``m026_delay_line``
+105      ``new_turn`` held in reset at port 2, so a tie   caught by ``contention``, the tie after one won
+         always goes to the buffer                        by the buffer
+106      bit 3 of port 1's ``turn_count`` stuck at 1      none, allowed by the Interface
+         after an increment
+======== ================================================ ===================================================
+
+Mutant 105. A new packet ties with the ingress's best buffered packet when
+it reaches its decision while the source is free or cutting through. The
+existing case gives the first tie to the buffer, which the mutant does as
+well. The new case in ``contention`` holds a path-24 packet passed over on
+every ingress while a stream of two-beat packets goes to the same egress,
+and releases it with one credit 16 cycles into the stream, in three rounds.
+In the first the stream has priority 3 and loses at once. In the other two
+it has priority 7, and each such round ends with a tie that the buffer
+wins, so the third must start on the new packet's turn and let one more
+packet of the stream ahead:
+
+.. code-block:: text
+
+   ingress 2: 9, 10 and 10 stream packets ahead of the buffered one                              (RTL)
+   BENCH FAIL at 3782 ns, cycle 4005: ingress 2: a tie after one won by the buffer let 9 stream
+   packets ahead, 9 with priority alone                                               (copy with 105)
+
+A first version of the case streamed one-beat packets of 16 paths in every
+cycle and failed on the RTL itself. Every packet that lost a tie was written
+to the buffer, and writes of one-beat packets in every cycle leave the
+single port no read cycle, so the buffered packet was read only after the
+stream had ended and no second tie came.
+
+Mutant 26. The reset value of a head is read only until the path's first
+word is linked. A fetch takes only a path with packets queued, and the head
+of the packet that the writer is filling matters only for such a path, so
+only a resume could read it. A stalled packet is resumed once its last beat
+is in the buffer, and that write links a word of the path. A proof of this
+over the whole ingress was undecided after 300 s, so it is split into steps,
+each assuming the one before, as the testbench document describes:
+
+.. code-block:: text
+
+   PASS m026_delay_line (4 s)
+   PASS m026_divert_record (14 s)
+   PASS m026_resume_written (13 s)
+   PASS m026_head_reset (9 s)
+   FAIL m026_without_assumption (10 s)
+
+The whole set, ``make mutant-proofs``, ended with ``MUTANT PROOFS PASS: 15
+cases ended as expected`` in about four minutes on one core.
+``m026_without_assumption`` lets the queue resume any path, and its
+counterexample resumes path 22 in the first cycle after a reset. The check's
+own proof runs over the whole design, where it was undecided before, so it
+may still count mutant 26 as a survivor.
+
+Mutant 106. The turn count only decides whether the candidate stays on the
+path whose turn it is. The mutant's count rises faster than the RTL's, so a
+path gets at most as many packets a turn as with the RTL, and never more
+than its weight. The Interface grants up to ``weight`` packets a turn, so
+the mutant is within it, and only a rule that the Interface does not state
+could catch it. A probe that was not kept in the bench gave every ingress
+a path of weight 4 and one of weight 1, eight buffered two-beat packets on
+each, and then credits. The RTL and the copy with mutant 106 both sent
+``ABABABABABABABAB`` on every ingress. The RTL itself gives one packet a
+turn here, because its candidate is two cycles old, so a check for full
+turns would fail on the RTL. The two differ only when a path of weight 3 or
+more gets a third packet in one turn. That needs the source kept from the
+buffer for a few cycles after each of the path's packets, for example by a
+new packet that cuts through in the idle cycle, so that every fetch sees a
+fresh candidate. Before a check can catch mutant 106, the Interface has to
+state when a turn must run to its full weight.
+
+======================== ========================== ==========================
+Figure                   Before (``8da261b``)       After
+======================== ========================== ==========================
+Seed-7 survivors without 26, 105, 106               106
+an answer
+``contention``           29,010 cycles              30,430 cycles
+Bench, 12 runs           231,324 cycles             232,744 cycles
+Bench check, 12 runs     63 s (round above)         52 s
+12 runs in a row, both   45.0 s                     46.8 s
+benches at once
+Mutant proof cases       10                         15
+======================== ========================== ==========================
+
+The bench check ran with ``--only design,bench -j 2`` on the shared machine
+and passed, with ``packet_cycles`` 17 and ``cut_through_cycles`` 7. Run
+times there vary by about a third between identical runs, so the cycle
+counts compare the two benches better. At the bench's usual 5,000 cycles a
+second, the new case costs about 0.3 s.
+
+The mutants check was not run again on this branch, for either draw, and
+neither was coverage.
