@@ -70,9 +70,10 @@ Memory power counted twice     The power and drop analysis adds the assumed memo
                                (Integration, Power).
 Router memory                  Detailed route needs about 58 GB, so a 48 GB machine needs the
                                swap file of ``make swap``.
-Mutants of another draw        Three mutants of the seed-7 draw survive the bench unproved.
-                               By reading the RTL, weights among one ingress's buffered paths
-                               have little effect, within the Interface's "up to ``weight``
-                               packets a turn" but checked by no run (run record "Bench
-                               coverage and mutants", Another draw).
+Weights of buffered packets    Buffered packets get one packet a turn whatever their weights,
+                               at an ingress and at an egress, which the Interface's "up to
+                               ``weight`` packets a turn" allows. Mutant 106 of the seed-7
+                               draw, which shortens turns, survives for that reason (run
+                               record "Bench coverage and mutants", Answers to the three
+                               survivors).
 ============================== ==============================================================

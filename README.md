@@ -51,9 +51,9 @@ column names another.
 | Stage margins | 95% of the 1,000 worst endpoints within each stage's margin | 95.5% at placement (35 ps), 100.0% after the tree (25 ps), 97.1% at global route (10 ps) of the 1,000 worst endpoints | `make stage-margins`, run 7, `08d097f` |
 | Scan | 16 balanced chains, shift through every chain | 16 chains of 1,566 and 1,567 flops (25,059 in all), one lockup latch; every bit of every chain shifts through | `make scan-shift`, run 7, `08d097f` |
 | No control output unknown after reset (Icarus, four-state) | none | none of 36 | `make xcheck`, CI |
-| Testbench, gate-level simulation, equivalence | every run passes, proof complete | bench 16 of 16 items, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 | `signoff run`, run 7, `08d097f` |
+| Testbench, gate-level simulation, equivalence | every run passes, proof complete | bench 16 of 16 items, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6; with the current bench on run 7's netlists, gatesim 24 of 24 again | `signoff run`, run 7, `08d097f`; `--only coverage,gatesim` on `1b38911` |
 | Coverage | 90% of lines and of branches | 100% of lines (1,106), 99.6% of branches (479 of 481) | `signoff run`, run 7, `08d097f` |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | 27 of 30 (90%) and 20 of 20 (100%); the 3 survivors are proved to change no output (`make mutant-proofs`). Another draw (seed 7): 28 of 30 (93.3%) and 18 of 20 (90%) after the bench's fourth round, 3 survivors unproved | `signoff run`, run 7, `08d097f`; seed 7 `--only mutants` on `4855529`; CI |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | 27 of 30 (90%) and 20 of 20 (100%); the 3 survivors are proved to change no output (`make mutant-proofs`). With the current bench: the same 27 of 30 and 20 of 20; another draw (seed 7) 28 of 30 (93.3%) and 19 of 20 (95%), its survivors 12 and 26 proved to change no output and 106 allowed by the Interface | `signoff run`, run 7, `08d097f`; `--only mutants` and `--only mutants --seed 7` on `1b38911`; CI |
 
 Figures that involve the SRAMs (paths through them, power and IR drop) are
 estimates, since the kit gives the SRAMs typical-only views.
@@ -99,11 +99,17 @@ What is open:
 - Software can't read the credits still held for a path, so it must wait for
   traffic to drain before reusing a disabled path's words (Interface,
   section Credits).
-- Three mutants of the seed-7 draw survive the bench and no proof covers
-  them (a head pointer's reset value, a queue's turn tie and its turn count).
-  By reading the RTL, weights among one ingress's buffered paths have little
-  effect, which the Interface's "up to `weight` packets a turn" allows; no run
-  checks it yet (run record "Bench coverage and mutants", Another draw).
+- Mutant 106 of the seed-7 draw survives the bench. It makes one queue's
+  turns shorter, which the Interface's "up to `weight` packets a turn"
+  allows. On the RTL itself buffered packets get one packet a turn whatever
+  their weights: an ingress among its paths (one probe, not kept in the
+  bench) and an egress among ingresses (the bench's `contention` run prints
+  the order 012012... for weights 3, 1 and 2). Weights do take effect on
+  streams that cut through (the bench's weight-255 case). The register
+  table calls the weight "packets per round robin turn". If full turns are
+  meant, the Interface must say when, and the RTL does not give them now
+  (run record "Bench coverage and mutants", Answers to the three
+  survivors).
 - The sign-off power and drop analysis counts the memories' power twice
   (their Liberty's internal power and the assumed figures), so the drop
   figure is pessimistic (Integration, section Power).
