@@ -51,8 +51,10 @@ Item                           Reason
 ============================== ==============================================================
 Rebuild from a clean clone     ``make signoff`` from a clean clone at 8 threads takes about
                                18 hours, longer than one working session, and has not yet
-                               been run through. The tag ``v1.0`` is set on the commit that
-                               it reproduces.
+                               been run through. It has reached the shift ECO, and its
+                               databases and parasitics so far match run 7's (README, What
+                               is open). The tag ``v1.0`` is set on the commit that it
+                               reproduces.
 Mending stages in the flow     Stages ``8_1_restore``, ``8_3_swap`` and ``8_4_fix`` mend
                                faults that run 7 met after its ECOs. The fixes at their
                                cause, in the ECO and tree stages, have not run through a

@@ -73,15 +73,19 @@ netlist. The integration notes tell the chip top how to use them.
 What is open:
 
 - `make signoff` from a clean clone of the release commit has not yet been
-  run through. A clone of `2845f26` reached detailed route in its first
-  session. Its databases through placement, the tree and the tree's shift
-  hold stage equal run 7's byte for byte, and the logs of the tree repair
-  and global route equal run 7's but for one wire-length sum 0.4 um apart;
-  those two databases differ from run 7's in 6 and 1,268 bytes of their
-  object tables. It takes about 18 hours at 8 threads, most of it in
-  detailed route and the two ECOs, so the tag `v1.0` waits for it. The
-  clean build in CI's flow target matched run 7 byte for byte through
-  global placement.
+  run through, so the tag `v1.0` waits for it. It takes about 18 hours at
+  8 threads, most of it in detailed route and the two ECOs, and so runs
+  over several sessions, each resuming from the last finished stage. The
+  clone started at `2845f26` into an empty `build/` and was moved forward
+  to later commits that change no flow stage's input. After two sessions it
+  has finished the func ECO and its wire restore (10.4 hours of stage time)
+  and is in the shift ECO. Every database through the tree's shift hold
+  stage equals run 7's byte for byte. The later databases have run 7's
+  sizes and differ from its in 6 to 1,268 bytes of their object tables, and
+  the parasitics extracted after detailed route, after the func ECO and
+  after the restore equal run 7's but for the date line. The clean build
+  in CI's flow target matched run 7 byte for byte through global
+  placement.
 - The flow reaches the signed-off block through three mending stages
   after the ECOs (`8_1_restore`, `8_3_swap`, `8_4_fix`), each for a fault
   met on run 7. Fixes at the cause of each, in the ECO and tree stages,
