@@ -43,18 +43,25 @@ stage margins) passed on the same block, and so did the checks of the
 hand-off views. Figures for paths through the memories, power and IR drop
 are estimates, since the memories have typical-only views.
 
+``make signoff`` at 8 threads in a clean clone, started into an empty
+``build/`` at ``2845f26`` and moved forward to ``a81e970`` along commits
+that change no flow stage's input, rebuilt the same block: its final
+netlist and DEF equal run 7's byte for byte, and its GDS and parasitics
+but for their date fields. Its ``signoff run --release`` ended in
+``SIGNOFF PASS`` with every figure of ``runs/signoff.csv`` unchanged, the
+ten committed views equal to the rebuilt ones, and the own checks and the
+views check passed. It took about 60,400 s (16.8 hours) of stages and
+checks, over three sessions (run record "Release rebuild from a clean
+clone"). The release is tagged ``v1.0`` on ``a81e970``; the README and
+this note in that commit still say that the tag waits for the rebuild,
+and the next commit on main states the result.
+
 Open items
 ----------
 
 ============================== ==============================================================
 Item                           Reason
 ============================== ==============================================================
-Rebuild from a clean clone     ``make signoff`` from a clean clone at 8 threads takes about
-                               18 hours, longer than one working session, and has not yet
-                               been run through. It has reached the shift ECO, and its
-                               databases and parasitics so far match run 7's (README, What
-                               is open). The tag ``v1.0`` is set on the commit that it
-                               reproduces.
 Mending stages in the flow     Stages ``8_1_restore``, ``8_3_swap`` and ``8_4_fix`` mend
                                faults that run 7 met after its ECOs. The fixes at their
                                cause, in the ECO and tree stages, have not run through a

@@ -28,6 +28,7 @@ Run   Design                       Stage       WNS (ps)   TNS (ns) Hold  Overflo
 7     7b1416e, flow 463e834        global      0.0        0        +9.8  0        --  24,389      55.8 / 62 %
 7     7b1416e, flow 463e834        routed      -6.2       --       -4.5  0        0   --          --
 7     7b1416e, flow 4d15d28        final       +4.6       0        +8.9  0        0   24,401      55.8 / 63 %
+7     a81e970, clean rebuild       final       +4.6       0        +8.9  0        0   24,401      55.8 / 63 %
 ===== ============================ =========== ========== ======== ===== ======== === =========== ===============
 
 Utilization is given at the floorplan (on the netlist after the scan swap)
@@ -43,6 +44,8 @@ stopped short (see its record). Run 7's routed row is the flow's own
 timing of the extracted block before the ECO, both corners annotated. Its
 final row is sign-off's timing of the signed-off block after the ECOs and
 the clock pin repair; its hold column is the worst at any corner (FF). The
+clean rebuild row is ``make signoff`` from a clean clone (release ``v1.0``),
+whose final block equals run 7's. The
 records below explain the runs that decided something.
 
 .. toctree::
@@ -55,3 +58,4 @@ records below explain the runs that decided something.
    global_route_scan_order
    route_run6
    route_run7
+   release_rebuild

@@ -22,8 +22,13 @@ Run 7, the closure run (run record "Closure run 7"), took the RTL after its two
 changes after freeze from synthesis to GDS with flow library 1.0, and its
 whole `signoff run --record` from main, with the locked limits compared,
 ended in `SIGNOFF PASS`. It is the block of release 1.0
-(release note "Release 1.0"), whose tag `v1.0` waits for the rebuild from a clean
-clone. The flow that made it is `4d15d28` of branch `run7-eco`, whose
+(release note "Release 1.0"), tag `v1.0` on commit `a81e970`. `make signoff`
+at 8 threads in a clean clone, started into an empty `build/` at `2845f26`
+and moved forward to `a81e970` along commits that change no flow stage's
+input, rebuilt run 7's final block (netlist, DEF and GDS equal to run 7's)
+and its views, and ended in `SIGNOFF PASS` at the release bars with every
+figure below unchanged (run record "Release rebuild from a clean clone").
+The flow that made it is `4d15d28` of branch `run7-eco`, whose
 stages equal flow library 1.0 on main stage for stage (tag
 `flow-lib-1.0`), and the sign-off ran from main at `08d097f` with its
 pending list emptied. The figures below are from that run unless the last
@@ -32,6 +37,7 @@ column names another.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS` | `signoff run`, run 7, `08d097f` |
+| `make signoff` from a clean clone, empty `build/`, 8 threads | figures as above, within the record check's 2% | `SIGNOFF PASS` at the release bars, record check 17 of 17, each figure of `runs/signoff.csv` equal; the ten committed views equal the rebuilt ones; views check 9 of 9; lock not compared in the clone (`signoff lock` in the working checkout: `LOCK PASS`); about 60,400 s (16.8 h) of stages and checks | `make signoff`, release `v1.0`, `a81e970` |
 | Setup, routed and extracted | no negative slack | +4.6 ps at SS in func (`dp_rx_data[11]` to port 4's rx register); shift +4,822 ps | `signoff run`, run 7, `08d097f` |
 | Hold, routed and extracted | no negative slack | +8.9 ps at FF, +16.1 ps at TT, +22.6 ps at SS, in func and shift (worst at FF into the port 2 packet buffer, an estimate: SRAM views are typical only) | `signoff run`, run 7, `08d097f` |
 | Slew and capacitance | Liberty's limits | every pin within both limits in both modes at SS, TT and FF | `signoff run`, run 7, `08d097f` |
@@ -62,7 +68,12 @@ estimates, since the kit gives the SRAMs typical-only views.
 
 The block is signed off: run 7's whole `signoff run` ended in `SIGNOFF
 PASS` with nothing pending, and the project's own checks pass on the same
-block. The RTL is frozen but for the two changes after freeze that the
+block. `make signoff` from a clean clone of the release commit rebuilt the
+same block and passed at the release bars. It took about 16.8 hours at 8
+threads, so it ran over three sessions, each resuming from the last
+finished stage, with the clone moved forward between them along commits
+that change no flow stage's input (run record "Release rebuild from a
+clean clone"). The RTL is frozen but for the two changes after freeze that the
 specification's RTL freeze section gives with their reasons. The hand-off
 views that the chip top reads are in `views/` (abstract, timing models and
 constraints, with the layout note), and sign-off rebuilds and compares
@@ -72,20 +83,6 @@ netlist. The integration notes tell the chip top how to use them.
 
 What is open:
 
-- `make signoff` from a clean clone of the release commit has not yet been
-  run through, so the tag `v1.0` waits for it. It takes about 18 hours at
-  8 threads, most of it in detailed route and the two ECOs, and so runs
-  over several sessions, each resuming from the last finished stage. The
-  clone started at `2845f26` into an empty `build/` and was moved forward
-  to later commits that change no flow stage's input. After two sessions it
-  has finished the func ECO and its wire restore (10.4 hours of stage time)
-  and is in the shift ECO. Every database through the tree's shift hold
-  stage equals run 7's byte for byte. The later databases have run 7's
-  sizes and differ from its in 6 to 1,268 bytes of their object tables, and
-  the parasitics extracted after detailed route, after the func ECO and
-  after the restore equal run 7's but for the date line. The clean build
-  in CI's flow target matched run 7 byte for byte through global
-  placement.
 - The flow reaches the signed-off block through three mending stages
   after the ECOs (`8_1_restore`, `8_3_swap`, `8_4_fix`), each for a fault
   met on run 7. Fixes at the cause of each, in the ECO and tree stages,
@@ -135,7 +132,7 @@ package `rumur`).
 | `make swap` | adds a 32 GB swap file (as root); detailed route and the ECO need about 58 GB, and stop with a message when memory and swap are short |
 | `make flow` | the whole flow to `build/flow/9_final.gds`: synthesis, floorplan, power grid, placement with scan, clock tree, global and detailed route, timing ECO in both modes with the clock wire restore, setup swaps and clock pin repair after it, fill and GDS (`FLOW_THREADS`, default and recorded runs 8) |
 | `make place`, `make cts`, `make global-route`, `make detail-route`, `make eco` | the flow up to that stage |
-| `make signoff` | `make flow`, the views beside `make own-checks`, the whole `signoff run --release` (the release bars: nothing may be open) and `make views-check`, going on past a failure |
+| `make signoff` | `make flow`, the views beside `make own-checks`, the whole `signoff run --release` (the release bars: nothing may be open) and `make views-check`, going on past a failure; about 16.8 hours from an empty `build/` at 8 threads, 2 h 41 min of it after the flow |
 | `make views` | the hand-off views of the final block in `build/views/` (`make -j3 views` writes three timing models at a time) |
 | `make views-check`, `make views-check-cases` | the views against the block, and each check failing on its bad input |
 | `make views-install` | copies the views that the chip top reads into `views/` |
