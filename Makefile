@@ -22,7 +22,7 @@ coverage:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/mutants
 
-# Prove the mutants that the bench can't catch equivalent, and fail the cases that change an output (outside CI)
+# Prove the mutants that the bench can't catch equivalent, and fail the cases that change an output
 mutant-proofs:
 	scripts/mutant_proof.sh
 

@@ -67,6 +67,10 @@ for name in "$@"; do
     sed 's/^/mutant_proof: /' "$out/gates.log"
 
     # Prove from a start of zeros, with every input free apart from the harness's assumptions
+    # PDR without its anytime schedule: SymbiYosys gives ABC's pdr the -l toggle, whose schedule
+    # times each frame by the clock, so that a proof took different steps from run to run and
+    # could miss a short counterexample within the limit. A second -l turns the schedule off,
+    # and the same case then takes the same steps on any machine.
     # A packet buffer is cut out, and its read data are free in every cycle.
     # A read beyond an array's end is undefined in the RTL. It is mapped to gates and taken as 0 in
     # both copies alike, as the netlist gives one value for one input.
@@ -75,7 +79,7 @@ for name in "$@"; do
 mode prove
 
 [engines]
-abc pdr
+abc pdr -l
 
 [script]
 read_json proof.json
@@ -101,7 +105,7 @@ EOF
         verdict=PASS
     elif grep -q "DONE (FAIL" "$out/sby.log"; then
         verdict=FAIL
-        trace=$(ls "$out"/sby/engine_0/*.vcd 2>/dev/null | head -n 1)
+        trace=$(ls "$out"/sby/engine_*/*.vcd 2>/dev/null | head -n 1)
         echo "mutant_proof: $name: counterexample ${trace:-not written}"
     else
         echo "mutant_proof: $name: $(grep -E 'ERROR|DONE' "$out/sby.log" | tail -n 1)"
