@@ -85,4 +85,11 @@ Weights of buffered packets    Buffered packets get one packet a turn whatever t
                                draw, which shortens turns, survives for that reason (run
                                record "Bench coverage and mutants", Answers to the three
                                survivors).
+Mutant proof time-out in       In the tagged commit, ``make mutant-proofs`` (part of the test
+``v1.0``                       target) lets ABC's pdr keep its anytime schedule, which times
+                               frames by the clock, so the case ``m099_covered_caught`` can
+                               end undecided after 300 s and fail the target (2 of 7 runs
+                               here). The next commits on main turn the schedule off
+                               ("Testbench", Mutant proofs); the block and its sign-off
+                               are unchanged by it.
 ============================== ==============================================================

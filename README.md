@@ -111,6 +111,12 @@ What is open:
   meant, the Interface must say when, and the RTL does not give them now
   (run record "Bench coverage and mutants", Answers to the three
   survivors).
+- In the tagged commit `v1.0`, `make mutant-proofs` can fail CI's test
+  target by time-out: ABC's pdr kept its anytime schedule, which times its
+  frames by the clock, and the case `m099_covered_caught` ended undecided
+  after 300 s in 2 of 7 runs on this machine. Main turns the schedule off
+  ("Testbench", Mutant proofs); nothing of the block or its sign-off
+  depends on it.
 - The sign-off power and drop analysis counts the memories' power twice
   (their Liberty's internal power and the assumed figures), so the drop
   figure is pessimistic (Integration, section Power).
