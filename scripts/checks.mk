@@ -85,9 +85,10 @@ stage-margins: $(foreach stage,$(MARGIN_STAGES),$(FLOW_BUILD)/$(stage).odb)
 	@echo "checks: stage margins"
 	@$(call run_check,stage_margins,,scripts/stage_margins.tcl)
 
-# A routed block a third slower than every estimate
+# A routed block a third slower than every estimate, and one a third faster
 stage-margins-case: $(foreach stage,$(MARGIN_STAGES),$(FLOW_BUILD)/$(stage).odb)
 	@$(call run_case,stage_margins_case,CHECK_FINAL_SDC=tests/cases/stage_margins_slow_routing.sdc CHECK_OUT=$(CHECK_OUT)/stage_margins_case,scripts/stage_margins.tcl,^FAIL stage_margin)
+	@$(call run_case,stage_margins_fast_case,CHECK_FINAL_SDC=tests/cases/stage_margins_fast_routing.sdc CHECK_OUT=$(CHECK_OUT)/stage_margins_fast_case,scripts/stage_margins.tcl,^FAIL stage_margin)
 
 # Static IR drop estimate before routing (not a pass or fail: sign-off's ir check judges)
 .PHONY: ir-estimate

@@ -126,7 +126,7 @@ foreach {stage key} $stages {
         continue
     }
     set within 0
-    set both 0
+    set no_worse 0
     set missing {}
     set differences {}
     dict for {name estimate} $estimates {
@@ -136,11 +136,11 @@ foreach {stage key} $stages {
         }
         set difference [expr {[dict get $final $name] - $estimate}]
         lappend differences [list $difference $name $estimate [dict get $final $name]]
-        if {$difference >= -$margin_ps} { incr within }
-        if {abs($difference) <= $margin_ps} { incr both }
+        if {abs($difference) <= $margin_ps} { incr within }
+        if {$difference >= -$margin_ps} { incr no_worse }
     }
     set share [expr {100.0 * $within / $count}]
-    set two_sided [expr {100.0 * $both / $count}]
+    set one_sided [expr {100.0 * $no_worse / $count}]
     set mean [expr {[llength $differences] ? [tcl::mathop::+ 0.0 {*}[lmap item $differences {lindex $item 0}]] / [llength $differences] : 0.0}]
     puts [format "stage_margins: %s, %d worst endpoints, margin %d ps, routed minus estimate %+.1f ps on average" \
         $stage $count $margin_ps $mean]
@@ -156,9 +156,9 @@ foreach {stage key} $stages {
         lassign $item difference name estimate routed
         puts [format "stage_margins: %s highest %+7.1f ps (estimate %.1f, routed %.1f) at %s" $stage $difference $estimate $routed $name]
     }
-    puts [format "stage_margins: %s, %.1f%% within %d ps both ways" $stage $two_sided $margin_ps]
+    puts [format "stage_margins: %s, %.1f%% routed at no less than the estimate less %d ps" $stage $one_sided $margin_ps]
     set verdict [expr {$share >= $share_limit ? "PASS" : "FAIL"}]
-    puts [format "%s stage_margin %s: %.1f%% of %d endpoints routed at no less than the estimate less %d ps, at least %.0f%%" \
+    puts [format "%s stage_margin %s: %.1f%% of %d endpoints routed within %d ps of the estimate, at least %.0f%%" \
         $verdict $stage $share $count $margin_ps $share_limit]
     if {$verdict eq "FAIL"} { incr failures }
 }
