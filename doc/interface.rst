@@ -223,8 +223,11 @@ to no egress, and its packets are dropped as HopID errors.
 Order and latency
 -----------------
 
-Packets of one path leave in the order in which they arrived. Packets of
-different paths, or of different ingresses, may leave in any order.
+Packets of one path leave in the order in which they arrived. After a path
+is moved to another egress, a one-beat packet already in the old egress's
+skid register may leave after the path's later packets on the new egress.
+Packets of different paths, or of different ingresses, may leave in any
+order.
 
 Without contention, the first beat of a packet is on the ``tx`` pins 7
 cycles after it was on the ``rx`` pins, and never more than 8. "Without
