@@ -232,8 +232,9 @@ order.
 Without contention, the first beat of a packet is on the ``tx`` pins 7
 cycles after it was on the ``rx`` pins, and never more than 8. "Without
 contention" means that the egress is idle or busy with the previous packet
-of the same ingress, the ingress's source is free, the packet's path has no
-packet in the buffer, and the egress credit counter covers the packet. A
+of the same ingress, the ingress is not sending, or about to send, a packet
+from its buffer, the packet's path has no packet in the buffer, and the
+egress credit counter covers the packet. A
 packet that meets these conditions cuts through. A packet that doesn't is
 written to the ingress's packet buffer and sent from there later. Each
 ingress and each egress moves one beat per cycle, so back-to-back 17-beat
