@@ -95,8 +95,8 @@ Bits      Field  Meaning
 ========= ====== ==========================================================
 
 The HEC is a CRC-8 with polynomial x^8 + x^2 + x + 1, a zero start value and
-no final inversion, computed over header bits [31:8] with bit 31 first. A
-header is good when the CRC of bits [31:8] equals bits [7:0].
+no final inversion, computed over header bits [31:8] with bit 31 first. The
+HEC is good when the CRC of bits [31:8] equals bits [7:0].
 
 A packet with a Length of L bytes has n = ceil((L + 4) / 16) beats, so a
 260-byte packet (L = 256) has 17 beats and a header-only packet has one.
@@ -194,16 +194,19 @@ The ingress frames a packet from a beat with ``first`` set. A beat that
 arrives with no packet open and without ``first`` is dropped and counts as a
 length error.
 
-If the header is good and its Length is at most 256, the packet is the first
-beat and the next n - 1 valid beats, whatever their flags say. ``rx_valid``
-may drop between beats. If ``last`` is not set on beat n, or ``first`` is
-set on a later beat, the packet still ends at beat n and counts once as a
-length error. The switch sends it with ``first`` and ``last`` on its own
-first and last beats.
+If the HEC is good and the Length is at most 256, the packet is the first
+beat and the next n - 1 valid beats, whatever their flags say, also when it
+is then dropped for a HopID error. ``rx_valid`` may drop between beats. If
+``last`` is not set on beat n, or ``first`` is set on a later beat, the
+packet still ends at beat n and counts once as a length error. A packet
+dropped for a HopID or charge HopID at or above ``PATHS`` does not count it.
+A ``last`` flag on an earlier beat is ignored and not counted. The switch
+sends the packet with ``first`` and ``last`` on its own first and last beats.
 
-Otherwise the packet is dropped, and it ends at the next beat with ``last``
-set or before the next beat with ``first`` set. The reason is counted, in
-this order of precedence:
+A packet whose HEC is bad or whose Length is above 256 is dropped, and it
+ends at the next beat with ``last`` set or before the next beat with
+``first`` set. The reason for every drop is counted, in this order of
+precedence:
 
 ================= ===================================================================
 Counter           Cause
@@ -283,9 +286,9 @@ drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises
 
 An access takes about 6 management cycles plus a few core cycles. An access
 to a path table waits while the port's ingress reads that table. The ingress
-reads it for each first beat with a Length of at most 256 and a HopID and
-charge HopID below ``PATHS``, except for a first beat that arrives in the
-cycle after a good header (HEC, Length and HopIDs good) with the same HopID.
+reads it for each header with a Length of at most 256 and a HopID and charge
+HopID below ``PATHS``, except for a header that arrives in the cycle after a
+header with the same HopID that passed the HEC, Length and HopID checks.
 That beat reuses the entry, unless an access took the cycle before it. An
 access that has waited 16 core cycles takes the next cycle. The packet whose
 lookup it displaces, with every beat after it, then reaches ``tx`` one cycle
