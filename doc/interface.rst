@@ -284,11 +284,17 @@ drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises
 (0 for a write). The controller then lowers ``reg_req``, and the switch lowers
 ``reg_ack``. A new request may start once ``reg_ack`` is low.
 
-An access takes about 6 management cycles plus a few core cycles. An access
-to a path table waits while the port's ingress reads that table. The ingress
-reads it for each header with a Length of at most 256 and a HopID and charge
-HopID below ``PATHS``, except for a header that arrives in the cycle after a
-header with the same HopID that passed the HEC, Length and HopID checks.
+At the rated clocks, ``reg_ack`` rises at the seventh rising edge of
+``mgmt_clk`` after ``reg_req`` rises, unless the access waits for a
+path-table read or meets a reset, or ``reg_req`` rises before the first
+``mgmt_clk`` edge after ``reg_ack`` fell. ``mgmt_clk`` may stop while no
+access is in progress, because the core carries traffic without it.
+
+An access to a path table waits while the port's ingress reads that table.
+The ingress reads it for each header with a Length of at most 256 and a
+HopID and charge HopID below ``PATHS``, except for a header that arrives in
+the cycle after a header with the same HopID that passed the HEC, Length and
+HopID checks.
 That beat reuses the entry, unless an access took the cycle before it. An
 access that has waited 16 core cycles takes the next cycle. The packet whose
 lookup it displaces, with every beat after it, then reaches ``tx`` one cycle
