@@ -52,9 +52,9 @@ but for their date fields. Its ``signoff run --release`` ended in
 ten committed views equal to the rebuilt ones, and the own checks and the
 views check passed. It took about 60,400 s (16.8 hours) of stages and
 checks, over three sessions (run record "Release rebuild from a clean
-clone"). The release is tagged ``v1.0`` on ``a81e970``; the README and
-this note in that commit still say that the tag waits for the rebuild,
-and the next commit on main states the result.
+clone"). The release is commit ``a81e970`` on main. The README and this
+note in that commit still describe the rebuild as under way, and the next
+commit on main, ``20a7349``, states the result.
 
 Open items
 ----------
@@ -85,8 +85,8 @@ Weights of buffered packets    Buffered packets get one packet a turn whatever t
                                draw, which shortens turns, survives for that reason (run
                                record "Bench coverage and mutants", Answers to the three
                                survivors).
-Mutant proof time-out in       In the tagged commit, ``make mutant-proofs`` (part of the test
-``v1.0``                       target) lets ABC's pdr keep its anytime schedule, which times
+Mutant proof time-out in       In the release commit, ``make mutant-proofs`` (part of the test
+``a81e970``                    target) lets ABC's pdr keep its anytime schedule, which times
                                frames by the clock, so the case ``m099_covered_caught`` can
                                end undecided after 300 s and fail the target (2 of 7 runs
                                here). The next commits on main turn the schedule off

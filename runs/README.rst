@@ -44,8 +44,8 @@ stopped short (see its record). Run 7's routed row is the flow's own
 timing of the extracted block before the ECO, both corners annotated. Its
 final row is sign-off's timing of the signed-off block after the ECOs and
 the clock pin repair; its hold column is the worst at any corner (FF). The
-clean rebuild row is ``make signoff`` from a clean clone (release ``v1.0``),
-whose final block equals run 7's. The
+clean rebuild row is ``make signoff`` from a clean clone (release 1.0,
+``a81e970``), whose final block equals run 7's. The
 records below explain the runs that decided something.
 
 .. toctree::

@@ -4,7 +4,7 @@ Release rebuild from a clean clone
 ``make signoff FLOW_THREADS=8`` ran in a clean clone of main whose
 ``build/`` was an empty folder, to check that the committed files alone
 rebuild the signed-off block of run 7 and its views, and pass sign-off at
-the release bars. The release commit, tagged ``v1.0``, is ``a81e970``.
+the release bars. The release commit is ``a81e970``.
 
 How the run went
 ----------------

@@ -22,7 +22,7 @@ Run 7, the closure run (run record "Closure run 7"), took the RTL after its two
 changes after freeze from synthesis to GDS with flow library 1.0, and its
 whole `signoff run --record` from main, with the locked limits compared,
 ended in `SIGNOFF PASS`. It is the block of release 1.0
-(release note "Release 1.0"), tag `v1.0` on commit `a81e970`. `make signoff`
+(release note "Release 1.0"), commit `a81e970` on main. `make signoff`
 at 8 threads in a clean clone, started into an empty `build/` at `2845f26`
 and moved forward to `a81e970` along commits that change no flow stage's
 input, rebuilt run 7's final block (netlist, DEF and GDS equal to run 7's)
@@ -37,7 +37,7 @@ column names another.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS` | `signoff run`, run 7, `08d097f` |
-| `make signoff` from a clean clone, empty `build/`, 8 threads | figures as above, within the record check's 2% | `SIGNOFF PASS` at the release bars, record check 17 of 17, each figure of `runs/signoff.csv` equal; the ten committed views equal the rebuilt ones; views check 9 of 9; lock not compared in the clone (`signoff lock` in the working checkout: `LOCK PASS`); about 60,400 s (16.8 h) of stages and checks | `make signoff`, release `v1.0`, `a81e970` |
+| `make signoff` from a clean clone, empty `build/`, 8 threads | figures as above, within the record check's 2% | `SIGNOFF PASS` at the release bars, record check 17 of 17, each figure of `runs/signoff.csv` equal; the ten committed views equal the rebuilt ones; views check 9 of 9; lock not compared in the clone (`signoff lock` in the working checkout: `LOCK PASS`); about 60,400 s (16.8 h) of stages and checks | `make signoff`, release 1.0, `a81e970` |
 | Setup, routed and extracted | no negative slack | +4.6 ps at SS in func (`dp_rx_data[11]` to port 4's rx register); shift +4,822 ps | `signoff run`, run 7, `08d097f` |
 | Hold, routed and extracted | no negative slack | +8.9 ps at FF, +16.1 ps at TT, +22.6 ps at SS, in func and shift (worst at FF into the port 2 packet buffer, an estimate: SRAM views are typical only) | `signoff run`, run 7, `08d097f` |
 | Slew and capacitance | Liberty's limits | every pin within both limits in both modes at SS, TT and FF | `signoff run`, run 7, `08d097f` |
@@ -111,7 +111,7 @@ What is open:
   meant, the Interface must say when, and the RTL does not give them now
   (run record "Bench coverage and mutants", Answers to the three
   survivors).
-- In the tagged commit `v1.0`, `make mutant-proofs` can fail CI's test
+- In the release commit `a81e970`, `make mutant-proofs` can fail CI's test
   target by time-out: ABC's pdr kept its anytime schedule, which times its
   frames by the clock, and the case `m099_covered_caught` ended undecided
   after 300 s in 2 of 7 runs on this machine. Main turns the schedule off
