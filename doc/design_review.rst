@@ -459,8 +459,9 @@ request pipeline.
        shift hold is back at its floor: 107 swaps took func setup to +5.2
        ps with hold at 9.0 ps in both modes. A rule in the shift ECO itself,
        keeping every net under 200 ps of func setup slack from its repairs
-       (``eco(main_setup_keep)``), is on branch ``flow-next``, outside flow
-       library 1.0; the clock pin repair stage uses the same rule.
+       (``eco(main_setup_keep)``), was written in ``b50565c`` and taken out
+       again by ``0014865``, so it is not in flow library 1.0 or in the
+       repository's flow. The clock pin repair stage uses the same rule.
      - run 7's ``8_3_swap``; the ECO's own rule: not yet run in a flow
    * - 44
      - Run 7's sign-off: the clock tree builder left the CLK pin of
@@ -477,6 +478,8 @@ request pipeline.
        repairs hold and reroutes, and stops if one stays off. On run 7 it
        put the pin on the word-38 gate's leaf, added 4 delay cells and
        rerouted 9 nets with no violation left. Doing the same in the tree
-       stage itself is on branch ``flow-next``, outside flow library 1.0.
+       stage itself was written in ``ff09383`` and taken out again by
+       ``0014865``, so it is not in flow library 1.0 or in the repository's
+       flow.
      - run 7's ``8_4_fix`` and the sign-off of the repaired block; the
        tree stage's version rerun on run 7's placement only

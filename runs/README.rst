@@ -27,7 +27,7 @@ Run   Design                       Stage       WNS (ps)   TNS (ns) Hold  Overflo
 7     7b1416e, flow 463e834        clock tree  -8.4       -0.10    -43.5 --       --  24,316      55.8 / 62 %
 7     7b1416e, flow 463e834        global      0.0        0        +9.8  0        --  24,389      55.8 / 62 %
 7     7b1416e, flow 463e834        routed      -6.2       --       -4.5  0        0   --          --
-7     7b1416e, flow 4d15d28        final       +4.6       0        +8.9  0        0   24,401      55.8 / 63 %
+7     7b1416e, flow 0014865        final       +4.6       0        +8.9  0        0   24,401      55.8 / 63 %
 7     a81e970, clean rebuild       final       +4.6       0        +8.9  0        0   24,401      55.8 / 63 %
 ===== ============================ =========== ========== ======== ===== ======== === =========== ===============
 

@@ -5,10 +5,11 @@ Run 7 takes the RTL after the two changes after freeze (commit ``7b1416e``)
 from synthesis to GDS with every fix that run 6's sign-off called for, at 8
 threads, from an empty build folder. Its first final block failed sign-off
 on one clock gate whose clock pin the tree builder had dropped; a stage
-after the ECOs put the pin back and rerouted, and the repaired block is
-the one signed off below (see Clock pin repair and Sign-off of the
-repaired block). Flow library 1.0 on main is this run's flow, stage for
-stage. Synthesis through clock tree repair ran with the flow of commit ``1e13ea9``, shift hold through detailed route with
+after the ECOs put the pin back and rerouted, and the repaired block is the
+one signed off below (see Clock pin repair and Sign-off of the repaired
+block). Flow library 1.0, the flow of main as of commit ``0014865``, is
+this run's flow, stage for stage. Synthesis through clock tree repair ran
+with the flow of commit ``1e13ea9``, shift hold through detailed route with
 that of ``a4bdf75``, which differs only in how make starts a stage and in
 the routed-block stages (see Two flow faults), and the ECO with that of
 ``463e834``, which adds the memory clock buffers to the ECO. Every stage
@@ -182,19 +183,19 @@ GB peak):
 The ECO's retry, which takes up the wires around such a pin and routes
 again, did not start: it looked the flop up with the escapes taken out of
 its name, and the database holds the name escaped. Two changes went into
-the ECO (flow ``f4616e9``, on branch ``run7-eco``, which is ``463e834`` with
-that one commit, ``b043f68`` on main): the retry looks the instance up by
-the name as logged, and the ECO reroutes only the changed cells' nets,
-since taking up the neighbours' nets made the route as long as a detailed
-route of the whole block and did not keep DRT-1231 away. The ECO then
-started again from the routed database (review rows 38 and 39).
+the ECO (the flow of ``463e834`` with commit ``b043f68`` of main): the
+retry looks the instance up by the name as logged, and the ECO reroutes
+only the changed cells' nets, since taking up the neighbours' nets made the
+route as long as a detailed route of the whole block and did not keep
+DRT-1231 away. The ECO then started again from the routed database (review
+rows 38 and 39).
 
-The third attempt (flow ``f4616e9``) repeated the same repair (setup -6.2
-and hold -4.5 ps before it, 3 resizes and 342 new cells) and took up only
-the changed cells' 679 nets. Its route still took about 40 minutes an
-iteration, since the router again held 47 GB and the machine swapped:
-801 violations after the first iteration, 235 during the second. In the
-third it stopped on DRT-1231 at another SI pin,
+The third attempt (``463e834`` with ``b043f68``) repeated the same repair
+(setup -6.2 and hold -4.5 ps before it, 3 resizes and 342 new cells) and
+took up only the changed cells' 679 nets. Its route still took about 40
+minutes an iteration, since the router again held 47 GB and the machine
+swapped: 801 violations after the first iteration, 235 during the second.
+In the third it stopped on DRT-1231 at another SI pin,
 ``g_port[2].u_ingress.u_queue.g_word[62].next_word_n[5]``; this time the
 retry started, took up 2,281 wires within 10 um and routed again:
 
@@ -216,27 +217,26 @@ the ECO's own cells did not take those access points away. Why the
 incremental route loses them is not known; the retry, which takes up the
 wires around the pin, is what the ECO relies on.
 
-The fourth attempt changed how the ECO repairs (flow ``058fd36`` on branch
-``run7-eco``, ``42a4870`` on main). Every route of this block, however few
-its nets, sweeps the whole die in its first two iterations and rereads pin
-access (19 minutes), so it costs about two hours here, and DRT-1231 had
-stopped both routes that got that far. The kit's SL, L and R flavours of a
-cell share one layout: their LEF macros differ only in the implant layers
-(``make flavours`` now checks this in CI, with a failing case). A swap
-between flavours therefore changes no pin or blockage and needs no new
-route. The ECO now swaps first (``flow/lib/vt_swap.tcl``): for each setup
-endpoint under the 5 ps margin it makes the cells of the worst path faster,
-one at a time, keeping each cell's hold slack; for each hold endpoint under
-the 10 ps margin it makes the cell with the most setup slack on the worst
-path slower, keeping that cell's setup slack at 20 ps. Each swap also has to
-leave the block's worst setup and hold slacks no worse, or it is swapped
-back. That guard came from a trial on the routed database (a session run by
-hand, not committed): one of nineteen setup swaps made the worst setup
-slack read -1,120 ps in the session that swapped, while a fresh session on
-the saved database read +5.1 ps; the cause was not found, and the guard
-keeps any such swap out.
+The fourth attempt changed how the ECO repairs (``42a4870`` on main). Every
+route of this block, however few its nets, sweeps the whole die in its
+first two iterations and rereads pin access (19 minutes), so it costs about
+two hours here, and DRT-1231 had stopped both routes that got that far. The
+kit's SL, L and R flavours of a cell share one layout: their LEF macros
+differ only in the implant layers (``make flavours`` now checks this in CI,
+with a failing case). A swap between flavours therefore changes no pin or
+blockage and needs no new route. The ECO now swaps first
+(``flow/lib/vt_swap.tcl``): for each setup endpoint under the 5 ps margin
+it makes the cells of the worst path faster, one at a time, keeping each
+cell's hold slack; for each hold endpoint under the 10 ps margin it makes
+the cell with the most setup slack on the worst path slower, keeping that
+cell's setup slack at 20 ps. Each swap also has to leave the block's worst
+setup and hold slacks no worse, or it is swapped back. That guard came from
+a trial on the routed database (a session run by hand, not committed): one
+of nineteen setup swaps made the worst setup slack read -1,120 ps in the
+session that swapped, while a fresh session on the saved database read +5.1
+ps; the cause was not found, and the guard keeps any such swap out.
 
-On the routed database (flow ``058fd36``, the fourth attempt) the swaps
+On the routed database (the fourth attempt, with ``42a4870``) the swaps
 came first: 6 cells to a faster flavour and 280 to a slower one, 284 of
 them scan flops going from L to R (the launch flop of an SI path, whose
 clock-to-output then rises), and the scan input delay cell of chain 8
@@ -292,11 +292,11 @@ and two are shorts:
 
 A retry that keeps clock nets and nets with a non-default rule, and an ECO
 that prints the violations that its route leaves, were written next
-(``8df531d``, now on branch ``flow-next``). Run 7 keeps the ECO of
-``058fd36``, since changing it would rerun its func ECO, and flow library
-1.0 keeps it too.
-The stage took 13,878 s (3 h 51 min) with a peak of 48.9 GB, and the func
-ECO's own timing of its extracted result read:
+(``8df531d``), and ``0014865`` took them out again, so they are not in the
+repository's flow. Run 7 keeps the ECO of ``42a4870``, since changing it
+would rerun its func ECO, and flow library 1.0 keeps it too. The stage took
+13,878 s (3 h 51 min) with a peak of 48.9 GB, and the func ECO's own timing
+of its extracted result read:
 
 ::
 
@@ -317,22 +317,22 @@ Clock wires put back
 
 The 58 violations had to go before fill, and the shift ECO's route was the
 one route left in the chain. A new stage between the two ECO modes,
-``8_1_restore`` (``flow/lib/wire_restore.tcl``, flow ``a477d56`` on branch
-``run7-eco``, ``e409b63`` on main), reads the func ECO's violation report and
-copies, for each clock net that it names, the wire that the net had in
-``8_detail_route.odb``, where those trunks were clean, if the net's pins are
-unchanged. It decodes the old wire and encodes it again in the ECO's
-database, and stops if the copy does not decode as its original (a copy of
-the stage that moves one coordinate of each copied wire stopped on the
-first net, ``delaynet_3_``: ``tests/cases/wire_restore_point_moved.sed``,
-``make wire-restore-case``). On run 7 it put back 18 nets named by 50 of
-the 58 violations: the ``core_clk`` and ``mgmt_clk`` trunks and the
-port-register clock delay nets (``delaynet_*``, ``net29185``, ``net29186``).
+``8_1_restore`` (``flow/lib/wire_restore.tcl``, commit ``e409b63`` on
+main), reads the func ECO's violation report and copies, for each clock net
+that it names, the wire that the net had in ``8_detail_route.odb``, where
+those trunks were clean, if the net's pins are unchanged. It decodes the
+old wire and encodes it again in the ECO's database, and stops if the copy
+does not decode as its original (a copy of the stage that moves one
+coordinate of each copied wire stopped on the first net, ``delaynet_3_``:
+``tests/cases/wire_restore_point_moved.sed``, ``make wire-restore-case``).
+On run 7 it put back 18 nets named by 50 of the 58 violations: the
+``core_clk`` and ``mgmt_clk`` trunks and the port-register clock delay nets
+(``delaynet_*``, ``net29185``, ``net29186``).
 ``clknet_leaf_123_core_clk_regs`` kept its wire, since the memory clock
 buffer changed its pins. The other violations, on signal nets, were left to
 the next route. The stage took 26 s and its extraction 187 s.
 
-The shift ECO then ran again from the restored database (flow ``a477d56``).
+The shift ECO then ran again from the restored database (with ``e409b63``).
 Its timing of the extracted wires read setup +1,241.7 ps at 100 MHz and hold
 +4.1 ps; its swaps took 10 scan-only cells (9 flops and the AO21x1), 30
 endpoints stayed under the 10 ps margin, and it added 33 delay cells and
@@ -380,19 +380,19 @@ session does not time func:
    g_port[2].u_ingress.u_queue.u_buffer.u_ram/wd_in[49]                                 1347.6
    slack (VIOLATED)                                                              -49.7
 
-Another route was out of reach in the session's time, so a stage that
-needs none went between the shift ECO and fill: ``8_3_swap``
-(``flow/lib/mode_swap.tcl``, flow ``4c73b34`` on branch ``run7-eco``,
-``f82576f`` on main). In func it swaps the cells of each setup path under
-the 5 ps margin to a faster flavour with the ECO's swap procedure (each
-swap kept only if the cell's func hold slack stays at the 10 ps margin and
-the block's worst slacks get no worse), then times shift mode and would
-undo swaps, last first, until shift hold is back at the margin or at its
-value before. Its first run printed the block's worst slacks in seconds
-as if they were ps, so its shift check compared nothing; the slacks are
-now converted, and the stage was run again. On run 7 it swapped 107 cells,
-most of them func hold cells on those write-data paths (HB4xp67 R to L)
-and the buffers of the two trees (BUFx5 L to SL), and undid none:
+Another route was out of reach in the session's time, so a stage that needs
+none went between the shift ECO and fill: ``8_3_swap``
+(``flow/lib/mode_swap.tcl``, commit ``f82576f`` on main). In func it swaps
+the cells of each setup path under the 5 ps margin to a faster flavour with
+the ECO's swap procedure (each swap kept only if the cell's func hold slack
+stays at the 10 ps margin and the block's worst slacks get no worse), then
+times shift mode and would undo swaps, last first, until shift hold is back
+at the margin or at its value before. Its first run printed the block's
+worst slacks in seconds as if they were ps, so its shift check compared
+nothing; the slacks are now converted, and the stage was run again. On run
+7 it swapped 107 cells, most of them func hold cells on those write-data
+paths (HB4xp67 R to L) and the buffers of the two trees (BUFx5 L to SL),
+and undid none:
 
 ::
 
@@ -403,11 +403,11 @@ and the buffers of the two trees (BUFx5 L to SL), and undid none:
    swap: 107 swaps kept; func worst setup 5.2 ps, worst hold 9.0 ps, 0 endpoints with negative setup slack
 
 The stage took 14 minutes. A fix at the cause was written next
-(``eco(main_setup_keep)`` in the ECO, ``b50565c``, now on branch
-``flow-next``): the shift ECO first times func and makes every net under
-200 ps of func setup slack dont-touch for its own repairs. Run 7 keeps its
-shift ECO, since a new one would need another route, and flow library 1.0
-keeps the swap stage.
+(``eco(main_setup_keep)`` in the ECO, ``b50565c``, which ``0014865`` took
+out again, so it is not in the repository's flow): the shift ECO first
+times func and makes every net under 200 ps of func setup slack dont-touch
+for its own repairs. Run 7 keeps its shift ECO, since a new one would need
+another route, and flow library 1.0 keeps the swap stage.
 
 With the machine then free, sign-off's parasitics, slack and electrical
 checks ran with ``--only`` on the func ECO's database (``8_1_eco.odb``)
@@ -471,13 +471,12 @@ Final block
 -----------
 
 After the clock pin repair, fill and the final views took 551 s (flow
-``4d15d28`` of branch ``run7-eco``, which is flow library 1.0), and the GDS
-46 s, with the memories as empty cells. The final block has 171,535
-standard cells (LVT 151,688 or 88.4%, RVT 15,548 or 9.1%, SLVT 4,299 or
-2.5%) and 32,620 um2 of cell and SRAM area, 63% of the core. The flow's own
-timing after extraction, func mode: setup met (worst 0.0 ps as printed, tns
-0), hold +8.9 ps. The first final block, before the repair, had 171,531
-cells.
+``0014865``, which is flow library 1.0), and the GDS 46 s, with the
+memories as empty cells. The final block has 171,535 standard cells (LVT
+151,688 or 88.4%, RVT 15,548 or 9.1%, SLVT 4,299 or 2.5%) and 32,620 um2 of
+cell and SRAM area, 63% of the core. The flow's own timing after
+extraction, func mode: setup met (worst 0.0 ps as printed, tns 0), hold
++8.9 ps. The first final block, before the repair, had 171,531 cells.
 
 .. image:: images/final_run7.png
 
@@ -578,21 +577,20 @@ six registers (``CTS-0179 No paths found for pin ...next_word_n[5]$_DFF_P_/CLK``
 The gate stands 0.5 um from the word-38 gate, which the builder kept; why
 it dropped this one was not found.
 
-A version of the tree stage written next (now on branch ``flow-next``)
-records every clock pin on the roots before the
-tree, puts any pin that the builder leaves on no net on the nearest net of
-its tree that already clocks a cell of its kind, and stops if one stays off
+A version of the tree stage written next, which ``0014865`` took out again,
+records every clock pin on the roots before the tree, puts any pin that the
+builder leaves on no net on the nearest net of its tree that already clocks
+a cell of its kind, and stops if one stays off
 (``flow/lib/clock_attach.tcl``, ``ff09383``). Run on run 7's placement it
 found this one pin and put it on ``clknet_leaf_361_core_clk``, the word-38
 gate's leaf, 3.2 um from its driver. For run 7 itself, a stage after the
-setup swaps (``flow/lib/clock_fix.tcl``, ``8_4_fix``, flow ``4d15d28`` on
-branch ``run7-eco``) does the same on the routed block, repairs hold in
-func and then in shift with func's setup-critical nets kept, and reroutes
-the changed nets. A dry run of it, stopped before the route, put the pin
-on the same leaf (3.3 um), read func setup +5.2 ps and hold +9.0 ps with
-the pin on the tree, added 4 delay cells for the 10 ps margin (shift hold
-then +10.0 ps) and left 9 nets to reroute. Its run through the route is
-in Clock pin repair below.
+setup swaps (``flow/lib/clock_fix.tcl``, ``8_4_fix``, flow ``0014865``)
+does the same on the routed block, repairs hold in func and then in shift
+with func's setup-critical nets kept, and reroutes the changed nets. A dry
+run of it, stopped before the route, put the pin on the same leaf (3.3 um),
+read func setup +5.2 ps and hold +9.0 ps with the pin on the tree, added 4
+delay cells for the 10 ps margin (shift hold then +10.0 ps) and left 9 nets
+to reroute. Its run through the route is in Clock pin repair below.
 
 Other checks
 ~~~~~~~~~~~~
@@ -652,7 +650,7 @@ were not committed, since the block is not signed off.
 Clock pin repair
 ----------------
 
-Stage ``8_4_fix`` (``flow/lib/clock_fix.tcl``, flow ``4d15d28``) ran on
+Stage ``8_4_fix`` (``flow/lib/clock_fix.tcl``, flow ``0014865``) ran on
 ``8_3_swap.odb`` with the shift ECO's SPEF. It found the one clock pin on
 no net that had been on ``core_clk`` before the tree, put it on
 ``clknet_leaf_361_core_clk`` (the word-38 gate's leaf, driver 3.3 um

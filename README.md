@@ -28,11 +28,10 @@ and moved forward to `a81e970` along commits that change no flow stage's
 input, rebuilt run 7's final block (netlist, DEF and GDS equal to run 7's)
 and its views, and ended in `SIGNOFF PASS` at the release bars with every
 figure below unchanged (run record "Release rebuild from a clean clone").
-The flow that made it is `4d15d28` of branch `run7-eco`, whose
-stages equal flow library 1.0 on main stage for stage (tag
-`flow-lib-1.0`), and the sign-off ran from main at `08d097f` with its
-pending list emptied. The figures below are from that run unless the last
-column names another.
+The flow that made it equals, stage for stage, flow library 1.0, which is
+the flow of main as of `0014865`, and the sign-off ran from main at
+`08d097f` with its pending list emptied. The figures below are from that
+run unless the last column names another.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -48,8 +47,8 @@ column names another.
 | Sustained throughput, 17-beat packets, all ports loaded | at most 17 cycles | 17 | bench `workload`, `signoff run`, run 7, `08d097f` |
 | Cut-through latency without contention | at most 8 cycles | 7 | bench `latency`, `signoff run`, run 7, `08d097f` |
 | Size | about 50,000 cells (sign-off bar 150,000) | 143,927 cells by the sign-off count (155,737 with buffers and ties), 25,063 registers at `PATHS` 32; 171,535 standard cells in the final block | `signoff run`, run 7, `08d097f` |
-| Starting utilization, after the scan swap | 56% | 55.8% at the floorplan; final 63% (32,620 um2 of cells and SRAM) | flow run 7, `4d15d28` |
-| Aspect ratio | 1.2:1 at most | 1.005 (core 227.934 x 228.96 um, fixed at RTL freeze) | flow run 7, `4d15d28` |
+| Starting utilization, after the scan swap | 56% | 55.8% at the floorplan; final 63% (32,620 um2 of cells and SRAM) | flow run 7, `0014865` |
+| Aspect ratio | 1.2:1 at most | 1.005 (core 227.934 x 228.96 um, fixed at RTL freeze) | flow run 7, `0014865` |
 | SLVT share | at most 35% | 2.5% of 171,537 cells (LVT 88.4%, RVT 9.1%) | `make vt-share`, run 7, `08d097f` |
 | Clock slew at the registers | 60 ps at TT | every clock pin within the limit in both modes | `signoff run`, run 7, `08d097f` |
 | Clock skew at port registers | 5% of the period (47.2 ps) from the mean | core_clk 28.1 ps at SS, 21.7 at TT, 18.5 at FF from means of 395.5, 304.4 and 252.8 ps; mgmt_clk 4.2, 2.5 and 2.4 ps | `make clock-report`, run 7, `08d097f` |
@@ -86,7 +85,9 @@ What is open:
 - The flow reaches the signed-off block through three mending stages
   after the ECOs (`8_1_restore`, `8_3_swap`, `8_4_fix`), each for a fault
   met on run 7. Fixes at the cause of each, in the ECO and tree stages,
-  are on branch `flow-next` and have not yet run through a routed block.
+  have not yet run through a routed block and are not in the repository's
+  flow. They were written in `ff09383`, `8df531d` and `b50565c` and taken
+  out again by `0014865`.
 - Memory. Detailed routing needs about 58 GB at this size, so on a 48 GB
   machine run `make swap` before `make flow`. The router's memory grows with
   routed progress, not with threads.
