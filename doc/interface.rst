@@ -320,19 +320,19 @@ Addresses are byte addresses. Reads of unlisted addresses return 0 and writes
 to them are ignored. Port p's registers are at 0x0100 + 0x20 p, and its path
 table at 0x1000 + 0x100 p, for p from 0 to 4.
 
-=================== ======== ====== ===========================================================
-Address             Name     Access Content
-=================== ======== ====== ===========================================================
-0x0000              ``ID``   RO     0x5254 in [31:16], 1 in [15:8], ``PATHS`` in [7:0]
-port + 0x00         ``POOL`` RW     [6:0] shared pool in words
-port + 0x04         ``HEC_ERRORS``     RC  [15:0] packets dropped for a HEC error
-port + 0x08         ``HOPID_ERRORS``   RC  [15:0] packets dropped for a HopID or path error
-port + 0x0C         ``LENGTH_ERRORS``  RC  [15:0] length and framing errors
-port + 0x10         ``CREDIT_ERRORS``  RC  [15:0] ``credit_rx`` grants not applied
-port + 0x14         ``PACKETS_IN``     RC  [15:0] packets accepted by the ingress
-port + 0x18         ``PACKETS_OUT``    RC  [15:0] packets sent by the egress
-table + 4 h         path entry   RW     path h, h from 0 to 63 (below)
-=================== ======== ====== ===========================================================
+=========== ================= ====== ===========================================================
+Address     Name              Access Content
+=========== ================= ====== ===========================================================
+0x0000      ``ID``            RO     0x5254 in [31:16], 1 in [15:8], ``PATHS`` in [7:0]
+port + 0x00 ``POOL``          RW     [6:0] shared pool in words
+port + 0x04 ``HEC_ERRORS``    RC     [15:0] packets dropped for a HEC error
+port + 0x08 ``HOPID_ERRORS``  RC     [15:0] packets dropped for a HopID or path error
+port + 0x0C ``LENGTH_ERRORS`` RC     [15:0] length and framing errors
+port + 0x10 ``CREDIT_ERRORS`` RC     [15:0] ``credit_rx`` grants not applied
+port + 0x14 ``PACKETS_IN``    RC     [15:0] packets accepted by the ingress
+port + 0x18 ``PACKETS_OUT``   RC     [15:0] packets sent by the egress
+table + 4 h path entry        RW     path h, h from 0 to 63 (below)
+=========== ================= ====== ===========================================================
 
 RC counters are read-only and cleared by a write of any value. Error
 counters stop at 0xFFFF, and the two packet counters wrap. A counter is
