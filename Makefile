@@ -8,7 +8,8 @@ CONFIG := signoff/transport_switch.toml
 all: flow
 
 # Run what CI runs
-test: lib-names lib-names-case cell-lists-check cell-lists-check-case flavours flavours-case bench mutant-proofs xcheck xcheck-case ci-flow early floorplan-check
+test: lib-names lib-names-case cell-lists-check cell-lists-check-case flavours flavours-case bench mutant-proofs xcheck xcheck-case ci-flow early floorplan-check \
+	eco-bench eco-bench-case eco-regport-crossing eco-regport-crossing-case eco-xcheck eco-ci-flow
 
 # Check the RTL and the testbench
 bench:
@@ -63,6 +64,8 @@ FLOW_EMPTY_CELLS := fakeram7_.*
 
 include flow/flow.mk
 include scripts/checks.mk
+# The ECO's targets, which the ECO tree itself does not carry
+-include eco/eco.mk
 
 # Rebuild the block to GDS and its views, sign it off at the release bars (nothing may be open),
 # and run the project's own checks and the views' checks
