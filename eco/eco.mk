@@ -7,9 +7,10 @@ ECO_BENCH_TREE := build/eco/bench_tree
 ECO_CONFIG := signoff/transport_switch_eco.toml
 ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
 ECO_BENCH_PATCHES := $(filter eco/patches/%-bench.patch,$(ECO_PATCHES))
+# Patch kinds: -rtl changes the design, -bench the testbench and its cases, -model the protocol models
 ECO_THREADS ?= 8
 
-.PHONY: eco-tree eco-bench eco-bench-case eco-regport-crossing eco-regport-crossing-case eco-xcheck eco-ci-flow eco-flow eco-signoff
+.PHONY: eco-model eco-tree eco-bench eco-bench-case eco-regport-crossing eco-regport-crossing-case eco-xcheck eco-ci-flow eco-flow eco-signoff
 
 # Copy the released files and apply the patches
 eco-tree:
@@ -39,6 +40,10 @@ eco-regport-crossing-case:
 	    if [ $$status -eq 0 ] || ! grep -q 'cases failed' build/regport_crossing_case.log; then \
 	        echo "eco-regport-crossing-case: the released register port was not caught"; exit 1; fi; \
 	    echo "eco-regport-crossing-case: the released register port fails, as it must"
+
+# Check the mended protocol models (outside CI, about five minutes)
+eco-model: eco-tree
+	$(MAKE) -C $(ECO_TREE) model
 
 # Check that no control output of the mended block is unknown after reset
 eco-xcheck: eco-tree
