@@ -148,19 +148,25 @@ Each port grants its partner:
   grants up to the new value, and lowering it withdraws grants not yet sent
   and keeps back the rest of the excess as credits return.
 
-For each port, software keeps the sum of the enabled allocations and
-``POOL`` at 64 words or less. Words of a disabled path, or above a lowered
-allocation or ``POOL``, can be given to another path or to the pool only
-once they have returned, so after disabling a path or lowering ``POOL``
-wait until the port's traffic on it has drained (its packets counted in
-``PACKETS_OUT`` of their egress) before you raise another. The buffer then
-cannot overflow. Change an enabled path's allocation by disabling it first.
+A port never has more than 64 words granted and not yet returned, the size
+of its buffer. The switch counts the credits held for every path, enabled or
+not, and for the pool, and cuts each grant to the words that they leave free,
+so the buffer cannot overflow whatever the order in which you write the
+registers. Credits that the partner keeps for a disabled path, or above a
+lowered allocation or ``POOL``, count against the 64 words until the partner
+sends packets on them or the core is reset, and until then they hold back the
+grants of other paths and of the pool. To have every enabled path and the
+pool granted in full, keep the enabled allocations and ``POOL``, together
+with the words still held for disabled paths and above lowered values, at 64
+words or less. Change an enabled path's allocation by disabling it first.
 
 Credits owed to the partner wait in one counter for each path and one for
 the pool. The ``credit_tx`` sideband drains them round robin over the paths
-and the pool, one grant of up to 15 words each cycle. A path therefore needs
-9 words of allocation to pass a 260-byte packet at all, and 18 to send such
-packets back to back at one beat per cycle.
+and the pool, one grant each cycle of up to 15 words and never more than the
+port's free words. The round robin moves on every cycle, also while no words
+are free, so a returned word goes to the owed counter that it reaches next.
+A path therefore needs 9 words of allocation to pass a 260-byte packet at
+all, and 18 to send such packets back to back at one beat per cycle.
 
 Switch as sender
 ^^^^^^^^^^^^^^^^
@@ -171,7 +177,9 @@ lowered when the switch sends a packet. A grant that would take a counter
 past 255, or that names a HopID at or above ``PATHS``, is not applied and
 counts in ``CREDIT_ERRORS``. With the first beat of each packet the switch
 states its charge on ``X_tx_charge_shared`` and ``X_tx_charge_hopid``. The
-charge HopID is the packet's output HopID.
+charge HopID is the packet's output HopID. An output HopID at or above
+``PATHS`` has no dedicated counter, so such a packet is always sent from the
+shared pool, with ``X_tx_charge_shared`` high.
 
 Reset and ``X_active``
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -309,9 +317,14 @@ valid beat.
 An access is carried out only when both clock domains are out of reset.
 While ``mgmt_rst_n`` is low, ``reg_ack`` is low and ``reg_req`` is ignored.
 While only the core is in reset, a request waits and is carried out after
-the core's reset ends. A write that was in progress when the core was reset
-is carried out again, which gives the same result because no register
-changes on a read and a write sets the whole register.
+the core's reset ends. An access whose ``reg_ack`` has not yet risen when
+``core_rst_n`` falls is carried out again after the core's reset ends, and
+``reg_ack`` then rises once, with the read data of the repeated access. This
+gives the same result as one access, because no register changes on a read
+and a write sets the whole register. It holds when ``core_rst_n`` falls at
+least one ``core_clk`` period before the ``mgmt_clk`` edge at which
+``reg_ack`` rises. A core reset that falls later counts as one after the
+access, whose write it clears with the rest of the core.
 
 Register map
 ^^^^^^^^^^^^
@@ -395,6 +408,8 @@ Reset            Effect
                  port. Path-table contents (SRAM) are kept. ``X_active`` goes low.
 ``mgmt_rst_n``   the management side of the register port. An access in progress is
                  abandoned, and the core side finishes its part of the handshake alone.
+                 An abandoned access is carried out with the address and data of its
+                 request, or not at all.
 ================ ======================================================================
 
 Each reset must be held low for at least 4 cycles of its own clock: 4

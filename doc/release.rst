@@ -73,7 +73,8 @@ Register access under one-beat A path-table access waits for a pause in the traf
 traffic                        one lookup has been displaced (Interface, Register port).
 Credits of a disabled path     Software can't read the credits still held for a path, so it
                                waits for traffic to drain before reusing the path's words
-                               (Interface, Credits).
+                               (Interface, Credits in release 1.0). The ECO bounds the
+                               credits held per port instead (below).
 Memory power counted twice     The power and drop analysis adds the assumed memory power to
                                the typical-only Liberty's, so the drop figure is pessimistic
                                (Integration, Power).
@@ -93,3 +94,43 @@ Mutant proof time-out in       In the release commit, ``make mutant-proofs`` (pa
                                ("Testbench", Mutant proofs); the block and its sign-off
                                are unchanged by it.
 ============================== ==============================================================
+
+Faults found after the release
+------------------------------
+
+The faults below were found at the pins of release 1.0 after it was signed
+off. Each is shown by a case in the bench of the ECO of release 1.0
+(Specification, ECO of release 1.0), which fails on release 1.0. The ECO
+mends them in a copy of the released files; release 1.0 itself is unchanged.
+Findings 45 to 54 of the design review give each case and its test.
+
+================================ ==============================================================
+Fault in release 1.0             Seen at the pins
+================================ ==============================================================
+Order within a path              A packet of a path can pass an earlier packet of the same
+                                 path that its egress refused, when a refusal of another path
+                                 of the ingress falls between them.
+Output HopID at or above         At ``PATHS`` 32, packets to output HopIDs 32 to 63 are sent
+``PATHS``                        with a dedicated charge that the egress has no counter for,
+                                 and without credit.
+Credits of a disabled path       Credits that a partner keeps for a disabled path are granted
+                                 again to other paths, and packets are lost once the partner
+                                 holds more than the 64-word buffer.
+Write across a core reset        A write whose core reset falls shortly before ``reg_ack``
+                                 rises is acknowledged and lost.
+Register port crossings          Wire skew between the read data and the acknowledge, or
+                                 between the request and its held fields, lets a reset give a
+                                 cleared read or a wrong access.
+Rate from the buffer             A path served from the buffer moves at 25 cycles a 17-beat
+                                 packet and 9 a one-beat packet, against 18 and 2, and a
+                                 backlogged higher priority loses every other turn at an egress.
+Priority among buffered paths    An ingress alternates between its buffered paths, and between
+                                 new and buffered packets, whatever their priorities.
+Stalled egress                   A packet from the buffer, or a waiting buffered request, at a
+                                 stalled egress stops every other path of its ingress.
+One-beat framing count           A one-beat packet without ``last`` right after another
+                                 counted packet is not counted in ``LENGTH_ERRORS``.
+Stage margin check               The check passed endpoints routed any amount better than
+                                 their estimate. Judged within the margin both ways, run 7's
+                                 share was not recorded.
+================================ ==============================================================

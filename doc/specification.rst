@@ -32,7 +32,7 @@ Unit                Copies Content
 ``sram_64x28``      5      wrapper of ``fakeram7_64x28``
 ``clock_gate``      many   wrapper of the ICG cell, with test enable
 ``sync_bits``       few    two-flop synchronizer
-``reset_sync``      2      reset synchronizer on ``DFFASRHQNx1``
+``reset_sync``      3      reset synchronizer on ``DFFASRHQNx1``
 =================== ====== ====================================================================
 
 ``PATHS``, the number of HopIDs that each port serves, sizes the per-path
@@ -134,9 +134,11 @@ Cut-through requests are one-shot. The egress grants the request in cycle 5
 or refuses it, and the ingress sees the answer in cycle 6, when the first
 beat is at the end of the delay line. A refused packet is written to the
 buffer. Because requests of one path can be in flight behind a refused one,
-the egress also refuses, for three cycles after a refusal, every cut-through
-request of the same ingress and path. Per-path order is kept that way
-without a round trip to the ingress.
+the egress also refuses, for three cycles after each refusal, every
+cut-through request of the same ingress and path. The egress keeps the paths
+refused in each of the last two cycles for each ingress, so the windows of
+different paths of one ingress can overlap and each is held. Per-path order
+is kept that way without a round trip to the ingress.
 
 Packet queue
 ------------
@@ -144,7 +146,8 @@ Packet queue
 The packet buffer is a 64-word, 256-bit single-port SRAM. A word holds two
 beats, and every packet starts on a new word, so a packet of n beats uses at
 most ceil(n / 2) words, which is the credit that it was charged. The buffer
-cannot overflow while software keeps allocations and pool within 64 words.
+cannot overflow, because the ingress never has more than 64 words granted
+and not yet returned.
 
 Writes have priority over reads and at most one is needed in a cycle, so no
 beat is lost. A word is written when its second beat, or the packet's last,
@@ -194,7 +197,9 @@ result. A grant in cycle t and a check in cycle t therefore never spend
 the same credits, and two waiting requests never block each other. The
 check chooses the dedicated counter when it covers the packet and the
 shared one otherwise, and registers that choice with the covered bit, so
-that the arbiter works on registered inputs only.
+that the arbiter works on registered inputs only. An output HopID at or
+above ``PATHS`` has no dedicated counter, and is checked on the shared
+counter alone.
 
 The arbiter grants in cycle t if the egress is free, or if the beat that
 enters the egress in cycle t is the last beat of its packet and the skid
@@ -234,6 +239,13 @@ round robin over the paths and the pool, at most 15 words a grant. A
 dropped packet's return is applied in the cycle after its last beat, one a
 cycle, and the drain skips that cycle.
 
+A port count keeps the sum of the held counts of every path and of the
+pool, updated in the same cycle as they are. Each grant is cut to 64 words
+less the port count and less the grant still in the ``credit_tx`` register.
+A return of credits that the partner never held clamps its held count at
+zero; the clamped part reaches the port count one cycle later, and that
+cycle grants nothing, so the count stays exact.
+
 Clocks, resets and test
 -----------------------
 
@@ -242,14 +254,25 @@ which is on ``mgmt_clk``. The two are asynchronous. The register request
 crosses into the core as a level, synchronized by ``sync_bits``, with the
 address and data held in the management domain while it is high. The
 acknowledge crosses back the same way, with the read data held in the core.
-The request stays high through a core reset, so an interrupted access is
-carried out again after it.
+The held address and data have no reset and are loaded only when a request
+is accepted, so a management reset never changes them while the core takes
+them.
+
+A core reset can clear the read data and the acknowledge on different core
+edges, and can undo a write that has been acknowledged in the core but not
+yet at the pins. The core reset therefore also reaches the management side,
+through a third ``reset_sync`` on ``mgmt_clk``. While it is asserted,
+``reg_ack`` cannot rise and the acknowledge synchronizer is held clear. The
+request is dropped and taken again from the pins, since the controller holds
+``reg_req`` until ``reg_ack``, and the core carries the access out after its
+reset.
 
 Registers use synchronous reset, from ``reset_sync`` in their domain. Only
 ``reset_sync`` uses the asynchronous ``DFFASRHQNx1``, and ``test_mode``
 bypasses it with the reset pin. Every register bank with a write enable is
 clocked through a ``clock_gate``, whose enable includes the synchronized
-reset, so that a gated bank resets.
+reset, so that a gated bank resets. The register port's held request fields
+are the one gated bank without a reset.
 
 In shift mode both clocks run at 100 MHz from the tester, ``scan_en`` and
 ``test_mode`` are high, and the clock gates pass the clock through their test
@@ -324,3 +347,44 @@ arrivals and bit 30 of the read data), of which synthesis kept one. The
 RTL now holds one register of each, and the pass-over ports are kept out of
 memory inference so that their flops keep their path's name. Behaviour at
 the ports is unchanged, and the bench gives the same figures.
+
+ECO of release 1.0
+------------------
+
+Release 1.0, commit ``a81e970``, is built from the RTL above. Faults found at
+its pins after the release are mended by an ECO, which leaves ``rtl/``,
+``tb/``, the flow and the released sign-off configuration as they are, so
+that ``make signoff`` still rebuilds release 1.0. The ECO's changes are
+patches in ``eco/patches``, which ``make eco-tree`` applies in order to a
+copy of the released files in ``build/eco/tree``. The mended block is
+benched, laid out and signed off there, with ``signoff/transport_switch_eco.toml``,
+which has the released limits, freezes the released outline, pins and pin
+order against the released floorplan database, and adds a goal on packets
+sent from the buffer. The mends change the logic of every port, so the ECO
+places and routes the block again inside the released floorplan rather than
+changing metal alone.
+
+The ECO's RTL is the released RTL with the patches below. Each is made for a
+failing case at the pins, which the bench patch tests.
+
+==================================== ===================================================================
+Patch                                Change, and the case that it answers
+==================================== ===================================================================
+``10-egress-rtl``                    The egress keeps the paths refused in each of the last two cycles
+                                     for each ingress, and refuses a cut-through request of any of them.
+                                     With one window per ingress, a refusal of another path replaced the
+                                     window, and a later packet of the first path passed its refused one.
+                                     An output HopID at or above ``PATHS`` is checked and charged on the
+                                     shared pool alone. At ``PATHS`` 32, HopIDs 32 to 63 were checked on
+                                     another path's counter and lowered none.
+``20-ingress-rtl``                   A port count bounds the words granted and not returned to 64.
+                                     Credits that a partner kept for a disabled path let the partner
+                                     hold 128 words, and packets were lost. Every one-beat packet without
+                                     ``last`` counts once as a length error; one right after another
+                                     counted packet was missed.
+``30-register-port-rtl``             A third ``reset_sync`` brings the core reset to the management side,
+                                     which holds back ``reg_ack`` while it is asserted, and the held
+                                     request fields have no reset. A write whose core reset fell before
+                                     ``reg_ack`` rose was acknowledged and lost, and a reset could clear
+                                     the read data or the held fields on the edge that confirmed them.
+==================================== ===================================================================
