@@ -71,11 +71,13 @@ include scripts/checks.mk
 # and run the project's own checks and the views' checks
 # Build the views beside the own checks, since neither reads the other, and keep going past a failure
 # so that every miss shows in one run.
+# The ECO of release 1.0 follows in its own tree, with its own configuration; the tree itself has no ECO.
 signoff: flow
 	status=0; \
 	    $(MAKE) -j4 -k views own-checks || status=1; \
 	    $(SIGNOFF) run $(CONFIG) --release || status=1; \
 	    $(MAKE) views-check || status=1; \
+	    $(if $(wildcard eco/eco.mk),$(MAKE) eco-signoff || status=1;) \
 	    exit $$status
 
 clean:
