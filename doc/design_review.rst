@@ -9,8 +9,10 @@ then fixed, and no requirement was eased. Findings 19 to 24 come from a
 second reading of the fixed plan. Findings 25 and 26 come from reviewing the
 project's later changes to the architecture (the charge fields and framing by
 Length) in the same way. Findings 27 onward come from the layout runs and
-their sign-off, each shown by the run named. Where the project's fix differs
-from the plan's, the table gives the project's fix.
+their sign-off, each shown by the run named. Findings 45 to 54 are faults
+found at the pins of release 1.0, each shown by its input, and are mended by
+the ECO of release 1.0 (Specification, ECO of release 1.0). Where the
+project's fix differs from the plan's, the table gives the project's fix.
 
 You select a bench run with ``+test=NAME``. The message model and the
 pipeline model are the Murphi models of the credit protocol and of the
@@ -483,3 +485,94 @@ request pipeline.
        flow.
      - run 7's ``8_4_fix`` and the sign-off of the repaired block; the
        tree stage's version rerun on run 7's placement only
+   * - 45
+     - lane_down0 sends X, 14 beats to its own egress, which cuts through.
+       lane_up sends C (path 1), A (path 0), D (path 2) and B (path 0) back
+       to back to lane_down0. C, A and D are refused while X holds the
+       egress, and D's refusal replaced the window of path 0, so B was
+       granted as X's last beat entered and left before A.
+     - serious
+     - The egress keeps the paths refused in each of the last two cycles for
+       each ingress and refuses a cut-through request of any of them (ECO
+       patch 10).
+     - ``contention``, case (n), every egress from every ingress
+   * - 46
+     - PATHS 32: lane_up path 0 to lane_down0 with output HopID 44. Its
+       packets were checked against the counter of HopID 12, lowered no
+       counter and left with a dedicated charge to HopID 44, beyond the
+       partner's 3 pool words.
+     - serious
+     - An output HopID at or above ``PATHS`` is checked and charged on the
+       shared pool alone (ECO patch 10). Interface, Switch as sender.
+     - ``credits``, case (o), every egress; the end-of-run audit of HopIDs ``PATHS`` to 63
+   * - 47
+     - lane_up: path 0's 64 words kept by the partner, path 0 disabled, path
+       1 enabled with 64, path 0 enabled again with 0. The partner held 128
+       words, and 7 of 14 packets of 17 beats were lost.
+     - serious
+     - A port count bounds the words granted and not returned to 64 whatever
+       software writes (ECO patch 20). Interface, Switch as receiver, gives
+       the rule.
+     - ``credits``, case (p), every port; the 64-word check in every run
+   * - 48
+     - A POOL write with a 4-cycle core reset 29 to 37 core cycles after
+       ``reg_req``, while ``reg_ack`` was low, was acknowledged and read back
+       0.
+     - serious
+     - A third ``reset_sync`` brings the core reset to the management side,
+       which holds back ``reg_ack`` while it is asserted (ECO patch 30).
+     - ``reset_core``, a write with a core reset in each of 48 cycles at three phases
+   * - 49
+     - With 0.3 ns more wire on the acknowledge than on the read data, a
+       core reset just before the management capture edge gave ID reads of
+       0x00000000, acknowledged. A management reset cleared the held request
+       fields on the edge on which the core could copy them.
+     - serious
+     - The hold-back of finding 48 covers the read direction, and the held
+       fields have no reset and load only when a request is accepted (ECO
+       patch 30). func.sdc bounds ``core_rst_n`` to the management-side
+       synchronizer.
+     - ``make eco-regport-crossing`` (Icarus, wire skew), and its failing case on the released RTL
+   * - 50
+     - lane_up path 6 to the tunnel egress with packets always in the
+       buffer: 25 cycles a 17-beat packet and 9 a one-beat packet, against
+       the Interface's 18 and 2. Four ingresses of priorities 7, 5, 3 and 0
+       buffered for one egress left 7 5 7 5 7 5 7 5 3 0 3 0 3 0 3 0.
+     - major
+     - The next buffered packet must be chosen from current state and
+       requested while the packet before it still streams. Not yet mended:
+       the ECO's bench fails on it, listed in ``signoff/pending``.
+     - ``backtoback`` (``FIGURE buffered_packet_cycles``), ``contention``, every egress
+   * - 51
+     - lane_up paths at priorities 6, 6, 2 and 0 buffered for one egress
+       left 2 3 2 3 after the priority-6 paths, and buffered priority-6
+       packets alternated with a priority-3 stream that arrived after their
+       grant.
+     - major
+     - The mend of finding 50, with the streaming path kept as a candidate.
+       Not yet mended, listed in ``signoff/pending``.
+     - ``contention``, every ingress
+   * - 52
+     - A packet sent from lane_up's buffer to lane_down0, or waiting there
+       as a buffered request, held lane_up's source while lane_down0 stalled,
+       so none of five packets to an idle lane_down1 left in 200 cycles.
+     - major
+     - A stalled egress must not hold its ingress's source with a packet
+       from the buffer or a waiting buffered request. Not yet mended,
+       listed in ``signoff/pending``.
+     - ``stalls``, case (m), every ingress
+   * - 53
+     - Three one-beat packets without ``last``, each sent after the one
+       before had left, counted 2 in ``LENGTH_ERRORS``.
+     - minor
+     - The framing count's one-beat term no longer waits for the previous
+       packet's flag (ECO patch 20).
+     - ``errors``, case (q), every port
+   * - 54
+     - The stage margin check passed an endpoint routed any amount better
+       than its stage's estimate, so it did not judge the share within the
+       margin of the estimate.
+     - minor
+     - The check judges the share within the margin both ways, and a case of a
+       block a third faster than every estimate must fail it.
+     - ``make stage-margins`` and ``make stage-margins-case`` on a routed block: not yet run on the ECO
