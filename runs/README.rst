@@ -59,3 +59,4 @@ records below explain the runs that decided something.
    route_run6
    route_run7
    release_rebuild
+   eco_release1_bench

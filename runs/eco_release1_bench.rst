@@ -1,0 +1,138 @@
+ECO of release 1.0, bench
+=========================
+
+Ten faults were found at the pins of release 1.0 after its sign-off
+(design review findings 45 to 54). This record gives the bench's view of the
+ECO that mends them: each fault's new case on release 1.0 and on the ECO's
+RTL. No layout of the ECO has been run yet, beyond the flow through global
+placement that CI runs.
+
+How it was run
+--------------
+
+``make eco-tree`` copies the released files into ``build/eco/tree`` and
+applies the patches of ``eco/patches`` in order: 10 (egress), 20 (ingress),
+30 (register port), 50 (the bench's new cases) and 60 (the message model).
+``make eco-bench`` runs ``signoff run signoff/transport_switch_eco.toml
+--only design,bench,coverage,mutants`` there. ``make eco-bench-case`` builds
+a second tree with the bench patch alone, so that the new cases run on the
+released RTL, and passes only when the bench fails there.
+
+Results
+-------
+
+========================== =================================================== =======================
+Case (run)                 Release 1.0                                         ECO
+========================== =================================================== =======================
+(n) order after refusals   ``BENCH FAIL ... egress 0 HopID 20: first beat      pass
+(``contention``)           e2ce3c87..., expected packet 647 from port 0``
+(o) output HopID 44        ``BENCH FAIL ... egress 0 packet 1429 charged to    pass
+(``credits``)              HopID 44, which has no dedicated counter (PATHS
+                           32)``
+(p) 64-word bound          not reached on 1.0, since (o) stops the run first.  pass
+(``credits``)              With (o) mended alone: ``port 0 holds 79 words
+                           granted and not returned ..., more than its
+                           64-word buffer``, rising to 128, and 7 of 14
+                           packets a port lost
+write across a core reset  ``BENCH FAIL ... register 141c reads 047ee800       pass, 144 writes, 105
+(``reset_core``)           after a write of 0c7ee800 with a core reset 26      carried out again
+                           cycles and phase 1 after the request``
+(q) one-beat framing       ``BENCH FAIL ... register 010c reads 00000003,      pass
+(``errors``)               expected 00000005``
+crossings                  ``REGPORT CROSSING FAIL``, 6 of 9 cases (reads of   ``REGPORT CROSSING
+(``eco-regport-crossing``) 0x00000000 acknowledged, an access never            PASS``, 9 of 9
+                           requested)
+rate from the buffer       ``17-beat packets from the buffer take 25.00        the same: fails
+(``backtoback``)           cycles each, more than 18``; one-beat 9.00
+buffered priority          ``16 buffered packets left at priorities 7 5 7 5 7  the same: fails
+(``contention``)           5 7 5 3 0 3 0 3 0 3 0``
+(m) stalled egress         ``0 of 5 packets to ready egress 2 left in the      the same: fails
+(``stalls``)               first 200 cycles``
+========================== =================================================== =======================
+
+On the ECO's RTL the bench gave ``FAIL bench 13 of 16`` with only
+``contention``, ``backtoback`` and ``stalls`` failing, each on the buffered
+request pipeline's cases (findings 50 to 52), whose mend is not in the ECO
+yet. The other nine runs pass, with ``bench_packet_cycles`` 17 and
+``bench_cut_through_cycles`` 7 as on release 1.0. On release 1.0 the
+mended bench gave ``FAIL bench 10 of 16``: ``contention``, ``credits``,
+``errors``, ``reset_core``, ``backtoback`` and ``stalls``.
+
+Changes to existing cases
+-------------------------
+
+With the port-wide bound of patch 20, the partners of ``contention``,
+``stalls`` and ``random`` held up to 186, 121 and 138 words of paths
+disabled earlier, which release 1.0 granted again and the ECO does not.
+Those runs now spend the stale words with dropped packets where a case
+ends (``spend_stale_words``), and ``stalls`` resets the core before case
+(g), whose enabled allocations on port 0 came to 90 words. This moves the
+random draws of those runs. The packets from the buffer are measured in
+``backtoback`` rather than in ``workload``, whose activity gives the power
+figure.
+
+Size
+----
+
+A synthesis of the first three RTL patches (before the timing change of
+patch 20's port limit) gave 154,513 cells and 20,872 um2 of cells after the
+scan swap, a utilization of 55.7% in the released outline, against 155,747
+cells, 20,894 um2 and 55.8% for release 1.0. The patch 20 engineer's own
+estimate for its port count is about 247 um2 over the five ports. Both
+results lie within the noise of ABC's mapping, and within the floorplan
+check's half point.
+
+Coverage and mutants on the passing runs
+----------------------------------------
+
+While three runs fail, ``signoff`` measures neither coverage nor mutants,
+so both stand in ``signoff/pending``. As a probe, a copy of the ECO tree
+whose bench kept the nine passing runs (``contention``, ``backtoback`` and
+``stalls`` left out, not committed) ran ``--only coverage,mutants``:
+
+============================ ==============================================
+Figure                       ECO, nine runs
+============================ ==============================================
+Lines covered                100 % (1,120 of 1,120)
+Branches covered             99.59 % (486 of 488)
+Mutants caught, all          26 of 30 (bar 26); survivors 2, 27, 30, 31
+Mutants caught, control      18 of 20 (bar 14); survivors 91, 107
+============================ ==============================================
+
+The survivors are ``request_path[2]`` of ingress 3 stuck at 1, a bit of
+ingress 4's grant test, a priority bit of ingress 1's candidate in the
+new-packet comparison, the queue's free-word search, ingress 2's
+``d6_tag`` in ``path_busy``, and egress 3's buffered flag of ingress 1.
+Three of them sit in the logic that the buffered request mend changes. The
+three runs left out may catch some of them; they have not been answered
+yet.
+
+The buffered request pipeline
+-----------------------------
+
+A mend of findings 50 to 52 was written but is not applied: it is kept as
+``eco/candidates/40-buffered-requests-rtl.patch``, which applies after
+patch 30. The queue keeps a next-packet slot beside its read stream, finds
+the packet after the streaming one, of its own path or another, and
+requests it while the stream still carries the packet before it. A stalled
+egress leaves the ingress's source free: a packet read from the buffer is
+left at the egress's stall record and resumed later, and a buffered
+request waiting there is cancelled and its path passed over until the
+egress takes beats again.
+
+With its first part (buffered requests, before the stall change), the
+bench gave ``FAIL bench 14 of 17``: ``contention`` passed, ``backtoback``
+still failed at 19.57 cycles a 17-beat packet against 18, and ``stalls``
+failed as before. Its synthesis in the released outline gave 21,574 um2 of
+cells after the scan swap, a starting utilization of 57.1%, against 55.8%
+for release 1.0 and the floorplan check's bound of 56% within half a
+point. The outline is fixed, so the mend must shrink by about 500 um2, or
+the ECO needs a new outline, before it can be applied.
+
+What was not run
+----------------
+
+The ECO's coverage and mutants on the whole bench (listed in
+``signoff/pending`` while three runs fail), gate-level simulation,
+equivalence, the layout beyond global placement, timing, and the stage
+margin check's new case, which needs a routed block.

@@ -14,7 +14,10 @@ path. It is built for ASAP7 at 1.06 GHz (943 ps) at the slow corner (SS,
 The documents are in `doc/`: the specification, the interface (pins and
 registers), the design review's findings, the integration notes (what the
 chip top needs) and the release note. Run records are in `runs/`, and the
-flow library's guide is in `flow/lib/`.
+flow library's guide is in `flow/lib/`. Release 1.0 (commit `a81e970`) is
+signed off. Faults found at its pins since are being mended by an ECO,
+whose patches are in `eco/` (below, "ECO of release 1.0"); the mended
+block is not yet laid out or signed off.
 
 ## Targets and results
 
@@ -53,7 +56,7 @@ run unless the last column names another.
 | Clock slew at the registers | 60 ps at TT | every clock pin within the limit in both modes | `signoff run`, run 7, `08d097f` |
 | Clock skew at port registers | 5% of the period (47.2 ps) from the mean | core_clk 28.1 ps at SS, 21.7 at TT, 18.5 at FF from means of 395.5, 304.4 and 252.8 ps; mgmt_clk 4.2, 2.5 and 2.4 ps | `make clock-report`, run 7, `08d097f` |
 | Layer RC fit against OpenRCX | total within 5%, each of M2 to M7 within 10% | total -1.07%; capacitance M2 to M7 -5.93, -2.52, -0.58, -0.97, +0.74, -2.52%; resistance within 0.2% | `make rc-fit`, run 7, `08d097f` |
-| Stage margins | 95% of the 1,000 worst endpoints within each stage's margin | 95.5% at placement (35 ps), 100.0% after the tree (25 ps), 97.1% at global route (10 ps) of the 1,000 worst endpoints | `make stage-margins`, run 7, `08d097f` |
+| Stage margins | 95% of the 1,000 worst endpoints within each stage's margin of its estimate | not known: the check of run 7 judged the share routed no worse than the estimate less the margin (95.5% at placement, 35 ps; 100.0% after the tree, 25 ps; 97.1% at global route, 10 ps), which passes an endpoint routed any amount better. The share within the margin both ways was printed but not recorded. The check now judges that share; it needs run 7's databases, which were not rebuilt here | `make stage-margins`, run 7, `08d097f` |
 | Scan | 16 balanced chains, shift through every chain | 16 chains of 1,566 and 1,567 flops (25,059 in all), one lockup latch; every bit of every chain shifts through | `make scan-shift`, run 7, `08d097f` |
 | No control output unknown after reset (Icarus, four-state) | none | none of 36 | `make xcheck`, CI |
 | Testbench, gate-level simulation, equivalence | every run passes, proof complete | bench 16 of 16 items, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6; with the current bench on run 7's netlists, gatesim 24 of 24 again | `signoff run`, run 7, `08d097f`; `--only coverage,gatesim` on `1b38911` |
@@ -62,6 +65,47 @@ run unless the last column names another.
 
 Figures that involve the SRAMs (paths through them, power and IR drop) are
 estimates, since the kit gives the SRAMs typical-only views.
+
+## ECO of release 1.0
+
+Ten faults were found at the pins of release 1.0 after it was signed off
+(release note, Faults found after the release; design review findings 45
+to 54). They are mended by an ECO that leaves the released RTL, testbench,
+flow and sign-off configuration as they are, so `make signoff` still
+rebuilds release 1.0. The ECO's changes are patches in `eco/patches`, which
+`make eco-tree` applies to a copy of the released files in
+`build/eco/tree`, where the mended block is benched, laid out and signed off
+with `signoff/transport_switch_eco.toml` (the same limits, the released
+outline, pins and pin order frozen, and a goal of 18 cycles for 17-beat
+packets sent from the buffer). The Interface and Specification describe the
+mended block, and the Specification's section "ECO of release 1.0" lists
+each patch with its reason.
+
+| Fault of release 1.0 | Mend | Test, and its result |
+|---|---|---|
+| Order within a path after refusals of other paths (finding 45) | patch 10 | `contention` case (n): fails on release 1.0, passes on the ECO |
+| Output HopIDs at or above `PATHS` sent without credit (46) | patch 10 | `credits` case (o) and the end-of-run audit: fails on 1.0, passes |
+| Buffer overflow from credits kept for a disabled path (47) | patch 20, patch 60 for the message model | `credits` case (p) and a 64-word check in every run: fails on 1.0, passes; message model 2,463,528 states, no error |
+| Write lost across a core reset (48) | patch 30 | `reset_core`, 144 writes: fails on 1.0, passes |
+| Register port crossings under wire skew and resets (49) | patch 30 | `make eco-regport-crossing` (Icarus): 6 of 9 cases fail on 1.0, 9 of 9 pass |
+| Rate from the buffer, 25 cycles a 17-beat packet against 18 (50) | not yet | `backtoback`: fails on 1.0 and on the ECO, listed in `signoff/pending` |
+| Priority among buffered packets (51) | not yet | `contention`: fails on 1.0 and on the ECO, listed |
+| A stalled egress stops its ingress's other paths (52) | not yet | `stalls` case (m): fails on 1.0 and on the ECO, listed |
+| One-beat framing count (53) | patch 20 | `errors` case (q): fails on 1.0, passes |
+| Stage margin check judged one way (54) | `scripts/stage_margins.tcl` | a block a third faster than its estimates must fail it (`make stage-margins-case`): not yet run, since it needs a routed block |
+
+The results are those of `make test` on a clean clone of main at `4ad3206`
+(run record "ECO of release 1.0, bench"). The ECO has not been laid out:
+its flow runs in CI through global placement only, and the whole run, its
+sign-off in both modes at SS, TT and FF, the own checks, the stage margins
+and the views are still to come, so it is not signed off. Findings 50 to 52
+need the buffered request pipeline of each ingress mended. A mend is
+written but not applied (`eco/candidates/40-buffered-requests-rtl.patch`):
+its first part passes `contention` and brings packets from the buffer to
+19.57 cycles against 18, but it raises the starting utilization to 57.1%,
+beyond the fixed outline's 56% within half a point, so it must shrink
+before it goes in (run record "ECO of release 1.0, bench"). The pipeline
+model does not follow it yet.
 
 ## Closed and open
 
@@ -98,9 +142,12 @@ What is open:
   changes from each packet to the next waits for the traffic to pause once
   one lookup has been displaced, because a second displacement would pass the
   8-cycle latency limit (Interface, section Register port).
-- Software can't read the credits still held for a path, so it must wait for
-  traffic to drain before reusing a disabled path's words (Interface,
-  section Credits).
+- In release 1.0, software can't read the credits still held for a path, so
+  it must wait for traffic to drain before reusing a disabled path's words.
+  The ECO bounds the credits held per port to the buffer instead
+  (Interface, section Credits).
+- Release 1.0 has the ten faults of the section above; the ECO mends seven
+  so far, and is not laid out.
 - Mutant 106 of the seed-7 draw survives the bench. It makes one queue's
   turns shorter, which the Interface's "up to `weight` packets a turn"
   allows. On the RTL itself buffered packets get one packet a turn whatever
@@ -129,17 +176,23 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, SymbiYosys (`sby`) and the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`,
 and the sign-off command `signoff`, which is the project's sign-off. Only its
 `SIGNOFF PASS` counts as signed off. The protocol models need Rumur (Debian
-package `rumur`).
+package `rumur`), and the ECO's tree needs `git`, `patch` and `rsync`, which
+CI installs when they are missing.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): the library-name, cell-list and flavour-layout checks, lock, design, bench, coverage and mutants by `signoff`, the mutant proofs, the four-state reset check, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check, each with its failing case |
+| `make test` | what CI runs (`.ci/run`): the library-name, cell-list and flavour-layout checks, lock, design, bench, coverage and mutants by `signoff`, the mutant proofs, the four-state reset check, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check, each with its failing case; then the same for the ECO in its tree (`eco-bench`, `eco-bench-case`, `eco-regport-crossing` and its case, `eco-xcheck`, `eco-ci-flow`) |
+| `make eco-tree` | the released files with the ECO's patches applied, in `build/eco/tree` |
+| `make eco-bench`, `make eco-bench-case` | design, bench, coverage and mutants of the mended block, and the mended bench run on the released RTL, which must fail |
+| `make eco-regport-crossing`, `make eco-regport-crossing-case` | the register port's crossings under wire skew and resets at any time (Icarus), on the mended RTL and, failing, on the released one |
+| `make eco-flow`, `make eco-signoff` | the mended block to GDS in its tree, and its sign-off with `signoff/transport_switch_eco.toml`, the own checks and the views (the sign-off needs the released floorplan database, `build/flow/3_pdn.odb`) |
+| `make eco-model` | the protocol models of the mended block |
 | `make swap` | adds a 32 GB swap file (as root); detailed route and the ECO need about 58 GB, and stop with a message when memory and swap are short |
 | `make flow` | the whole flow to `build/flow/9_final.gds`: synthesis, floorplan, power grid, placement with scan, clock tree, global and detailed route, timing ECO in both modes with the clock wire restore, setup swaps and clock pin repair after it, fill and GDS (`FLOW_THREADS`, default and recorded runs 8) |
 | `make place`, `make cts`, `make global-route`, `make detail-route`, `make eco` | the flow up to that stage |
-| `make signoff` | `make flow`, the views beside `make own-checks`, the whole `signoff run --release` (the release bars: nothing may be open) and `make views-check`, going on past a failure; about 16.8 hours from an empty `build/` at 8 threads, 2 h 41 min of it after the flow |
+| `make signoff` | `make flow`, the views beside `make own-checks`, the whole `signoff run --release` (the release bars: nothing may be open) and `make views-check`, going on past a failure; about 16.8 hours from an empty `build/` at 8 threads, 2 h 41 min of it after the flow; then `make eco-signoff` |
 | `make views` | the hand-off views of the final block in `build/views/` (`make -j3 views` writes three timing models at a time) |
 | `make views-check`, `make views-check-cases` | the views against the block, and each check failing on its bad input |
 | `make views-install` | copies the views that the chip top reads into `views/` |
