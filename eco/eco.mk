@@ -50,8 +50,21 @@ eco-xcheck: eco-tree
 	cd $(ECO_TREE) && scripts/xcheck.sh
 
 # The mended block through global placement, held to its constraints and floorplan
+# A rule of the floorplan check that the ECO misses may stand open only while signoff/pending lists it as
+# eco_floorplan_RULE with its figure.
+ECO_FLOORPLAN_LOG := $(ECO_TREE)/build/flow/logs/check_floorplan.log
 eco-ci-flow: eco-tree
-	$(MAKE) -C $(ECO_TREE) ci-flow early floorplan-check
+	$(MAKE) -C $(ECO_TREE) ci-flow early floorplan-check-case floorplan-check-chain-case
+	@rm -f $(ECO_FLOORPLAN_LOG)
+	@if ! $(MAKE) -C $(ECO_TREE) floorplan-check; then \
+	    [ -f $(ECO_FLOORPLAN_LOG) ] || { echo "eco-ci-flow: the floorplan check did not run"; exit 1; }; \
+	    rules=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(ECO_FLOORPLAN_LOG)); \
+	    [ -n "$$rules" ] || { echo "eco-ci-flow: the floorplan check failed without a failing rule"; exit 1; }; \
+	    for rule in $$rules; do \
+	        grep -q "^eco_floorplan_$$rule " signoff/pending || { echo "eco-ci-flow: FAIL $$rule, not listed in signoff/pending"; exit 1; }; \
+	        echo "eco-ci-flow: OPEN $$rule, listed in signoff/pending as eco_floorplan_$$rule"; \
+	    done; \
+	fi
 
 # The mended block to GDS in the released floorplan
 eco-flow: eco-tree

@@ -74,13 +74,23 @@ figure.
 Size
 ----
 
-A synthesis of the first three RTL patches (before the timing change of
-patch 20's port limit) gave 154,513 cells and 20,872 um2 of cells after the
-scan swap, a utilization of 55.7% in the released outline, against 155,747
-cells, 20,894 um2 and 55.8% for release 1.0. The patch 20 engineer's own
-estimate for its port count is about 247 um2 over the five ports. Both
-results lie within the noise of ABC's mapping, and within the floorplan
-check's half point.
+CI's flow of the ECO tree (patches 10 to 30) gave 21,311.5 um2 of cells
+after the scan swap, a starting utilization of 56.59% in the released
+outline, against 20,894.1 um2 and 55.8% for release 1.0:
+
+.. code-block:: text
+
+   floorplan: cells 21311.5 um2, macros 8219.4 um2, core 227.93 x 228.96 um, utilization 56.6%
+
+The floorplan check holds the starting utilization to 56% within half a
+point, so the ECO misses it by 0.09 points, and the miss stands in
+``signoff/pending`` as ``eco_floorplan_utilization``. An earlier synthesis
+of the first forms of the same patches gave 20,872 um2 (55.7%); the
+ingress's port count, whose final form keeps the count exact after a
+return of credits never held, accounts for most of the difference (about
+50 um2 a port by its engineer's estimate), and the mapper's spread for the
+rest. The mends must shrink, or the outline be derived anew, which the
+fixed outline does not allow.
 
 Coverage and mutants on the passing runs
 ----------------------------------------

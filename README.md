@@ -95,8 +95,10 @@ each patch with its reason.
 | Stage margin check judged one way (54) | `scripts/stage_margins.tcl` | a block a third faster than its estimates must fail it (`make stage-margins-case`): not yet run, since it needs a routed block |
 
 The results are those of `make test` on a clean clone of main at `4ad3206`
-(run record "ECO of release 1.0, bench"). The ECO has not been laid out:
-its flow runs in CI through global placement only, and the whole run, its
+(run record "ECO of release 1.0, bench"). The ECO's cells already take the starting
+utilization to 56.59% in the released outline, beyond the floorplan check's
+56% within half a point; the miss is listed in `signoff/pending`. The ECO
+has not been laid out: its flow runs in CI through global placement only, and the whole run, its
 sign-off in both modes at SS, TT and FF, the own checks, the stage margins
 and the views are still to come, so it is not signed off. Findings 50 to 52
 need the buffered request pipeline of each ingress mended. A mend is
