@@ -54,7 +54,8 @@ eco-xcheck: eco-tree
 # eco_floorplan_RULE with its figure.
 ECO_FLOORPLAN_LOG := $(ECO_TREE)/build/flow/logs/check_floorplan.log
 eco-ci-flow: eco-tree
-	$(MAKE) -C $(ECO_TREE) ci-flow early floorplan-check-case floorplan-check-chain-case
+	$(MAKE) -C $(ECO_TREE) ci-flow floorplan-check-case floorplan-check-chain-case
+	cd $(ECO_TREE) && $(SIGNOFF) run $(ECO_CONFIG) --early build/flow/4_global_place.odb
 	@rm -f $(ECO_FLOORPLAN_LOG)
 	@if ! $(MAKE) -C $(ECO_TREE) floorplan-check; then \
 	    [ -f $(ECO_FLOORPLAN_LOG) ] || { echo "eco-ci-flow: the floorplan check did not run"; exit 1; }; \
