@@ -101,8 +101,10 @@ Faults found after the release
 The faults below were found at the pins of release 1.0 after it was signed
 off. Each is shown by a case in the bench of the ECO of release 1.0
 (Specification, ECO of release 1.0), which fails on release 1.0. The ECO
-mends them in a copy of the released files; release 1.0 itself is unchanged.
-Findings 45 to 54 of the design review give each case and its test.
+mends them in a copy of the released files, and release 1.0 itself is
+unchanged. The rate from the buffer, the priority among buffered paths and
+the stalled egress are not mended yet. Findings 45 to 54 of the design
+review give each case and its test.
 
 ================================ ==============================================================
 Fault in release 1.0             Seen at the pins
@@ -110,8 +112,8 @@ Fault in release 1.0             Seen at the pins
 Order within a path              A packet of a path can pass an earlier packet of the same
                                  path that its egress refused, when a refusal of another path
                                  of the ingress falls between them.
-Output HopID at or above         At ``PATHS`` 32, packets to output HopIDs 32 to 63 are sent
-``PATHS``                        with a dedicated charge that the egress has no counter for,
+Output HopIDs from ``PATHS`` up  At ``PATHS`` 32, packets to output HopIDs 32 to 63 are sent
+                                 with a dedicated charge that the egress has no counter for,
                                  and without credit.
 Credits of a disabled path       Credits that a partner keeps for a disabled path are granted
                                  again to other paths, and packets are lost once the partner

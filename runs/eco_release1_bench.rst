@@ -21,34 +21,40 @@ released RTL, and passes only when the bench fails there.
 Results
 -------
 
-========================== =================================================== =======================
-Case (run)                 Release 1.0                                         ECO
-========================== =================================================== =======================
-(n) order after refusals   ``BENCH FAIL ... egress 0 HopID 20: first beat      pass
-(``contention``)           e2ce3c87..., expected packet 647 from port 0``
-(o) output HopID 44        ``BENCH FAIL ... egress 0 packet 1429 charged to    pass
-(``credits``)              HopID 44, which has no dedicated counter (PATHS
-                           32)``
-(p) 64-word bound          not reached on 1.0, since (o) stops the run first.  pass
-(``credits``)              With (o) mended alone: ``port 0 holds 79 words
-                           granted and not returned ..., more than its
-                           64-word buffer``, rising to 128, and 7 of 14
-                           packets a port lost
-write across a core reset  ``BENCH FAIL ... register 141c reads 047ee800       pass, 144 writes, 105
-(``reset_core``)           after a write of 0c7ee800 with a core reset 26      carried out again
-                           cycles and phase 1 after the request``
-(q) one-beat framing       ``BENCH FAIL ... register 010c reads 00000003,      pass
-(``errors``)               expected 00000005``
-crossings                  ``REGPORT CROSSING FAIL``, 6 of 9 cases (reads of   ``REGPORT CROSSING
-(``eco-regport-crossing``) 0x00000000 acknowledged, an access never            PASS``, 9 of 9
-                           requested)
-rate from the buffer       ``17-beat packets from the buffer take 25.00        the same: fails
-(``backtoback``)           cycles each, more than 18``; one-beat 9.00
-buffered priority          ``16 buffered packets left at priorities 7 5 7 5 7  the same: fails
-(``contention``)           5 7 5 3 0 3 0 3 0 3 0``
-(m) stalled egress         ``0 of 5 packets to ready egress 2 left in the      the same: fails
-(``stalls``)               first 200 cycles``
-========================== =================================================== =======================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Case, run
+     - Release 1.0
+     - ECO
+   * - (n) order after refusals, ``contention``
+     - ``BENCH FAIL ... egress 0 HopID 20: first beat e2ce3c87..., expected packet 647 from port 0``
+     - pass
+   * - (o) output HopID 44, ``credits``
+     - ``BENCH FAIL ... egress 0 packet 1429 charged to HopID 44, which has no dedicated counter (PATHS 32)``
+     - pass
+   * - (p) 64-word bound, ``credits``
+     - not reached on 1.0, since (o) stops the run first. With (o) mended alone: ``port 0 holds 79 words granted and not returned ..., more than its 64-word buffer``, rising to 128, and 7 of 14 packets a port lost
+     - pass
+   * - write across a core reset, ``reset_core``
+     - ``BENCH FAIL ... register 141c reads 047ee800 after a write of 0c7ee800 with a core reset 26 cycles and phase 1 after the request``
+     - pass, 144 writes, 105 carried out again
+   * - (q) one-beat framing, ``errors``
+     - ``BENCH FAIL ... register 010c reads 00000003, expected 00000005``
+     - pass
+   * - crossings, ``make eco-regport-crossing``
+     - ``REGPORT CROSSING FAIL``, 6 of 9 cases (reads of 0x00000000 acknowledged, an access never requested)
+     - ``REGPORT CROSSING PASS``, 9 of 9
+   * - rate from the buffer, ``backtoback``
+     - ``17-beat packets from the buffer take 25.00 cycles each, more than 18``; one-beat packets 9.00
+     - the same, fails
+   * - buffered priority, ``contention``
+     - ``16 buffered packets left at priorities 7 5 7 5 7 5 7 5 3 0 3 0 3 0 3 0``
+     - the same, fails
+   * - (m) stalled egress, ``stalls``
+     - ``0 of 5 packets to ready egress 2 left in the first 200 cycles``
+     - the same, fails
 
 On the ECO's RTL the bench gave ``FAIL bench 13 of 16`` with only
 ``contention``, ``backtoback`` and ``stalls`` failing, each on the buffered
@@ -130,14 +136,31 @@ left at the egress's stall record and resumed later, and a buffered
 request waiting there is cancelled and its path passed over until the
 egress takes beats again.
 
-With its first part (buffered requests, before the stall change), the
-bench gave ``FAIL bench 14 of 17``: ``contention`` passed, ``backtoback``
-still failed at 19.57 cycles a 17-beat packet against 18, and ``stalls``
-failed as before. Its synthesis in the released outline gave 21,574 um2 of
-cells after the scan swap, a starting utilization of 57.1%, against 55.8%
-for release 1.0 and the floorplan check's bound of 56% within half a
-point. The outline is fixed, so the mend must shrink by about 500 um2, or
-the ECO needs a new outline, before it can be applied.
+Applied after patches 10 to 30, with the bench patch, it gives:
+
+=================================== ======================= ========================
+Figure                              First part (requests)   Whole candidate
+=================================== ======================= ========================
+``contention``                      pass                    pass
+``stalls``                          fail, 0 of 5 as before  pass
+``backtoback``, 17-beat packets     19.57 cycles (bar 18)   19.57 cycles (bar 18)
+Runs, all 12                        not noted               44 s (guideline 40 s)
+Cells after the scan swap           21,574 um2              21,777.6 um2
+Starting utilization                57.1%                   57.5%
+=================================== ======================= ========================
+
+Its engineer measured 7.00 cycles a one-beat packet from the buffer
+against 2. Meeting 18 would need a register of the next packet's first
+word in each ingress, and 2 a second buffered request in flight at an
+egress. It also adds a rule that the Interface must state: an egress that
+takes no beat for 3 cycles counts as stalled, and a packet from the buffer
+that meets it is left at its stall record and resumed later. The random
+run with seed 5 (not the bench's seed 3) fails on it: a packet left at a
+stall on its first beat leaves about 30 cycles after its grant, charged to
+the pool chosen at the grant, beyond the bench's 10-cycle window. The
+outline is fixed, so the candidate must shrink by about 600 um2 beyond the
+other patches' 45, or the ECO needs a new outline, before it can be
+applied, and the rates and the seed-5 case need an answer first.
 
 What was not run
 ----------------

@@ -103,8 +103,8 @@ sign-off in both modes at SS, TT and FF, the own checks, the stage margins
 and the views are still to come, so it is not signed off. Findings 50 to 52
 need the buffered request pipeline of each ingress mended. A mend is
 written but not applied (`eco/candidates/40-buffered-requests-rtl.patch`):
-its first part passes `contention` and brings packets from the buffer to
-19.57 cycles against 18, but it raises the starting utilization to 57.1%,
+with it `contention` and `stalls` pass and packets from the buffer take
+19.57 cycles against 18, but it raises the starting utilization to 57.5%,
 beyond the fixed outline's 56% within half a point, so it must shrink
 before it goes in (run record "ECO of release 1.0, bench"). The pipeline
 model does not follow it yet.
