@@ -95,7 +95,8 @@ each patch with its reason.
 | Stage margin check judged one way (54) | `scripts/stage_margins.tcl` | a block a third faster than its estimates must fail it (`make stage-margins-case`): not yet run, since it needs a routed block |
 
 The results are those of `make test` on a clean clone of main at `4ad3206`
-(run record "ECO of release 1.0, bench"). The ECO's cells already take the starting
+(run record "ECO of release 1.0, bench"), which then failed on the
+starting utilization below, listed since. The ECO's cells already take the starting
 utilization to 56.59% in the released outline, beyond the floorplan check's
 56% within half a point; the miss is listed in `signoff/pending`. The ECO
 has not been laid out: its flow runs in CI through global placement only, and the whole run, its
