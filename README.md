@@ -70,7 +70,7 @@ estimates, since the kit gives the SRAMs typical-only views.
 
 Ten faults were found at the pins of release 1.0 after it was signed off
 (release note, Faults found after the release; design review findings 45
-to 54). They are mended by an ECO that leaves the released RTL, testbench,
+to 54). They are being mended by an ECO that leaves the released RTL, testbench,
 flow and sign-off configuration as they are, so `make signoff` still
 rebuilds release 1.0. The ECO's changes are patches in `eco/patches`, which
 `make eco-tree` applies to a copy of the released files in
@@ -94,21 +94,24 @@ each patch with its reason.
 | One-beat framing count (53) | patch 20 | `errors` case (q): fails on 1.0, passes |
 | Stage margin check judged one way (54) | `scripts/stage_margins.tcl` | a block a third faster than its estimates must fail it (`make stage-margins-case`): not yet run, since it needs a routed block |
 
-The results are those of `make test` on a clean clone of main at `4ad3206`
-(run record "ECO of release 1.0, bench"), which then failed on the
-starting utilization below, listed since. The ECO's cells already take the starting
-utilization to 56.59% in the released outline, beyond the floorplan check's
-56% within half a point; the miss is listed in `signoff/pending`. The ECO
-has not been laid out: its flow runs in CI through global placement only, and the whole run, its
-sign-off in both modes at SS, TT and FF, the own checks, the stage margins
-and the views are still to come, so it is not signed off. Findings 50 to 52
-need the buffered request pipeline of each ingress mended. A mend is
-written but not applied (`eco/candidates/40-buffered-requests-rtl.patch`):
-with it `contention` and `stalls` pass and packets from the buffer take
-19.57 cycles against 18, but it raises the starting utilization to 57.5%,
-beyond the fixed outline's 56% within half a point, so it must shrink
-before it goes in (run record "ECO of release 1.0, bench"). The pipeline
-model does not follow it yet.
+The bench and crossing results are those of `make test` on a clean clone
+of main at `4ad3206` (run record "ECO of release 1.0, bench"), and the
+message model's of its own run (model README). That clone's run ended on
+the starting utilization: the ECO's cells take it to 56.59% in the
+released outline, beyond the floorplan check's 56% within half a point.
+The miss is listed in `signoff/pending`, and `make eco-ci-flow` passed with
+it listed at `1ce9337`.
+
+The ECO has not been laid out. Its flow runs in CI through global placement
+only, and the whole run, its sign-off in both modes at SS, TT and FF, the
+own checks, the stage margins and the views are still to come, so it is
+not signed off. Findings 50 to 52 need the buffered request pipeline of
+each ingress mended. A mend is written but not applied
+(`eco/candidates/40-buffered-requests-rtl.patch`). With it `contention` and
+`stalls` pass and packets from the buffer take 19.57 cycles against 18, but
+it raises the starting utilization to 57.5%, so it must shrink before it
+goes in (run record "ECO of release 1.0, bench"). The pipeline model does
+not follow it yet.
 
 ## Closed and open
 
