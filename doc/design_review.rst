@@ -539,9 +539,15 @@ request pipeline.
        the Interface's 18 and 2. Four ingresses of priorities 7, 5, 3 and 0
        buffered for one egress left 7 5 7 5 7 5 7 5 3 0 3 0 3 0 3 0.
      - major
-     - The next buffered packet must be chosen from current state and
-       requested while the packet before it still streams. Not yet mended:
-       the ECO's bench fails on it, listed in ``signoff/pending``.
+     - The queue keeps a next packet beside its read stream, found ahead
+       of the stream and requested while the packet before it still
+       streams (ECO patch 40). The priority order now holds. The rate is
+       still missed: 19.57 cycles a 17-beat packet and 7.00 a one-beat
+       packet. Both figures are the buffer's bound, every SRAM cycle a read
+       or a write, so the next packet's first word must be read two or
+       three words ahead of the stream and kept in registers, at about
+       2,500 flops over the five ports. Open, listed in
+       ``signoff/pending``.
      - ``backtoback`` (``FIGURE buffered_packet_cycles``), ``contention``, every egress
    * - 51
      - lane_up paths at priorities 6, 6, 2 and 0 buffered for one egress
@@ -549,17 +555,19 @@ request pipeline.
        packets alternated with a priority-3 stream that arrived after their
        grant.
      - major
-     - The mend of finding 50, with the streaming path kept as a candidate.
-       Not yet mended, listed in ``signoff/pending``.
+     - The mend of finding 50: the streaming path offers the packet after
+       the streaming one as a candidate (ECO patch 40).
      - ``contention``, every ingress
    * - 52
      - A packet sent from lane_up's buffer to lane_down0, or waiting there
        as a buffered request, held lane_up's source while lane_down0 stalled,
        so none of five packets to an idle lane_down1 left in 200 cycles.
      - major
-     - A stalled egress must not hold its ingress's source with a packet
-       from the buffer or a waiting buffered request. Not yet mended,
-       listed in ``signoff/pending``.
+     - An egress that takes no beat for 3 cycles counts as stalled. A
+       packet from the buffer is left at its stall record and resumed
+       later, and a buffered request waiting there is cancelled and its
+       path passed over until the egress takes a beat (ECO patch 40).
+       Interface, Egress stall, gives the rule.
      - ``stalls``, case (m), every ingress
    * - 53
      - Three one-beat packets without ``last``, each sent after the one

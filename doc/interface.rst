@@ -275,12 +275,22 @@ Egress stall
 ^^^^^^^^^^^^
 
 While ``X_tx_ready`` is low the switch holds its beat on ``tx``, and can
-take one more beat into a skid register. A packet that is cut through when
-its egress stalls is finished through the ingress's buffer, and the egress
-stays with that packet until its last beat has been sent. Other paths of the
-same ingress keep moving meanwhile. Once the stalled egress can take beats
-again, the stalled packet is resumed ahead of every new packet of its
-ingress.
+take one more beat into a skid register. An egress whose tx and skid
+registers are both full takes no beat. A packet that is cut through when its
+egress stalls is finished through the ingress's buffer. A packet sent from
+the buffer is left there in the same way when its egress has taken no beat
+for 3 cycles. In both cases the egress stays with that packet until its last
+beat has been sent, and other paths of the same ingress keep moving
+meanwhile. A buffered packet that is about to be requested at such an
+egress, or whose request waits there, is put back, and its path is passed
+over until that egress takes a beat again. Once the stalled egress can take
+beats again, the stalled packet is resumed ahead of every new packet of its
+ingress, after the packets that the ingress is already sending.
+
+The egress chooses a packet's charge when it grants the packet, and charges
+the counter then. A packet whose first beat a stall holds back keeps that
+charge, so it can state a shared charge although its dedicated counter has
+covered it since a grant that arrived during the stall.
 
 Register port
 -------------

@@ -102,9 +102,11 @@ The faults below were found at the pins of release 1.0 after it was signed
 off. Each is shown by a case in the bench of the ECO of release 1.0
 (Specification, ECO of release 1.0), which fails on release 1.0. The ECO
 mends them in a copy of the released files, and release 1.0 itself is
-unchanged. The rate from the buffer, the priority among buffered paths and
-the stalled egress are not mended yet. Findings 45 to 54 of the design
-review give each case and its test.
+unchanged. The priority among buffered paths and the stalled egress are
+mended, and the rate from the buffer is raised to 19.57 cycles a 17-beat
+packet and 7.00 a one-beat packet but still misses the Interface's 18 and 2
+(Specification, ECO of release 1.0). Findings 45 to 54 of the design review
+give each case and its test. The mended block is not laid out yet.
 
 ================================ ==============================================================
 Fault in release 1.0             Seen at the pins

@@ -167,11 +167,39 @@ last packet queued on the path.
 A buffered packet can be requested once all its beats are in the buffer.
 The queue keeps one candidate: the head packet of the highest-priority path
 that is not passed over, chosen round robin among equal priorities with up
-to ``weight`` packets a turn. When the source is free, the ingress fetches
-the candidate's first word, then sends a buffered request to its egress. The
-request waits there until it is granted, or is withdrawn because the egress
-counters can't cover it at all; the path is then passed over until a credit
-grant arrives at that egress.
+to ``weight`` packets a turn. The candidate is registered two cycles after
+the queue state that it reflects.
+
+Beside the read stream the queue keeps one next packet, which the ingress
+takes from the candidate while the source is free or while the stream
+carries a packet from the buffer. A scout walks the newest packet that the
+stream carries or has taken, using the word-flag lookup in the cycles that
+the stream leaves it free, and finds the head of the packet after it and
+whether that packet is complete. The path of that packet offers it to the
+candidate selection, and the stream's own path offers nothing else. While
+the stream carries a packet, a candidate is taken only three cycles after
+the scout has stopped, so that it has seen the scout's result and the
+packet after the stream's one competes by its priority. No candidate is
+taken in the two cycles after a withdrawal or after a packet is left at a
+stall, because the candidate may still name the path that was taken out.
+
+The next packet's first word is read once for its request. When the source
+is free the stream reads it and holds it on the SRAM output until the grant.
+While the stream carries a packet, the word is read in the first cycle of a
+two-beat word when neither that cycle nor the next is written, or otherwise
+at the last word of the stream's packet as the stream's next word. A first
+word read in the first way is read again by the stream. The request fields
+are registered from the SRAM output, and the request is sent in the next
+cycle. It goes at once to the egress that the stream feeds, and to another
+egress only from the last word of the stream's packet and only for another
+path, so that one source is never granted by two egresses and a packet left
+at a stall is never passed by one of its own path. Each ingress has at most
+one buffered request at a time, at one egress. It waits there until it is
+granted, or is withdrawn because the egress counters can't cover it at all.
+The path is then passed over until a credit grant arrives at that egress,
+unless one arrived in the cycle of the withdrawal or the cycle before. A
+grant that arrives while the stream still carries its packet is kept, and
+the stream goes on into the next packet at that packet's last beat.
 
 The read stream presents the beats of one packet with a valid flag. The
 first beat of a word comes from the SRAM's output, which holds the last word
@@ -223,6 +251,27 @@ buffered request that is still waiting when a resume is due is cancelled
 ingresses, each stalled at the egress that the other waits for, would hold
 each other's source. The egress's lock ends only when the packet's last
 beat is accepted.
+
+Each ingress also counts, for each egress, the cycles in which that egress
+accepts no beat, and takes an egress that has accepted none for three cycles
+as stalled. The threshold keeps a short drop of ``X_tx_ready`` from moving
+packets around. A packet that the read stream carries to a stalled egress is
+left in the buffer: the egress's stall record takes its path, word, half
+word, first-beat flag and charge, its path offers nothing to the candidate
+selection until the resume, and the stream goes on into the next packet when
+that packet belongs to another path. A next packet of the same path is
+dropped, so that it never passes the packet left behind. A resume reads the
+recorded word and skips a half that the egress has already taken. A next
+packet whose egress is stalled is dropped before its request is sent, or
+cancelled while its request waits, and its path is passed over until that
+egress accepts a beat again. The stall records take their fields from the
+source, which is the read stream while the stream is busy and the delay line
+otherwise.
+
+The grant charges the egress counter that the check chose, and the lock
+keeps that choice for the first beat. A packet that a stall holds back after
+its grant therefore states the charge of its grant, whatever credits arrive
+before its first beat leaves.
 
 Credits
 -------
@@ -387,4 +436,26 @@ Patch                                Change, and the case that it answers
                                      request fields have no reset. A write whose core reset fell before
                                      ``reg_ack`` rose was acknowledged and lost, and a reset could clear
                                      the read data or the held fields on the edge that confirmed them.
+``40-buffered-requests-rtl``         The queue keeps a next packet beside its read stream and requests
+                                     it while the stream carries the packet before it, and a stalled
+                                     egress leaves the ingress's source free. Buffered packets waited for
+                                     the whole request loop after each packet, so a lower priority won
+                                     every other turn, and a stalled egress stopped every other path of
+                                     its ingress.
 ==================================== ===================================================================
+
+Packets sent from the buffer still move slower than the Interface states.
+With patch 40 a path that always has packets in the buffer sends 17-beat
+packets 19.57 cycles apart and one-beat packets 7.00 apart, against 18 and
+2 (bench ``backtoback``). Both figures are the buffer's bound: while the path
+is written, every SRAM cycle is a read or a write, so no cycle is left for
+reading a packet's first word twice or for a gap at a packet boundary. The
+next packet's request needs its stored header, and it must be in the egress's
+second request stage when the last beat of the packet before it enters the
+egress. The stream would then have to read two or three words ahead of the
+beats that it presents and keep them in registers, and one-beat packets would
+need three requests of an ingress in flight. That is about 2,500 flops over
+the five ports by a cycle model of the read port, or some 3 more points of
+starting utilization (an estimate) in an outline that the ECO already fills
+past its starting utilization. The miss stays open (design review finding
+50).

@@ -48,18 +48,19 @@ Results
      - ``REGPORT CROSSING PASS``, 9 of 9
    * - rate from the buffer, ``backtoback``
      - ``17-beat packets from the buffer take 25.00 cycles each, more than 18``; one-beat packets 9.00
-     - the same, fails
+     - ``... take 19.57 cycles each, more than 18``; one-beat packets 7.00: fails
    * - buffered priority, ``contention``
      - ``16 buffered packets left at priorities 7 5 7 5 7 5 7 5 3 0 3 0 3 0 3 0``
-     - the same, fails
+     - pass
    * - (m) stalled egress, ``stalls``
      - ``0 of 5 packets to ready egress 2 left in the first 200 cycles``
-     - the same, fails
+     - pass
 
-On the ECO's RTL the bench gave ``FAIL bench 13 of 16`` with only
-``contention``, ``backtoback`` and ``stalls`` failing, each on the buffered
-request pipeline's cases (findings 50 to 52), whose mend is not in the ECO
-yet. The other nine runs pass, with ``bench_packet_cycles`` 17 and
+On the ECO's RTL with patches 10 to 30 the bench gave ``FAIL bench 13 of
+16``, with ``contention``, ``backtoback`` and ``stalls`` failing on the
+buffered request pipeline's cases (findings 50 to 52). With patch 40 it
+gives ``FAIL bench 15 of 16``, with only ``backtoback`` failing on the rate
+(below). The other runs pass, with ``bench_packet_cycles`` 17 and
 ``bench_cut_through_cycles`` 7 as on release 1.0. On release 1.0 the
 mended bench gave ``FAIL bench 10 of 16``: ``contention``, ``credits``,
 ``errors``, ``reset_core``, ``backtoback`` and ``stalls``.
@@ -126,46 +127,73 @@ yet.
 The buffered request pipeline
 -----------------------------
 
-A mend of findings 50 to 52 was written but is not applied: it is kept as
-``eco/candidates/40-buffered-requests-rtl.patch``, which applies after
-patch 30. The queue keeps a next-packet slot beside its read stream, finds
-the packet after the streaming one, of its own path or another, and
-requests it while the stream still carries the packet before it. A stalled
-egress leaves the ingress's source free: a packet read from the buffer is
-left at the egress's stall record and resumed later, and a buffered
+Patch 40 mends findings 50 to 52. The queue keeps a next-packet slot beside
+its read stream, finds the packet after the streaming one, of its own path
+or another, and requests it while the stream still carries the packet
+before it. A stalled egress leaves the ingress's source free: an egress that
+takes no beat for 3 cycles counts as stalled, a packet read from the buffer
+is left at the egress's stall record and resumed later, and a buffered
 request waiting there is cancelled and its path passed over until the
-egress takes beats again.
+egress takes beats again. The Interface states both rules (Egress stall).
 
-Applied after patches 10 to 30, with the bench patch, it gives:
+On the ECO tree with patches 10 to 60, ``signoff run --only design,bench``
+gave ``FAIL bench 15 of 16 items passed``, with only ``backtoback``
+failing:
 
-=================================== ======================= ========================
-Figure                              First part (requests)   Whole candidate
-=================================== ======================= ========================
-``contention``                      pass                    pass
-``stalls``                          fail, 0 of 5 as before  pass
-``backtoback``, 17-beat packets     19.57 cycles (bar 18)   19.57 cycles (bar 18)
-Runs, all 12                        not noted               44 s (guideline 40 s)
-Cells after the scan swap           21,574 um2              21,777.6 um2
-Starting utilization                57.1%                   57.5%
-=================================== ======================= ========================
+.. code-block:: text
 
-Its engineer measured 7.00 cycles a one-beat packet from the buffer
-against 2. Meeting 18 would need a register of the next packet's first
-word in each ingress, and 2 a second buffered request in flight at an
-egress. It also adds a rule that the Interface must state: an egress that
-takes no beat for 3 cycles counts as stalled, and a packet from the buffer
-that meets it is left at its stall record and resumed later. The random
-run with seed 5 (not the bench's seed 3) fails on it: a packet left at a
-stall on its first beat leaves about 30 cycles after its grant, charged to
-the pool chosen at the grant, beyond the bench's 10-cycle window. The
-outline is fixed, so the candidate must shrink by about 600 um2 beyond the
-other patches' 45, or the ECO needs a new outline, before it can be
-applied, and the rates and the seed-5 case need an answer first.
+   fail run/test=backtoback: BENCH FAIL at 18012 ns, cycle 19079: egress 0: 17-beat packets
+   from the buffer take 19.57 cycles each, more than 18
+   note: the runs took 55 s in all; over 40 s makes gatesim and mutants slow
+   figures: bench_packet_cycles=17 bench_cut_through_cycles=7
+
+=================================== ============== ================= ========
+Figure                              Release 1.0    ECO, patch 40     Bar
+=================================== ============== ================= ========
+``contention``                      fail           pass
+``stalls``                          fail, 0 of 5   pass
+17-beat packets from the buffer     25.00 cycles   19.57 cycles      18
+One-beat packets from the buffer    9.00 cycles    7.00 cycles       2
+Cells after the scan swap           20,894.1 um2   21,777.6 um2
+Starting utilization                55.8%          57.5%             56 +/- 0.5
+=================================== ============== ================= ========
+
+The one-beat figure is from ``backtoback`` run with ``+keep_going``, since
+the run stops at the 17-beat check.
+
+Why the rate is still missed
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both of the Interface's figures are the buffer's bound. In ``backtoback``
+the path is written while it drains, so a 17-beat packet costs 9 writes and
+9 reads in its 18 cycles, and a one-beat packet one of each in its 2. Every
+SRAM cycle is taken, and the writes fall where the input puts them. The
+trace of the 17-beat case showed the packets 17, 17, 23, 22 cycles apart:
+the read of the next packet's first word, which its request needs, rarely
+finds a free cycle before the stream's last word, and the grant then comes
+about 5 cycles late. Keeping that word in a 256-bit register, so that it is
+not read twice, gave 19.80 cycles in a trial that was not kept. A cycle
+model of the read port (not kept) gave 18.0 only when the stream reads
+about three words ahead of the beats that it presents, and 18.0 or 18.5
+with two. One-beat packets need three taken packets besides the stream and
+two parked words, since a packet takes about 6 cycles from being taken to
+its first beat. Over the five ports that is about 2,500 flops, some 3
+points of starting utilization (an estimate), in an outline that patch 40
+already takes to 57.5%. The miss is listed in ``signoff/pending``.
+
+The random run with seed 5 (the bench's run uses seed 3) fails on patch 40
+in the reference model's charge check: a packet granted at cycle 3050 on
+the shared pool, whose first beat a stall held back until 3082, while a
+dedicated grant arrived at 3066. The Interface chooses the charge at the
+grant, as release 1.0 does for a cut-through packet whose first beat a
+stall holds, so the model's 10-cycle window between grant and first beat is
+too narrow when the egress stalls between them. The Interface now says so
+(Egress stall).
 
 What was not run
 ----------------
 
 The ECO's coverage and mutants on the whole bench (listed in
-``signoff/pending`` while three runs fail), gate-level simulation,
+``signoff/pending`` while ``backtoback`` fails), gate-level simulation,
 equivalence, the layout beyond global placement, timing, and the stage
 margin check's new case, which needs a routed block.

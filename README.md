@@ -88,9 +88,9 @@ each patch with its reason.
 | Buffer overflow from credits kept for a disabled path (47) | patch 20, patch 60 for the message model | `credits` case (p) and a 64-word check in every run: fails on 1.0, passes; message model 2,463,528 states, no error |
 | Write lost across a core reset (48) | patch 30 | `reset_core`, 144 writes: fails on 1.0, passes |
 | Register port crossings under wire skew and resets (49) | patch 30 | `make eco-regport-crossing` (Icarus): 6 of 9 cases fail on 1.0, 9 of 9 pass |
-| Rate from the buffer, 25 cycles a 17-beat packet against 18 (50) | not yet | `backtoback`: fails on 1.0 and on the ECO, listed in `signoff/pending` |
-| Priority among buffered packets (51) | not yet | `contention`: fails on 1.0 and on the ECO, listed |
-| A stalled egress stops its ingress's other paths (52) | not yet | `stalls` case (m): fails on 1.0 and on the ECO, listed |
+| Rate from the buffer, 25 cycles a 17-beat packet against 18 (50) | patch 40, in part | `backtoback`: fails on 1.0 (25.00 and 9.00 cycles) and on the ECO (19.57 and 7.00 against 18 and 2), listed in `signoff/pending` |
+| Priority among buffered packets (50, 51) | patch 40 | `contention`: fails on 1.0, passes |
+| A stalled egress stops its ingress's other paths (52) | patch 40 | `stalls` case (m): fails on 1.0, passes |
 | One-beat framing count (53) | patch 20 | `errors` case (q): fails on 1.0, passes |
 | Stage margin check judged one way (54) | `scripts/stage_margins.tcl` | a block a third faster than its estimates must fail it (`make stage-margins-case`): not yet run, since it needs a routed block |
 
@@ -105,13 +105,19 @@ it listed at `1ce9337`.
 The ECO has not been laid out. Its flow runs in CI through global placement
 only, and the whole run, its sign-off in both modes at SS, TT and FF, the
 own checks, the stage margins and the views are still to come, so it is
-not signed off. Findings 50 to 52 need the buffered request pipeline of
-each ingress mended. A mend is written but not applied
-(`eco/candidates/40-buffered-requests-rtl.patch`). With it `contention` and
-`stalls` pass and packets from the buffer take 19.57 cycles against 18, but
-it raises the starting utilization to 57.5%, so it must shrink before it
-goes in (run record "ECO of release 1.0, bench"). The pipeline model does
-not follow it yet.
+not signed off. Patch 40 mends the buffered request pipeline (findings 50
+to 52) in part: the priority order and the stall rule hold, but packets
+from the buffer still miss the Interface's rate, 19.57 cycles a 17-beat
+packet against 18 and 7.00 a one-beat packet against 2 (`signoff run
+--only design,bench` on the ECO tree with patches 10 to 60). At
+that rate every SRAM cycle is a read or a write, and meeting it needs two
+or three words read ahead of each port's stream, about 2,500 flops or some
+3 more points of starting utilization in the outline fixed at RTL freeze
+(an estimate; Specification, ECO of release 1.0). The pipeline model does
+not follow patch 40 yet. The miss
+is listed in `signoff/pending`, and with it coverage and mutants, which
+`signoff` does not measure while a run fails. Patch 40 takes the starting
+utilization to 57.5%.
 
 ## Closed and open
 
