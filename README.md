@@ -94,13 +94,14 @@ each patch with its reason.
 | One-beat framing count (53) | patch 20 | `errors` case (q): fails on 1.0, passes |
 | Stage margin check judged one way (54) | `scripts/stage_margins.tcl` | a block a third faster than its estimates must fail it (`make stage-margins-case`): not yet run, since it needs a routed block |
 
-The bench and crossing results are those of `make test` on a clean clone
-of main at `4ad3206` (run record "ECO of release 1.0, bench"), and the
-message model's of its own run (model README). That clone's run ended on
-the starting utilization: the ECO's cells take it to 56.59% in the
-released outline, beyond the floorplan check's 56% within half a point.
-The miss is listed in `signoff/pending`, and `make eco-ci-flow` passed with
-it listed at `1ce9337`.
+The bench and crossing results for findings 45 to 49 and 53 are those of
+`make test` on a clean clone of main at `4ad3206` (run record "ECO of
+release 1.0, bench"), and the message model's of its own run (model
+README). The ECO's cells take the starting utilization past the floorplan
+check's 56% within half a point: 56.59% with patches 10 to 30 on that
+clone, and 57.5% (21,777.6 um2 of cells after the scan swap) with patch 40,
+by the ECO's flow on this machine. The miss is listed in `signoff/pending`
+as `eco_floorplan_utilization`, which `make eco-ci-flow` lets stand open.
 
 The ECO has not been laid out. Its flow runs in CI through global placement
 only, and the whole run, its sign-off in both modes at SS, TT and FF, the
