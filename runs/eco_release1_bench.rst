@@ -12,7 +12,8 @@ How it was run
 
 ``make eco-tree`` copies the released files into ``build/eco/tree`` and
 applies the patches of ``eco/patches`` in order: 10 (egress), 20 (ingress),
-30 (register port), 50 (the bench's new cases) and 60 (the message model).
+30 (register port), 40 (buffered requests), 50 (the bench's new cases) and
+60 (the message and pipeline models).
 ``make eco-bench`` runs ``signoff run signoff/transport_switch_eco.toml
 --only design,bench,coverage,mutants`` there. ``make eco-bench-case`` builds
 a second tree with the bench patch alone, so that the new cases run on the

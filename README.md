@@ -89,8 +89,8 @@ each patch with its reason.
 | Write lost across a core reset (48) | patch 30 | `reset_core`, 144 writes: fails on 1.0, passes |
 | Register port crossings under wire skew and resets (49) | patch 30 | `make eco-regport-crossing` (Icarus): 6 of 9 cases fail on 1.0, 9 of 9 pass |
 | Rate from the buffer, 25 cycles a 17-beat packet against 18 (50) | patch 40, in part | `backtoback`: fails on 1.0 (25.00 and 9.00 cycles) and on the ECO (19.57 and 7.00 against 18 and 2), listed in `signoff/pending` |
-| Priority among buffered packets (50, 51) | patch 40 | `contention`: fails on 1.0, passes |
-| A stalled egress stops its ingress's other paths (52) | patch 40 | `stalls` case (m): fails on 1.0, passes |
+| Priority among buffered packets (50, 51) | patch 40, patch 60 for the pipeline model | `contention`: fails on 1.0, passes; pipeline model 591,682 states, no error |
+| A stalled egress stops its ingress's other paths (52) | patch 40, patch 60 | `stalls` case (m): fails on 1.0, passes; the pipeline model with the source held at a stall (`HOLD_AT_STALL`) fails its liveness check |
 | One-beat framing count (53) | patch 20 | `errors` case (q): fails on 1.0, passes |
 | Stage margin check judged one way (54) | `scripts/stage_margins.tcl` | a block a third faster than its estimates must fail it (`make stage-margins-case`): not yet run, since it needs a routed block |
 
@@ -114,8 +114,7 @@ packet against 18 and 7.00 a one-beat packet against 2 (`signoff run
 that rate every SRAM cycle is a read or a write, and meeting it needs two
 or three words read ahead of each port's stream, about 2,500 flops or some
 3 more points of starting utilization in the outline fixed at RTL freeze
-(an estimate; Specification, ECO of release 1.0). The pipeline model does
-not follow patch 40 yet. The miss
+(an estimate; Specification, ECO of release 1.0). The miss
 is listed in `signoff/pending`, and with it coverage and mutants, which
 `signoff` does not measure while a run fails. Patch 40 takes the starting
 utilization to 57.5%.
