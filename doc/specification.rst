@@ -459,3 +459,8 @@ the five ports by a cycle model of the read port, or some 3 more points of
 starting utilization (an estimate) in an outline that the ECO already fills
 past its starting utilization. The miss stays open (design review finding
 50).
+
+The ECO lays the block out with the released flow and one change to it,
+patch ``70-route-repair-flow``: global route repairs setup at every
+violating endpoint rather than at a fifth of them, because the ECO's larger
+ingress logic left 228 endpoints failing after that stage's repair.

@@ -7,7 +7,8 @@ ECO_BENCH_TREE := build/eco/bench_tree
 ECO_CONFIG := signoff/transport_switch_eco.toml
 ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
 ECO_BENCH_PATCHES := $(filter eco/patches/%-bench.patch,$(ECO_PATCHES))
-# Patch kinds: -rtl changes the design, -bench the testbench and its cases, -model the protocol models
+# Patch kinds: -rtl changes the design, -bench the testbench and its cases, -model the protocol models,
+# -flow the flow that lays the mended block out
 ECO_THREADS ?= 8
 
 .PHONY: eco-model eco-tree eco-bench eco-bench-case eco-regport-crossing eco-regport-crossing-case eco-xcheck eco-ci-flow eco-flow eco-signoff

@@ -29,6 +29,10 @@ Run   Design                       Stage       WNS (ps)   TNS (ns) Hold  Overflo
 7     7b1416e, flow 463e834        routed      -6.2       --       -4.5  0        0   --          --
 7     7b1416e, flow 0014865        final       +4.6       0        +8.9  0        0   24,401      55.8 / 63 %
 7     a81e970, clean rebuild       final       +4.6       0        +8.9  0        0   24,401      55.8 / 63 %
+ECO 1 ECO tree, a4e21f4            detailed    0.0        0        --    --       --  23,066      57.5 / 60 %
+ECO 1 ECO tree, a4e21f4            clock tree  -27.2      -0.30    -76.0 --       --  25,422      57.5 / 64 %
+ECO 1 ECO tree, a4e21f4            global      -41.3      -0.50    +9.8  0        --  25,507      57.5 / 65 %
+ECO 1 same, all endpoints repaired global      -29.3      -0.06    +4.0  0        --  --          --
 ===== ============================ =========== ========== ======== ===== ======== === =========== ===============
 
 Utilization is given at the floorplan (on the netlist after the scan swap)
@@ -45,7 +49,10 @@ timing of the extracted block before the ECO, both corners annotated. Its
 final row is sign-off's timing of the signed-off block after the ECOs and
 the clock pin repair; its hold column is the worst at any corner (FF). The
 clean rebuild row is ``make signoff`` from a clean clone (release 1.0,
-``a81e970``), whose final block equals run 7's. The
+``a81e970``), whose final block equals run 7's. The ECO rows are the
+mended RTL of the ECO of release 1.0 in the released outline, with the
+released flow; the last of them is a copy of its global route stage that
+repairs every violating endpoint, which the ECO's flow has taken up. The
 records below explain the runs that decided something.
 
 .. toctree::
@@ -60,3 +67,4 @@ records below explain the runs that decided something.
    route_run7
    release_rebuild
    eco_release1_bench
+   eco_release1_layout

@@ -65,14 +65,59 @@ delay cells and met hold at FF, but left the worst setup at -41.3 ps:
 
 The worst paths are the DisplayPort port's inputs, each with two
 ``HB4xp67`` hold cells (185 and 158 ps at SS) between the pin and its rx
-register. The register's clock arrives 33.5 ps before the tree's mean
+register, already there after the tree. The register's clock arrives 33.5 ps before the tree's mean
 latency, from which the input's budget counts, so the path has that much
 less time. The next are the egress credit check of patch 10 (``a_valid`` to
 ``use_shared_q`` and ``covered_q``), the ingress's next-HopID register, and
 the scout of patch 40. Run 7 met setup at this stage.
 
+Every endpoint repaired
+-----------------------
+
+The setup repair at global route takes 20% of the violating endpoints, the
+share that placement and the tree stage use. A copy of the stage that
+repairs all of them, run on the same tree database (8 threads, 2,169 s),
+met setup before hold repair with the 10 ps margin (678 endpoints
+repaired, 40 buffers, 473 cells resized). Hold repair then needed only 16
+delay cells. After the incremental route and legalization that follow, the
+stage's report left three of the DisplayPort inputs short, the rest met:
+
+.. code-block:: text
+
+   grt: tns max -59.5
+   wns max -29.3
+   worst slack min 4.0
+
+   slack      depth  startpoint      endpoint
+   -29.3      3      dp_rx_data[25]  g_port[4].u_ingress.rx_q_data[25]$_DFF_P_/D
+   -28.1      3      dp_rx_data[1]   g_port[4].u_ingress.rx_q_data[1]$_DFF_P_/D
+   -2.1       4      dp_rx_data[42]  g_port[4].u_ingress.rx_q_data[42]$_DFF_P_/D
+   1.9        4      dp_rx_data[22]  g_port[4].u_ingress.rx_q_data[22]$_DFF_P_/D
+   3.7        18     g_port[3].u_ingress.elastic_valid$_SDFF_PP0_/QN  g_port[3].u_ingress.natural_hop_q[5]$_SDFF_PP0_/D
+
+========================= ================ ================
+Global route              20% repaired     all repaired
+========================= ================ ================
+Setup before hold repair  -19.3 ps         +10.0 ps
+Delay cells for hold      708              16
+Setup after the stage     -41.3 ps         -29.3 ps
+TNS after the stage       -0.50 ns         -0.06 ns
+Hold after the stage      +9.8 ps          +4.0 ps
+========================= ================ ================
+
+The inputs that stay short carry two delay cells, already in the database
+that global route starts from (hold repair after the tree), between the pin
+and the register (``hold32158``, 189 ps, and
+``hold32159``, 142 ps, at SS on ``dp_rx_data[25]``). Their register is
+clocked 34.5 ps before the mean latency. The ECO's flow now repairs every
+endpoint at global route (``route(repair_tns)``, patch 70), and the stage was
+started again with it.
+
 What comes next
 ---------------
 
-Detailed route needs setup nearly met at global route, so the flow must
-first close these paths.
+Detailed route needs setup nearly met at global route. The DisplayPort
+inputs are the paths left: the delay cells that hold repair after the tree
+put on them, and the early clock at port 4's rx registers, are the causes to
+work on before detailed route, which also needs swap on this machine
+(``make swap``).

@@ -103,10 +103,14 @@ clone, and 57.5% (21,777.6 um2 of cells after the scan swap) with patch 40,
 by the ECO's flow on this machine. The miss is listed in `signoff/pending`
 as `eco_floorplan_utilization`, which `make eco-ci-flow` lets stand open.
 
-The ECO has not been laid out. Its flow runs in CI through global placement
-only, and the whole run, its sign-off in both modes at SS, TT and FF, the
-own checks, the stage margins and the views are still to come, so it is
-not signed off. Patch 40 mends the buffered request pipeline (findings 50
+The ECO has not been laid out to GDS. A first run of the released flow
+reached global route with no overflow but 41 ps short of setup, and with
+global route repairing every violating endpoint (patch 70, the ECO's one
+flow change) 29 ps short on three DisplayPort inputs (run record "ECO of
+release 1.0, first layout run"). Its flow runs in CI through global
+placement only, and detailed route, its sign-off in both modes at SS, TT
+and FF, the own checks, the stage margins and the views are still to come,
+so it is not signed off. Patch 40 mends the buffered request pipeline (findings 50
 to 52) in part: the priority order and the stall rule hold, but packets
 from the buffer still miss the Interface's rate, 19.57 cycles a 17-beat
 packet against 18 and 7.00 a one-beat packet against 2 (`signoff run
