@@ -95,10 +95,9 @@ point, so the ECO misses it by 0.09 points, and the miss stands in
 ``signoff/pending`` as ``eco_floorplan_utilization``. An earlier synthesis
 of the first forms of the same patches gave 20,872 um2 (55.7%); the
 ingress's port count, whose final form keeps the count exact after a
-return of credits never held, accounts for most of the difference (about
-50 um2 a port by its engineer's estimate), and the mapper's spread for the
-rest. The mends must shrink, or the outline be derived anew, which the
-fixed outline does not allow.
+return of credits never held, accounts for most of the difference (an
+estimate of about 50 um2 a port, not synthesized alone), and the mapper's
+spread for the rest. Patch 40 (below) takes the figure to 57.5%.
 
 Coverage and mutants on the passing runs
 ----------------------------------------
@@ -189,7 +188,12 @@ dedicated grant arrived at 3066. The Interface chooses the charge at the
 grant, as release 1.0 does for a cut-through packet whose first beat a
 stall holds, so the model's 10-cycle window between grant and first beat is
 too narrow when the egress stalls between them. The Interface now says so
-(Egress stall).
+(Egress stall), and the model's charge check bounds each packet's grant from
+the pins instead: no earlier than 5 cycles after its first beat on the rx
+pins, nor than the cycle in which the egress's previous packet ended (tb
+README). With it the random run passes with seeds 1 to 10, and ``make
+eco-bench`` on this commit's ECO tree again gives ``bench 15 of 16 items``,
+``backtoback`` failing alone (882 s with the compile, the runs 60 s).
 
 What was not run
 ----------------
