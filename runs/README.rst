@@ -32,7 +32,7 @@ Run   Design                       Stage       WNS (ps)   TNS (ns) Hold  Overflo
 ECO 1 ECO tree, a4e21f4            detailed    0.0        0        --    --       --  23,066      57.5 / 60 %
 ECO 1 ECO tree, a4e21f4            clock tree  -27.2      -0.30    -76.0 --       --  25,422      57.5 / 64 %
 ECO 1 ECO tree, a4e21f4            global      -41.3      -0.50    +9.8  0        --  25,507      57.5 / 65 %
-ECO 1 same, all endpoints repaired global      -29.3      -0.06    +4.0  0        --  --          --
+ECO 1 ECO tree, 7194f6b (patch 70) global      -29.3      -0.06    +4.0  0        --  --          --
 ===== ============================ =========== ========== ======== ===== ======== === =========== ===============
 
 Utilization is given at the floorplan (on the netlist after the scan swap)
@@ -51,8 +51,8 @@ the clock pin repair; its hold column is the worst at any corner (FF). The
 clean rebuild row is ``make signoff`` from a clean clone (release 1.0,
 ``a81e970``), whose final block equals run 7's. The ECO rows are the
 mended RTL of the ECO of release 1.0 in the released outline, with the
-released flow; the last of them is a copy of its global route stage that
-repairs every violating endpoint, which the ECO's flow has taken up. The
+released flow, and in the last of them global route repairs every
+violating endpoint (the ECO's flow patch 70). The
 records below explain the runs that decided something.
 
 .. toctree::

@@ -110,8 +110,9 @@ that global route starts from (hold repair after the tree), between the pin
 and the register (``hold32158``, 189 ps, and
 ``hold32159``, 142 ps, at SS on ``dp_rx_data[25]``). Their register is
 clocked 34.5 ps before the mean latency. The ECO's flow now repairs every
-endpoint at global route (``route(repair_tns)``, patch 70), and the stage was
-started again with it.
+endpoint at global route (``route(repair_tns)``, patch 70). Its global route
+stage, run again with the patch (2,452 s, with a bench run beside it), gave
+the same figures and paths as the copy.
 
 What comes next
 ---------------
