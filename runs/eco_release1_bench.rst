@@ -102,13 +102,14 @@ spread for the rest. Patch 40 (below) takes the figure to 57.5%.
 Coverage and mutants on the passing runs
 ----------------------------------------
 
-While three runs fail, ``signoff`` measures neither coverage nor mutants,
-so both stand in ``signoff/pending``. As a probe, a copy of the ECO tree
-whose bench kept the nine passing runs (``contention``, ``backtoback`` and
-``stalls`` left out, not committed) ran ``--only coverage,mutants``:
+While a run fails, ``signoff`` measures neither coverage nor mutants, so
+both stand in ``signoff/pending``. Before patch 40, as a probe, a copy of
+the ECO tree whose bench kept the nine runs that then passed
+(``contention``, ``backtoback`` and ``stalls`` left out, not committed) ran
+``--only coverage,mutants``:
 
 ============================ ==============================================
-Figure                       ECO, nine runs
+Figure                       ECO without patch 40, nine runs
 ============================ ==============================================
 Lines covered                100 % (1,120 of 1,120)
 Branches covered             99.59 % (486 of 488)
@@ -120,9 +121,9 @@ The survivors are ``request_path[2]`` of ingress 3 stuck at 1, a bit of
 ingress 4's grant test, a priority bit of ingress 1's candidate in the
 new-packet comparison, the queue's free-word search, ingress 2's
 ``d6_tag`` in ``path_busy``, and egress 3's buffered flag of ingress 1.
-Three of them sit in the logic that the buffered request mend changes. The
-three runs left out may catch some of them; they have not been answered
-yet.
+Three of them sit in the logic that patch 40 changes, and the draw of
+mutants follows the RTL, so these survivors are not those of the ECO as it
+stands. They have not been answered.
 
 The buffered request pipeline
 -----------------------------
