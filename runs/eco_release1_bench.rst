@@ -123,7 +123,38 @@ new-packet comparison, the queue's free-word search, ingress 2's
 ``d6_tag`` in ``path_busy``, and egress 3's buffered flag of ingress 1.
 Three of them sit in the logic that patch 40 changes, and the draw of
 mutants follows the RTL, so these survivors are not those of the ECO as it
-stands. They have not been answered.
+stands.
+
+With patch 40, the same kind of probe (the bench without ``backtoback``, on
+a copy of the ECO tree, not committed) drew its mutants twice on the same
+RTL, before and after two sweeps were added to ``credits``:
+
+============================ ====================== ======================
+Figure                       First draw             After the sweeps
+============================ ====================== ======================
+Lines covered                100 % (1,307)          100 %
+Branches covered             99.66 % (589 of 591)   99.66 %
+Mutants caught, all          28 of 30 (bar 26)      28 of 30
+Mutants caught, control      18 of 20 (bar 14)      19 of 20
+Survivors                    2, 30, 93, 110         2, 30, 110
+============================ ====================== ======================
+
+Mutant 93, a bit of the egress that a passed-over path waits for, is caught
+by the new sweep, in which path h of all five ingresses waits at egress 3
+and then at egress 4, whose numbers differ in every bit, and one pool grant
+must release all five packets within 35 cycles. Mutant 30 is the edit of
+proof case ``m028_grant_port``, whose two cases pass on the ECO's RTL (8 s
+each), so it changes no output. Mutant 110 clears ``stream_ahead`` at every
+last word, so the stream reads again a word that it holds; ``backtoback``
+gives the same figures with it, and it is neither caught nor proved. Mutant
+2, bit 2 of ingress 3's ``request_path`` stuck at 1, now also feeds the test
+that sends a request from the stream's last word only for another path:
+after a path is moved to another egress, the mutant can let its next packet
+pass one left at a stall of the old egress. The ``m002`` proof cases cover
+only the request bus, and no bench case moves a path and stalls the old
+egress, so mutant 2 is not answered. These are probe figures: ``signoff``
+measures neither coverage nor mutants on the whole bench while
+``backtoback`` fails.
 
 The buffered request pipeline
 -----------------------------
