@@ -222,8 +222,8 @@ stall holds, so the model's 10-cycle window between grant and first beat is
 too narrow when the egress stalls between them. The Interface now says so
 (Egress stall), and the model's charge check bounds each packet's grant from
 the pins instead: no earlier than 5 cycles after its first beat on the rx
-pins, nor than the cycle in which the egress's previous packet ended (tb
-README). With it the random run passes with seeds 1 to 10, and ``make
+pins, nor than the cycle in which the egress's previous packet ended
+(Testbench, Checks in every run). With it the random run passes with seeds 1 to 10, and ``make
 eco-bench`` on this commit's ECO tree again gives ``bench 15 of 16 items``,
 ``backtoback`` failing alone (882 s with the compile, the runs 60 s).
 
