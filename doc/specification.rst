@@ -460,7 +460,12 @@ starting utilization (an estimate) in an outline that the ECO already fills
 past its starting utilization. The miss stays open (design review finding
 50).
 
-The ECO lays the block out with the released flow and one change to it,
-patch ``70-route-repair-flow``: global route repairs setup at every
+The ECO lays the block out with the released flow and two changes to it.
+Patch ``70-route-repair-flow`` makes global route repair setup at every
 violating endpoint rather than at a fifth of them, because the ECO's larger
-ingress logic left 228 endpoints failing after that stage's repair.
+ingress logic left 228 endpoints failing after that stage's repair. Patch
+``80-tree-branches-flow`` makes the tree repair stage move a tree buffer
+whose farthest load lies more than 65 um away to the centre of its loads,
+where that brings them all within 65 um. On the ECO's tree two such buffers
+clocked port 4's rx registers late, by 78 ps against the mean, and hold
+repair then put delay cells on the DisplayPort inputs that missed setup.

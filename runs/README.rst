@@ -33,6 +33,8 @@ ECO 1 ECO tree, a4e21f4            detailed    0.0        0        --    --     
 ECO 1 ECO tree, a4e21f4            clock tree  -27.2      -0.30    -76.0 --       --  25,422      57.5 / 64 %
 ECO 1 ECO tree, a4e21f4            global      -41.3      -0.50    +9.8  0        --  25,507      57.5 / 65 %
 ECO 1 ECO tree, 7194f6b (patch 70) global      -29.3      -0.06    +4.0  0        --  --          --
+ECO 1 ECO tree, 9252f48 (patch 80) clock tree  -20.2      -0.24    -49.1 --       --  25,403      57.5 / 64 %
+ECO 1 ECO tree, 9252f48 (patch 80) global      -4.0       -0.00    +8.3  0        --  25,483      57.5 / 65 %
 ===== ============================ =========== ========== ======== ===== ======== === =========== ===============
 
 Utilization is given at the floorplan (on the netlist after the scan swap)
@@ -51,8 +53,10 @@ the clock pin repair; its hold column is the worst at any corner (FF). The
 clean rebuild row is ``make signoff`` from a clean clone (release 1.0,
 ``a81e970``), whose final block equals run 7's. The ECO rows are the
 mended RTL of the ECO of release 1.0 in the released outline, with the
-released flow, and in the last of them global route repairs every
-violating endpoint (the ECO's flow patch 70). The
+released flow. From the patch 70 row on, global route repairs every
+violating endpoint (the ECO's flow patch 70), and in the patch 80 rows the
+tree repair stage first moves tree buffers whose far loads lie more than
+65 um away (flow patch 80). The
 records below explain the runs that decided something.
 
 .. toctree::

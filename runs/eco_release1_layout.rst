@@ -6,8 +6,10 @@ through the released flow, unchanged, inside the released floorplan:
 ``make eco-flow`` at 8 threads, from an empty flow folder of the ECO tree
 at ``a4e21f4``. The run stopped before detailed route on the flow's memory
 check, since the machine had no swap, and detailed route was not started
-because global route left setup short by 41 ps. This record gives what the
-run decided.
+because global route left setup short by 41 ps. The cause was a long clock
+branch to port 4, and a rerun from the tree stage with flow patch 80
+reached global route 4 ps short on one path. This record gives what the
+runs decided.
 
 Stages
 ------
@@ -114,11 +116,78 @@ endpoint at global route (``route(repair_tns)``, patch 70). Its global route
 stage, run again with the patch (2,452 s, with a bench run beside it), gave
 the same figures and paths as the copy.
 
+Port 4's clock branch
+---------------------
+
+The delay cells on the DisplayPort inputs come from hold at FF. The inputs'
+minimum delay of 0 counts from the reference register of the budget, and
+port 4's rx registers were clocked late. On the tree stage's database, read
+with the flow's constraints and placement parasitics, ``dp_rx_data[25]``
+was launched at 305.6 ps and captured at 462.1 ps at FF, so even with its
+two cells the input missed hold by 31.9 ps there. The register's leaf
+buffer, ``clkbuf_leaf_526_core_clk``, was fed over 70 um of wire (108.8 ps
+at FF, 75.1 ps at SS, with a slew of 327 ps at the leaf). Its driver,
+``clkbuf_6_23__f_core_clk``, stood at x = 156 um, at the centre of the region
+that the tree builder gave it, while its ten leaves lie between x = 186 and
+227 um, near port 4's pins on the right edge. ``clkbuf_6_21__f_core_clk``
+had the same fault (75 um). The ECO's own clock report (``make
+clock-report`` on ``6_cts``) showed the port registers 78.0 ps from the
+mean at SS, against its bound of 47.2 ps.
+
+Flow patch 80 (``80-tree-branches-flow``) moves a tree buffer (one named
+``clkbuf_*``) whose farthest load lies more than ``clock(branch_limit)``,
+65 um, away to the centre of its loads' box, when that brings every load
+within the limit. It runs in the tree repair stage, before the memories are
+hung on the tree and before any repair. The repeaters of the builder's root
+wire repair are left alone: a probe that moved one of them
+(``wire31832``) with seven tree buffers shifted the whole tree and put the
+reset crossing's ``max_delay`` path 11.5 ps short. On the ECO's tree the patch moves the two
+level-6 buffers, by 51.0 and 37.5 um, so that their farthest loads are 29.0
+and 39.2 um away. ``clkbuf_4_5_0_core_clk_regs``, which clocks
+``dp_tx_valid`` 100 um away, would still drive a load 69 um away from its
+centre, so it stays, and that flop is now the port register farthest from
+the mean.
+
+.. image:: images/clock_eco1_port4.png
+   :width: 600
+
+The picture shows the lower right quarter of the clock tree at ``6_cts``,
+before (left) and after the patch, with the tree levels in colour and the
+registers in grey.
+
+The flow reran from the tree stage (8 threads, with a bench probe beside it):
+
+========================== ================== ==================
+``6_cts`` and global route Before (patch 70)  With patch 80
+========================== ================== ==================
+Port registers off mean    78.0 ps (SS)       44.9 ps (SS)
+                           80.7 ps (FF)       38.1 ps (FF)
+All flops off mean, SS     104.1 ps           48.5 ps
+Tree repair, setup         -27.2 ps           -20.2 ps
+Tree repair, TNS           -0.30 ns           -0.24 ns
+Tree repair, hold          -76.0 ps           -49.1 ps
+Global route, setup        -29.3 ps           -4.0 ps
+Global route, TNS          -0.06 ns           -0.004 ns
+Global route, hold         +4.0 ps            +8.3 ps
+Worst DisplayPort input    -29.3 ps           +11.5 ps
+Overflow                   0                  0
+========================== ================== ==================
+
+The clock report's figures are its own (``scripts/clock_report.tcl`` on the
+stage database, SS, TT and FF, placement parasitics); the others are the
+stages' reports. The tree repair took 2,574 s and global route 2,117 s.
+Global route repaired 660 endpoints and added 79 delay cells. The one path
+left is ingress 3's next-HopID register (``elastic_valid`` to
+``natural_hop_q[5]``, 18 levels, -4.0 ps), which the routed ECO can take.
+Both clock reports also list two flop clock pins with no propagated edge
+(``g_port[1].u_ingress.u_queue.g_word[59].word_end_n`` is one): the tree
+builder drops them, as on run 7, and the clock pin repair stage puts them
+back after the routed ECO.
+
 What comes next
 ---------------
 
-Detailed route needs setup nearly met at global route. The DisplayPort
-inputs are the paths left: the delay cells that hold repair after the tree
-put on them, and the early clock at port 4's rx registers, are the causes to
-work on before detailed route, which also needs swap on this machine
-(``make swap``).
+Detailed route started from this global route (``make detail-route`` in the
+ECO tree, 8 threads, with 32 GB of swap added by ``make swap``). The routed
+ECO stages, the final views, ``make eco-signoff`` and the own checks follow
+it.

@@ -105,12 +105,15 @@ as `eco_floorplan_utilization`, which `make eco-ci-flow` lets stand open.
 
 The ECO has not been laid out to GDS. A first run of the released flow
 reached global route with no overflow but 41 ps short of setup, and with
-global route repairing every violating endpoint (patch 70, the ECO's one
-flow change) 29 ps short on three DisplayPort inputs (run record "ECO of
-release 1.0, first layout run"). Its flow runs in CI through global
-placement only, and detailed route, its sign-off in both modes at SS, TT
-and FF, the own checks, the stage margins and the views are still to come,
-so it is not signed off. Patch 40 mends the buffered request pipeline (findings 50
+global route repairing every violating endpoint (flow patch 70) 29 ps short
+on three DisplayPort inputs. Their delay cells came from hold against a
+late clock branch to port 4, and flow patch 80 moves such tree buffers to
+the centre of their loads: the port registers then sit within 44.9 ps of
+the mean (bound 47.2), and global route ends 4.0 ps short on one path, with
+no overflow and hold met (run record "ECO of release 1.0, first layout
+run"). Its flow runs in CI through global placement only, and detailed
+route, its sign-off in both modes at SS, TT and FF, the own checks, the
+stage margins and the views are still to come, so it is not signed off. Patch 40 mends the buffered request pipeline (findings 50
 to 52) in part: the priority order and the stall rule hold, but packets
 from the buffer still miss the Interface's rate, 19.57 cycles a 17-beat
 packet against 18 and 7.00 a one-beat packet against 2 (`signoff run
