@@ -144,17 +144,62 @@ by the new sweep, in which path h of all five ingresses waits at egress 3
 and then at egress 4, whose numbers differ in every bit, and one pool grant
 must release all five packets within 35 cycles. Mutant 30 is the edit of
 proof case ``m028_grant_port``, whose two cases pass on the ECO's RTL (8 s
-each), so it changes no output. Mutant 110 clears ``stream_ahead`` at every
-last word, so the stream reads again a word that it holds; ``backtoback``
-gives the same figures with it, and it is neither caught nor proved. Mutant
-2, bit 2 of ingress 3's ``request_path`` stuck at 1, now also feeds the test
-that sends a request from the stream's last word only for another path:
-after a path is moved to another egress, the mutant can let its next packet
-pass one left at a stall of the old egress. The ``m002`` proof cases cover
-only the request bus, and no bench case moves a path and stalls the old
-egress, so mutant 2 is not answered. These are probe figures: ``signoff``
-measures neither coverage nor mutants on the whole bench while
-``backtoback`` fails.
+each), so it changes no output.
+
+Mutant 2 sets bit 2 of ingress 3's ``request_path``, which also feeds the
+test that sends a request from the stream's last word only for another
+path. Case (r) of ``stalls`` answers it. On every ingress, path 16's 17-beat
+packet waits for credit at its egress, the path is moved to another egress
+with two short packets behind it, and the old egress then stalls for 150
+cycles with beat 14 on tx. The Interface (Egress stall) requires the
+ingress's other paths to keep moving, so six packets of paths 17 and 18 must
+leave within 120 cycles of the stall's start. The case passes on the ECO's
+RTL on every ingress. With the mutant applied by hand to ingress 3 alone (in a scratch copy, not
+committed), the moved path's next packet is granted at the new egress while
+its packet before it is still left at the stall, and the run fails:
+
+.. code-block:: text
+
+   BENCH FAIL at 21422 ns, cycle 22692: case (r), ingress 3: 1 of 6 packets of its other
+   paths left in the first 120 cycles of egress 4's stall
+
+The order of the moved path held in this case with the mutant too: its next
+packet left one cycle after the stalled packet's last beat, 8 cycles earlier
+than on the ECO's RTL.
+
+Mutant 110 clears ``stream_ahead`` at every last word of ingress 0's
+stream, so that the stream reads again the next packet's first word, which
+it already holds. When a write then takes the buffer in the cycle of the
+last beat, the stream has to read that word once more after the packet ends,
+and a next packet that was already granted starts one or two cycles later.
+Debug traces of the ECO's RTL and of the mutant (applied by hand, not
+committed) were compared beat by beat in every run of the bench before
+case (r) but the three reset runs. In ``random`` 4 of 2,434 first beats came 1 or 2 cycles later, with
+the credit grants that follow them, and every other traced run was the same
+in every cycle. The beats, their order on each egress, the charges and the
+grants on each port were the same in all of them. The mutant therefore
+changes only when some packets from the buffer leave. No rule of the
+Interface bounds that, apart from the rate from the buffer, which the ECO
+itself misses (``backtoback``, 19.57 and 7.00 cycles). The latency bound
+covers only packets that cut through. So no case was written for it, and it
+stays a survivor.
+
+With case (r), the probe was run again in the same way, on a copy of the
+ECO tree whose bench leaves out ``backtoback`` (not committed):
+
+============================ ==============================================
+Figure                       With case (r)
+============================ ==============================================
+Lines covered                100 % (1,307 of 1,307)
+Branches covered             99.66 % (589 of 591)
+Mutants caught, all          29 of 30 (bar 26), 1 more proved equivalent;
+                             survivor 30, a proved case
+Mutants caught, control      19 of 20 (bar 14), 1 set aside; survivor 110
+Mutant 2                     caught by ``stalls``
+============================ ==============================================
+
+These are probe figures: ``signoff`` measures neither coverage nor mutants
+on the whole bench while ``backtoback`` fails.
 
 The buffered request pipeline
 -----------------------------
@@ -226,6 +271,13 @@ pins, nor than the cycle in which the egress's previous packet ended
 (Testbench, Checks in every run). With it the random run passes with seeds 1 to 10, and ``make
 eco-bench`` on this commit's ECO tree again gives ``bench 15 of 16 items``,
 ``backtoback`` failing alone (882 s with the compile, the runs 60 s).
+With case (r), ``signoff run signoff/transport_switch_eco.toml --only
+design,bench,coverage,mutants`` on the ECO tree gave ``bench 15 of 16
+items``, ``backtoback`` failing alone at 19.57 cycles (7.00 for one-beat
+packets with ``+keep_going``), and ``stalls`` passing. The runs took 70 s
+in all, while the probe shared the same four cores, and ``stalls`` took 6.0
+s of them. The case adds 5 us of simulated time to that run (26 us against
+21 us).
 
 What was not run
 ----------------
