@@ -124,8 +124,9 @@ or three words read ahead of each port's stream, about 2,500 flops or some
 (an estimate; Specification, ECO of release 1.0). The miss
 is listed in `signoff/pending`, and with it coverage and mutants, which
 `signoff` does not measure while a run fails. A probe of the bench without
-`backtoback` gave 100% of lines, 99.66% of branches, and 28 of 30 and 19 of
-20 mutants caught, with survivors 2 and 110 not answered (run record "ECO of
+`backtoback` gave 100% of lines, 99.66% of branches, and 29 of 30 and 19 of
+20 mutants caught. Its survivors are 30, a proved case, and 110, which only
+delays some packets from the buffer by a cycle or two (run record "ECO of
 release 1.0, bench"). `make eco-bench` on this tree gives bench 15 of 16,
 `backtoback` failing alone, and `make eco-bench-case` still fails the
 mended bench on release 1.0 (10 of 16). Patch 40 takes the starting
