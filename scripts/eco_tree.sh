@@ -5,7 +5,7 @@ set -eu
 
 tree=$1
 shift
-[ -d .git ] || { echo "eco_tree: run from the repository's root (git ls-files lists the released files)"; exit 1; }
+[ -e .git ] || { echo "eco_tree: run from the repository's root (git ls-files lists the released files)"; exit 1; }
 command -v patch >/dev/null 2>&1 || { echo "eco_tree: patch is not installed"; exit 1; }
 command -v rsync >/dev/null 2>&1 || { echo "eco_tree: rsync is not installed"; exit 1; }
 
