@@ -187,7 +187,9 @@ back after the routed ECO.
 What comes next
 ---------------
 
-Detailed route started from this global route (``make detail-route`` in the
-ECO tree, 8 threads, with 32 GB of swap added by ``make swap``). The routed
-ECO stages, the final views, ``make eco-signoff`` and the own checks follow
-it.
+Detailed route ran from this global route (``make detail-route`` in the
+ECO tree, 8 threads, with 32 GB of swap added by ``make swap``). It took
+6,964 s with a peak of 48.7 GB and ended with no violations
+(``route: 0 violations left``). Its timing was not read in this run. The
+routed ECO stages, the final views, ``make eco-signoff`` and the own checks
+follow it.
