@@ -9,7 +9,7 @@ then fixed, and no requirement was eased. Findings 19 to 24 come from a
 second reading of the fixed plan. Findings 25 and 26 come from reviewing the
 project's later changes to the architecture (the charge fields and framing by
 Length) in the same way. Findings 27 onward come from the layout runs and
-their sign-off, each shown by the run named. Findings 45 to 54 are faults
+their sign-off, each shown by the run named. Findings 45 to 55 are faults
 found at the pins of release 1.0, each shown by its input, and are mended by
 the ECO of release 1.0 (Specification, ECO of release 1.0). Where the
 project's fix differs from the plan's, the table gives the project's fix.
@@ -584,3 +584,16 @@ request pipeline.
      - The check judges the share within the margin both ways, and a case of a
        block a third faster than every estimate must fail it.
      - ``make stage-margins`` and ``make stage-margins-case`` on a routed block: not yet run on the ECO
+   * - 55
+     - lane_up: packet A to lane_down0 and then packet B to lane_down1 cut
+       through, and each egress stalled after a few beats, lane_down0 for
+       400 cycles and lane_down1 for 20 to 60. Once lane_down1 took beats
+       again, only the two beats of B in its tx and skid registers left,
+       and the rest of B followed 319 to 366 cycles later, after lane_down0
+       had recovered. lane_down1 stayed locked to B all that time.
+     - major
+     - A resume goes to the lowest-numbered egress whose stall record waits
+       and that accepts a beat, picked when the resume becomes due and kept
+       until it starts. Before, it went to the lowest-numbered waiting
+       record, whose egress could still be stalled (ECO patch 45).
+     - ``stalls``, case (s), every ingress

@@ -105,7 +105,7 @@ mends them in a copy of the released files, and release 1.0 itself is
 unchanged. The priority among buffered paths and the stalled egress are
 mended, and the rate from the buffer is raised to 19.57 cycles a 17-beat
 packet and 7.00 a one-beat packet but still misses the Interface's 18 and 2
-(Specification, ECO of release 1.0). Findings 45 to 54 of the design review
+(Specification, ECO of release 1.0). Findings 45 to 55 of the design review
 give each case and its test. The mended block is not laid out yet.
 
 ================================ ==============================================================
@@ -132,6 +132,10 @@ Priority among buffered paths    An ingress alternates between its buffered path
                                  new and buffered packets, whatever their priorities.
 Stalled egress                   A packet from the buffer, or a waiting buffered request, at a
                                  stalled egress stops every other path of its ingress.
+Stalls at two egresses           An ingress with packets left at two stalled egresses resumes
+                                 at the lower-numbered one, even while that egress still takes
+                                 no beat, so the packet at the egress that recovered first waits
+                                 for the other and keeps its egress locked.
 One-beat framing count           A one-beat packet without ``last`` right after another
                                  counted packet is not counted in ``LENGTH_ERRORS``.
 Stage margin check               The check passed endpoints routed any amount better than

@@ -442,6 +442,11 @@ Patch                                Change, and the case that it answers
                                      the whole request loop after each packet, so a lower priority won
                                      every other turn, and a stalled egress stopped every other path of
                                      its ingress.
+``45-stall-resume-rtl``              An ingress resumes a packet left at a stall only at the egress whose
+                                     taking of beats made the resume due. With records at two stalled
+                                     egresses, the resume went to the lower-numbered one whether it took
+                                     beats or not, so a packet at an egress that had recovered waited for
+                                     the other egress and held its own locked.
 ==================================== ===================================================================
 
 Packets sent from the buffer still move slower than the Interface states.

@@ -68,9 +68,9 @@ estimates, since the kit gives the SRAMs typical-only views.
 
 ## ECO of release 1.0
 
-Ten faults were found at the pins of release 1.0 after it was signed off
+Eleven faults were found at the pins of release 1.0 after it was signed off
 (release note, Faults found after the release; design review findings 45
-to 54). They are being mended by an ECO that leaves the released RTL, testbench,
+to 55). They are being mended by an ECO that leaves the released RTL, testbench,
 flow and sign-off configuration as they are, so `make signoff` still
 rebuilds release 1.0. The ECO's changes are patches in `eco/patches`, which
 `make eco-tree` applies to a copy of the released files in
@@ -91,6 +91,7 @@ each patch with its reason.
 | Rate from the buffer, 25 cycles a 17-beat packet against 18 (50) | patch 40, in part | `backtoback`: fails on 1.0 (25.00 and 9.00 cycles) and on the ECO (19.57 and 7.00 against 18 and 2), listed in `signoff/pending` |
 | Priority among buffered packets (50, 51) | patch 40, patch 60 for the pipeline model | `contention`: fails on 1.0, passes; pipeline model 591,682 states, no error |
 | A stalled egress stops its ingress's other paths (52) | patch 40, patch 60 | `stalls` case (m): fails on 1.0, passes; the pipeline model with the source held at a stall (`HOLD_AT_STALL`) fails its liveness check |
+| A resume at the lower-numbered of two stalled egresses, which still takes no beat (55) | patch 45 | `stalls` case (s), bound 20 cycles: fails on the ECO without patch 45 (306 to 375 cycles in the ten rounds with that order), passes (5 cycles, once 7 behind a short packet) |
 | One-beat framing count (53) | patch 20 | `errors` case (q): fails on 1.0, passes |
 | Stage margin check judged one way (54) | `scripts/stage_margins.tcl` | a block a third faster than its estimates must fail it (`make stage-margins-case`): not yet run, since it needs a routed block |
 
@@ -171,7 +172,7 @@ What is open:
   it must wait for traffic to drain before reusing a disabled path's words.
   The ECO bounds the credits held per port to the buffer instead
   (Interface, section Credits).
-- Release 1.0 has the ten faults of the section above; the ECO mends seven
+- Release 1.0 has the eleven faults of the section above; the ECO mends eight
   so far, and is not laid out.
 - Mutant 106 of the seed-7 draw survives the bench. It makes one queue's
   turns shorter, which the Interface's "up to `weight` packets a turn"
