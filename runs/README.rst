@@ -35,6 +35,9 @@ ECO 1 ECO tree, a4e21f4            global      -41.3      -0.50    +9.8  0      
 ECO 1 ECO tree, 7194f6b (patch 70) global      -29.3      -0.06    +4.0  0        --  --          --
 ECO 1 ECO tree, 9252f48 (patch 80) clock tree  -20.2      -0.24    -49.1 --       --  25,403      57.5 / 64 %
 ECO 1 ECO tree, 9252f48 (patch 80) global      -4.0       -0.00    +8.3  0        --  25,483      57.5 / 65 %
+ECO 2 ECO tree, a3b2525 (patch 45) detailed    0.0        0        --    --       --  23,145      57.6 / 60 %
+ECO 2 ECO tree, a3b2525 (patch 45) clock tree  -40.6      -0.09    -44.2 --       --  25,404      57.6 / 64 %
+ECO 2 ECO tree, a3b2525 (patch 45) global      -24.4      -0.07    +7.5  0        --  25,517      57.6 / 65 %
 ===== ============================ =========== ========== ======== ===== ======== === =========== ===============
 
 Utilization is given at the floorplan (on the netlist after the scan swap)
@@ -56,7 +59,8 @@ mended RTL of the ECO of release 1.0 in the released outline, with the
 released flow. From the patch 70 row on, global route repairs every
 violating endpoint (the ECO's flow patch 70), and in the patch 80 rows the
 tree repair stage first moves tree buffers whose far loads lie more than
-65 um away (flow patch 80). The
+65 um away (flow patch 80). ECO 2 is the same flow on the RTL with patch
+45 as well, every stage run again since the synthesis input changed. The
 records below explain the runs that decided something.
 
 .. toctree::

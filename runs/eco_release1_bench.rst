@@ -1,8 +1,8 @@
 ECO of release 1.0, bench
 =========================
 
-Ten faults were found at the pins of release 1.0 after its sign-off
-(design review findings 45 to 54). This record gives the bench's view of the
+Eleven faults were found at the pins of release 1.0 after its sign-off
+(design review findings 45 to 55). This record gives the bench's view of the
 ECO that mends them: each fault's new case on release 1.0 and on the ECO's
 RTL. No layout of the ECO has been run yet, beyond the flow through global
 placement that CI runs.
@@ -12,8 +12,8 @@ How it was run
 
 ``make eco-tree`` copies the released files into ``build/eco/tree`` and
 applies the patches of ``eco/patches`` in order: 10 (egress), 20 (ingress),
-30 (register port), 40 (buffered requests), 50 (the bench's new cases) and
-60 (the message and pipeline models).
+30 (register port), 40 (buffered requests), 45 (resume after stalls), 50
+(the bench's new cases) and 60 (the message and pipeline models).
 ``make eco-bench`` runs ``signoff run signoff/transport_switch_eco.toml
 --only design,bench,coverage,mutants`` there. ``make eco-bench-case`` builds
 a second tree with the bench patch alone, so that the new cases run on the
@@ -278,6 +278,82 @@ packets with ``+keep_going``), and ``stalls`` passing. The runs took 70 s
 in all, while the probe shared the same four cores, and ``stalls`` took 6.0
 s of them. The case adds 5 us of simulated time to that run (26 us against
 21 us).
+
+Resume at two stalled egresses
+------------------------------
+
+With packets left at two stalled egresses, an ingress resumed at the
+lower-numbered one whether that egress took beats again or not
+(design review finding 55). ``resume_wait`` was set when the egress of any
+waiting record accepted a beat, but ``resume_port`` was the lowest-numbered
+waiting record. With A left at lane_down0 (still stalled) and B at
+lane_down1 (ready again), the stream resumed A at lane_down0, left it there
+again two cycles later and resumed it again, every two to three cycles,
+until lane_down0 recovered. Patch 45 picks the egress among the records
+whose egress accepts, when the resume falls due, and keeps it in
+``resume_port`` until the resume starts. The fetch and request conditions
+were read for the same fault and each looks at its own egress, or at a due
+resume, which the Interface puts ahead of new packets.
+
+Case (s) of ``stalls`` runs four rounds on every ingress. A (Length 256)
+stalls for 400 cycles after 1 to 8 beats, and B (Length 256), sent 5 to 40
+cycles later to a second egress, stalls for 20 to 60 cycles after 1 to 8
+beats, with four short packets to a third egress behind it. Two rounds have
+A's egress below B's, two above. B's next beat after the two held in its
+egress's tx and skid registers must leave within 20 cycles of that egress's
+ready rising, and A's within 20 of its own. The short packets must leave
+during A's stall. A resume takes 5 cycles once the source is free, and a
+short packet already being sent can hold it about 3 more, so 20 cycles
+leaves margin and still catches a resume that waits out the 400-cycle
+stall.
+
+``signoff run signoff/transport_switch_eco.toml --only design,bench`` gave:
+
+============================== ================================ ================================
+Run                            Without patch 45                 With patch 45
+============================== ================================ ================================
+Bench                          14 of 16, ``stalls`` and         15 of 16, ``backtoback`` alone
+                               ``backtoback`` failing
+B resumed, A's egress lower    306 to 375 cycles (10 rounds,    5 cycles (7 once, behind a
+                               ``+keep_going``)                 short packet)
+B resumed, A's egress higher   5 cycles                         5 cycles
+A resumed                      2 to 5 cycles                    5 cycles
+``stalls`` simulated           stops at the first round         42,135 cycles (27,665 before
+                                                                case (s))
+============================== ================================ ================================
+
+The failing line without patch 45:
+
+.. code-block:: text
+
+   BENCH FAIL at 24710 ns, cycle 26175: case (s), ingress 0: B resumed 331 cycles after
+   egress 4 took beats again, more than 20, with A at egress 3 stalled for 400 cycles
+
+With patch 45 every other run printed the same lines as before the case
+was added, apart from run times. The tx partner now keeps the cycle of
+every beat that it takes, so that the resume time does not depend on
+which process wakes first at a clock edge. The pipeline model follows the
+mend (patch 60) and gave the same 591,682 states with no error (``make
+pipeline``, two threads, 249 s). It stalls only egress 0, so it never holds
+two records and does not check the choice.
+
+The probe of coverage and mutants was run again with patch 45 and case (s),
+on a copy of the ECO tree whose bench leaves out ``backtoback`` (not
+committed): lines 100% (1,310 of 1,310), branches 99.66% (591 of 593),
+mutants 29 of 30 (1 more proved equivalent) and 19 of 20 (1 set aside). The
+survivors are 30 and 110 as before, the bench runs took 57 s in all.
+
+Case (r) is sensitive to the seed. On the ECO tree with every patch it
+fails with seeds 8, 9, 11, 12 and 13 ("5 of 6 packets ... in the first 120
+cycles"), while seeds 1 to 7 and 10 pass and the sign-off run uses seed 1.
+A trace of seeds 8 and 9 (a scratch copy of the bench that prints the
+packets' times, not committed) shows the six packets leaving one after
+another from cycle 19 to 25 of the stall, with 4 to 9 idle cycles between
+them, and the sixth ending after cycle 120 where the six come to 75 beats
+or more. The bound allows neither for the packets' lengths nor for the rate
+from the buffer, which the ECO misses (``backtoback``). Nothing in the two
+traces points to the stall holding the source, but this was not traced
+further, and the case was left as it is.
 
 What was not run
 ----------------

@@ -100,8 +100,8 @@ The bench and crossing results for findings 45 to 49 and 53 are those of
 release 1.0, bench"), and the message model's of its own run (model
 README). The ECO's cells take the starting utilization past the floorplan
 check's 56% within half a point: 56.59% with patches 10 to 30 on that
-clone, and 57.5% (21,777.6 um2 of cells after the scan swap) with patch 40,
-by the ECO's flow on this machine. The miss is listed in `signoff/pending`
+clone, 57.5% (21,777.6 um2 of cells after the scan swap) with patch 40,
+and 57.6% (21,855.4 um2) with patch 45 as well, by the ECO's flow on this machine. The miss is listed in `signoff/pending`
 as `eco_floorplan_utilization`, which `make eco-ci-flow` lets stand open.
 
 The ECO has not been laid out to GDS. A first run of the released flow
