@@ -8,8 +8,9 @@ at ``a4e21f4``. The run stopped before detailed route on the flow's memory
 check, since the machine had no swap, and detailed route was not started
 because global route left setup short by 41 ps. The cause was a long clock
 branch to port 4, and a rerun from the tree stage with flow patch 80
-reached global route 4 ps short on one path. This record gives what the
-runs decided.
+reached global route 4 ps short on one path. A second run, on the RTL with
+patch 45, was routed with no violations, and its routed ECO stage was
+stopped before it ended. This record gives what the runs decided.
 
 Stages
 ------
@@ -184,12 +185,99 @@ Both clock reports also list two flop clock pins with no propagated edge
 builder drops them, as on run 7, and the clock pin repair stage puts them
 back after the routed ECO.
 
-What comes next
----------------
-
 Detailed route ran from this global route (``make detail-route`` in the
 ECO tree, 8 threads, with 32 GB of swap added by ``make swap``). It took
 6,964 s with a peak of 48.7 GB and ended with no violations
-(``route: 0 violations left``). Its timing was not read in this run. The
-routed ECO stages, the final views, ``make eco-signoff`` and the own checks
-follow it.
+(``route: 0 violations left``). Its timing was not read, and the run was
+superseded by the second one below.
+
+Second run, with patch 45
+-------------------------
+
+Patch 45 changes the ingress's resume logic (design review finding 55), so
+every stage ran again from synthesis: ``make eco-flow`` at 8 threads in the
+ECO tree at ``a3b2525``, flow patches 70 and 80 included.
+
+===================== ========= ====================================================
+Stage                 Time (s)  Result
+===================== ========= ====================================================
+Synthesis             303       164,646 cells
+Floorplan             33        21,855.4 um2 of cells after the scan swap, 57.6%
+Power grid            185
+Global placement      719
+Placement             311       setup met on the placement estimate, 60%
+Clock tree            359       10 memory clock pins taken off the tree
+Clock tree repair     1,957     0 tree buffers moved; setup -40.6 ps, TNS -0.09 ns;
+                                worst hold -44.2 ps
+Shift hold            123       shift hold +7.1 ps
+Global route          1,839     no overflow; setup -24.4 ps, TNS -0.07 ns; hold +7.5 ps
+===================== ========= ====================================================
+
+Global route used 54.9% of M2 and 62.4% of M3, with no overflow on any
+layer. The five paths that fail are DisplayPort inputs of port 4, each
+with two ``HB4xp67`` delay cells, as in the first run before patch 80:
+
+.. code-block:: text
+
+   -24.4      3      dp_rx_data[49]     g_port[4].u_ingress.rx_q_data[49]$_DFF_P_/D
+   -19.6      3      dp_rx_data[70]     g_port[4].u_ingress.rx_q_data[70]$_DFF_P_/D
+   -13.6      3      dp_rx_data[47]     g_port[4].u_ingress.rx_q_data[47]$_DFF_P_/D
+   -10.0      3      dp_rx_data[28]     g_port[4].u_ingress.rx_q_data[28]$_DFF_P_/D
+   -3.4       3      dp_rx_data[11]     g_port[4].u_ingress.rx_q_data[11]$_DFF_P_/D
+
+   1124.3 v hold32225/Y (HB4xp67_ASAP7_75t_R)     191.4 ps, 10.0 fF, 182.6 ps slew
+   1191.9 v input29830/Y (BUFx2_ASAP7_75t_L)       67.6 ps
+   1316.8 v hold32226/Y (HB4xp67_ASAP7_75t_R)     124.7 ps
+   capture clock 396.7 ps against 454.1 ps at the input budget's reference
+
+The first delay cell drives 10 fF of wire to the input buffer, which gives
+most of its 191 ps. The own clock report on ``6_cts`` (``scripts/clock_report.tcl``,
+placement parasitics) fails the port register spread at SS by 2.1 ps:
+
+.. code-block:: text
+
+   clock_report: registers core_clk  slow      1536    448.3    497.6    530.4     82.1       49.3
+   FAIL port_register_spread core_clk slow: 49.3 ps from the mean of 497.6 ps at most
+        (dp_tx_valid$_SDFFE_PP0P_/CLK), bound 47.2 ps
+   PASS port_register_spread core_clk typical: 40.2 ps ... bound 47.2 ps
+   PASS port_register_spread core_clk fast: 34.9 ps ... bound 47.2 ps
+
+``dp_tx_valid`` is clocked early, at the smallest latency of the port
+registers. In the first run with patch 80 it hung directly on
+``clkbuf_4_5_0_core_clk_regs``, an upper tree level 100 um away, and was
+the farthest port register too, at 44.9 ps. Its driver on this tree was not
+read. Patch 80 moved no buffer on this tree (``clock: 0 tree buffers
+moved``). Both misses are left to the routed ECO stages and to the
+final clock report, which judges the routed block, and are not mended in
+this run.
+
+Detailed route then took 6,193 s with a peak of 49.0 GB (32 GB of swap
+added by ``make swap``) and ended with no violations (``route: 0
+violations left``, 45,341 after the first pass), with 1,246,632 um of wire
+and 1,944,582 vias.
+
+.. image:: images/routed_eco2.png
+   :width: 400
+
+The picture shows the routed block, exported from ``8_detail_route.odb``
+by ``flow/lib/export_def.tcl`` and ``flow/lib/picture.py``.
+
+The routed ECO stage (``8_1_eco``, func) started on it. Its first timing of
+the extracted block read ``worst slack max -34.0`` and ``worst slack min
+1.3`` (ps). After its flavour swaps (414 cells, 351 of them to a slower
+flavour for hold, the DisplayPort inputs' delay cells among those made
+faster) it read +5.1 ps of setup and +3.4 ps of hold. It then hung the ten
+memories on the register tree, repaired one setup endpoint and 29 hold
+endpoints (32 delay cells) and began its incremental route. The stage takes
+about four hours, and it was stopped in that route so that the session's
+work could land. Its database was not written, so the stage runs again from
+``8_detail_route.odb``, whose stage hashes ``make eco-flow`` keeps.
+
+What comes next
+---------------
+
+The routed ECO stages (``8_1_eco`` to ``8_4_fix``), the final stage and
+views, ``make eco-signoff`` and the own checks, with the stage margins
+judged both ways, follow from the second run's ``8_detail_route.odb``. The
+final clock report decides whether the port register spread and the
+DisplayPort inputs of port 4 need a change to the tree.

@@ -112,9 +112,16 @@ late clock branch to port 4, and flow patch 80 moves such tree buffers to
 the centre of their loads: the port registers then sit within 44.9 ps of
 the mean (bound 47.2), and global route ends 4.0 ps short on one path, with
 no overflow and hold met (run record "ECO of release 1.0, first layout
-run"). Its flow runs in CI through global placement only, and detailed
-route, its sign-off in both modes at SS, TT and FF, the own checks, the
-stage margins and the views are still to come, so it is not signed off. Patch 40 mends the buffered request pipeline (findings 50
+run"). Patch 45 then changed the RTL, and a second run of every stage
+reached global route 24.4 ps short on five DisplayPort inputs of port 4,
+with no overflow, and detailed route with no violations. Extracted, the
+routed block read -34.0 ps of setup and +1.3 ps of hold, and +5.1 and
++3.4 ps after the routed ECO stage's flavour swaps; that stage was stopped
+in its incremental route. The own clock report on its tree fails the port
+register spread at SS by 2.1 ps (49.3 against 47.2, `dp_tx_valid`). Its
+flow runs in CI through global placement only, and the routed ECO stages,
+its sign-off in both modes at SS, TT and FF, the own checks, the stage
+margins and the views are still to come, so it is not signed off. Patch 40 mends the buffered request pipeline (findings 50
 to 52) in part: the priority order and the stall rule hold, but packets
 from the buffer still miss the Interface's rate, 19.57 cycles a 17-beat
 packet against 18 and 7.00 a one-beat packet against 2 (`signoff run
