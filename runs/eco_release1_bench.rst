@@ -329,6 +329,12 @@ The failing line without patch 45:
    BENCH FAIL at 24710 ns, cycle 26175: case (s), ingress 0: B resumed 331 cycles after
    egress 4 took beats again, more than 20, with A at egress 3 stalled for 400 cycles
 
+On release 1.0 (``make eco-bench-case``'s tree, ``stalls`` run again with
+``+keep_going``), B resumed 314 to 368 cycles after its egress recovered
+in the five rounds of that order before the run stopped, and 5 cycles in
+the others. ``make eco-bench-case`` still fails the mended bench there, at
+``bench 10 of 16``.
+
 With patch 45 every other run printed the same lines as before the case
 was added, apart from run times. The tx partner now keeps the cycle of
 every beat that it takes, so that the resume time does not depend on

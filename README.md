@@ -91,7 +91,7 @@ each patch with its reason.
 | Rate from the buffer, 25 cycles a 17-beat packet against 18 (50) | patch 40, in part | `backtoback`: fails on 1.0 (25.00 and 9.00 cycles) and on the ECO (19.57 and 7.00 against 18 and 2), listed in `signoff/pending` |
 | Priority among buffered packets (50, 51) | patch 40, patch 60 for the pipeline model | `contention`: fails on 1.0, passes; pipeline model 591,682 states, no error |
 | A stalled egress stops its ingress's other paths (52) | patch 40, patch 60 | `stalls` case (m): fails on 1.0, passes; the pipeline model with the source held at a stall (`HOLD_AT_STALL`) fails its liveness check |
-| A resume at the lower-numbered of two stalled egresses, which still takes no beat (55) | patch 45 | `stalls` case (s), bound 20 cycles: fails on the ECO without patch 45 (306 to 375 cycles in the ten rounds with that order), passes (5 cycles, once 7 behind a short packet) |
+| A resume at the lower-numbered of two stalled egresses, which still takes no beat (55) | patch 45 | `stalls` case (s), bound 20 cycles: fails on 1.0 (314 to 368 cycles) and on the ECO without patch 45 (306 to 375 cycles in the ten rounds with that order), passes (5 cycles, once 7 behind a short packet) |
 | One-beat framing count (53) | patch 20 | `errors` case (q): fails on 1.0, passes |
 | Stage margin check judged one way (54) | `scripts/stage_margins.tcl` | a block a third faster than its estimates must fail it (`make stage-margins-case`): not yet run, since it needs a routed block |
 
