@@ -331,7 +331,7 @@ The failing line without patch 45:
 
 On release 1.0 (``make eco-bench-case``'s tree, ``stalls`` run again with
 ``+keep_going``), B resumed 314 to 368 cycles after its egress recovered
-in the five rounds of that order before the run stopped, and 5 cycles in
+in the six rounds of that order before the run stopped, and 5 cycles in
 the others. ``make eco-bench-case`` still fails the mended bench there, at
 ``bench 10 of 16``.
 
