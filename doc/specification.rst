@@ -465,7 +465,7 @@ starting utilization (an estimate) in an outline that the ECO already fills
 past its starting utilization. The miss stays open (design review finding
 50).
 
-The ECO lays the block out with the released flow and two changes to it.
+The ECO lays the block out with the released flow and three changes to it.
 Patch ``70-route-repair-flow`` makes global route repair setup at every
 violating endpoint rather than at a fifth of them, because the ECO's larger
 ingress logic left 228 endpoints failing after that stage's repair. Patch
@@ -474,3 +474,8 @@ whose farthest load lies more than 65 um away to the centre of its loads,
 where that brings them all within 65 um. On the ECO's tree two such buffers
 clocked port 4's rx registers late, by 78 ps against the mean, and hold
 repair then put delay cells on the DisplayPort inputs that missed setup.
+Patch ``90-wire-restore-rules-flow`` makes the wire restore stage read each
+path's non-default rule from the wire's own data. OpenROAD's wire decoder
+crashed (signal 11) on the clock tree's rules of the ECO's routed block when
+the stage read them from the database before the ECO, and it returned
+a rule other than the wire's own for some paths that it did read.

@@ -251,6 +251,24 @@ moved``). Both misses are left to the routed ECO stages and to the
 final clock report, which judges the routed block, and are not mended in
 this run.
 
+The same report on the routed block with its extracted wires passes. A
+copy of ``scripts/clock_report.tcl`` that reads ``8_detail_route.spef``
+into each corner (the committed script reads a SPEF for ``9_final`` only;
+the copy was not committed) gave, in 270 s at 4 threads:
+
+.. code-block:: text
+
+   clock_report: registers core_clk  slow      1536    369.7    401.4    427.0     57.3       31.7
+   PASS port_register_spread core_clk slow: 31.7 ps from the mean of 401.4 ps at most
+        (dp_tx_valid$_SDFFE_PP0P_/CLK), bound 47.2 ps
+   PASS port_register_spread core_clk typical: 25.4 ps ... (dp_tx_data[24]$_DFF_P_/CLK), bound 47.2 ps
+   PASS port_register_spread core_clk fast: 25.5 ps ... (dp_tx_data[24]$_DFF_P_/CLK), bound 47.2 ps
+
+The placement estimate overstates the tree's wire delay, by about 96 ps
+on the port registers' mean at SS (497.6 against 401.4 ps), and more for
+the far registers. The tree is therefore not changed, and the routed ECO
+stages run on this database.
+
 Detailed route then took 6,193 s with a peak of 49.0 GB (32 GB of swap
 added by ``make swap``) and ended with no violations (``route: 0
 violations left``, 45,341 after the first pass), with 1,246,632 um of wire
@@ -272,6 +290,43 @@ endpoints (32 delay cells) and began its incremental route. The stage takes
 about four hours, and it was stopped in that route so that the session's
 work could land. Its database was not written, so the stage runs again from
 ``8_detail_route.odb``, whose stage hashes ``make eco-flow`` keeps.
+
+Routed ECO stage
+----------------
+
+``8_1_eco`` then ran again from the kept ``8_detail_route.odb``, at 8
+threads, and took 6,072 s with a peak of 48.9 GB. Its flavour swaps, the
+memories' clock buffers, 2 resized and 42 added cells gave the same timing
+as before (+5.1 ps of setup and +3.4 ps of hold before the route). The
+route of the 84 changed nets stopped on a pin without access point, and
+the retry took up 2,622 wires within 10 um of it. The second route ended
+with 122 violations, stuck at that count from the fourth to the 64th
+iteration (50 shorts, 44 end-of-line keep-outs, 23 metal spacings, five
+more). Most lie between the leaves that now feed the memories' clock
+buffers and their neighbours, or between clock trunks and the rails.
+Extracted, the stage ended at:
+
+.. code-block:: text
+
+   eco: worst slack max 5.2
+   worst slack min 2.0
+   tns max 0.0
+
+The wire restore stage (``8_1_restore``) then crashed with signal 11 in
+OpenROAD's ``dbWireDecoder::getRule`` on ``delaynet_2_``, whose wire
+uses the M3 rule of ``CTS_NDR_0``. A probe showed that ``getRule``, on a
+block read beside the loaded one, returns the layer rule of the loaded
+block by the id that the wire holds: for ``mgmt_clk`` it gave
+``CTS_NDR_1`` on paths whose data names ``CTS_NDR_2``, the net's own rule.
+Flow patch 90 reads each path's rule from the wire's data instead, and the
+stage then put back the wires of 16 clock nets that the report names. It
+kept the nine leaves whose pins changed when the memories' clock buffers
+were added. The next stage's route checks the whole block.
+
+Release 1.0's run 7 used the same stage with ``getRule``, so its restored
+clock wires may carry a rule other than their own. The sign-off of
+release 1.0 found no routing or DRC violation on them; this was not
+looked at further.
 
 What comes next
 ---------------
