@@ -315,9 +315,10 @@ Extracted, the stage ended at:
 The wire restore stage (``8_1_restore``) then crashed with signal 11 in
 OpenROAD's ``dbWireDecoder::getRule`` on ``delaynet_2_``, whose wire
 uses the M3 rule of ``CTS_NDR_0``. A probe showed that ``getRule``, on a
-block read beside the loaded one, returns the layer rule of the loaded
-block by the id that the wire holds: for ``mgmt_clk`` it gave
-``CTS_NDR_1`` on paths whose data names ``CTS_NDR_2``, the net's own rule.
+block read beside the loaded one, also returns rules other than those that
+the wire's data names: for ``mgmt_clk`` it gave ``CTS_NDR_1`` on paths
+whose data names ``CTS_NDR_2``, the net's own rule. Where it went wrong
+inside the tool was not traced.
 Flow patch 90 reads each path's rule from the wire's data instead, and the
 stage then put back the wires of 16 clock nets that the report names. It
 kept the nine leaves whose pins changed when the memories' clock buffers
