@@ -465,7 +465,7 @@ starting utilization (an estimate) in an outline that the ECO already fills
 past its starting utilization. The miss stays open (design review finding
 50).
 
-The ECO lays the block out with the released flow and three changes to it.
+The ECO lays the block out with the released flow and four changes to it.
 Patch ``70-route-repair-flow`` makes global route repair setup at every
 violating endpoint rather than at a fifth of them, because the ECO's larger
 ingress logic left 228 endpoints failing after that stage's repair. Patch
@@ -479,3 +479,6 @@ path's non-default rule from the wire's own data. OpenROAD's wire decoder
 crashed (signal 11) on the clock tree's rules of the ECO's routed block when
 the stage read them from the database before the ECO, and it returned
 a rule other than the wire's own for some paths that it did read.
+Patch ``95-clock-fix-none-flow`` ends the clock pin repair stage with
+``exit`` when no clock pin is on no net, since ``return`` outside a
+procedure stopped OpenROAD with an error there.
