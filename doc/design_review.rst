@@ -583,7 +583,7 @@ request pipeline.
      - minor
      - The check judges the share within the margin both ways, and a case of a
        block a third faster than every estimate must fail it.
-     - ``make stage-margins`` and ``make stage-margins-case`` on a routed block: not yet run on the ECO
+     - ``make stage-margins`` on the ECO's final block: 72.8%, 35.9% and 63.1% within the margin both ways, against 95%, a miss; ``make stage-margins-case``: not yet run on the ECO
    * - 55
      - lane_up: packet A to lane_down0 and then packet B to lane_down1 cut
        through, and each egress stalled after a few beats, lane_down0 for

@@ -38,6 +38,7 @@ ECO 1 ECO tree, 9252f48 (patch 80) global      -4.0       -0.00    +8.3  0      
 ECO 2 ECO tree, a3b2525 (patch 45) detailed    0.0        0        --    --       --  23,145      57.6 / 60 %
 ECO 2 ECO tree, a3b2525 (patch 45) clock tree  -40.6      -0.09    -44.2 --       --  25,404      57.6 / 64 %
 ECO 2 ECO tree, a3b2525 (patch 45) global      -24.4      -0.07    +7.5  0        --  25,517      57.6 / 65 %
+ECO 2 ECO tree, 0305ffb (patch 95) final       +5.4       0        +8.4  0        0   25,376      57.6 / 65 %
 ===== ============================ =========== ========== ======== ===== ======== === =========== ===============
 
 Utilization is given at the floorplan (on the netlist after the scan swap)
@@ -60,7 +61,9 @@ released flow. From the patch 70 row on, global route repairs every
 violating endpoint (the ECO's flow patch 70), and in the patch 80 rows the
 tree repair stage first moves tree buffers whose far loads lie more than
 65 um away (flow patch 80). ECO 2 is the same flow on the RTL with patch
-45 as well, every stage run again since the synthesis input changed. The
+45 as well, every stage run again since the synthesis input changed. Its
+final row is sign-off's timing of the final block (``--only
+timing,layout,decks``); its hold column is the worst at any corner. The
 records below explain the runs that decided something.
 
 .. toctree::

@@ -9,8 +9,10 @@ check, since the machine had no swap, and detailed route was not started
 because global route left setup short by 41 ps. The cause was a long clock
 branch to port 4, and a rerun from the tree stage with flow patch 80
 reached global route 4 ps short on one path. A second run, on the RTL with
-patch 45, was routed with no violations, and its routed ECO stage was
-stopped before it ended. This record gives what the runs decided.
+patch 45, was routed with no violations and taken through the routed ECO
+stages to GDS, where sign-off's timing, layout and deck checks failed on
+one clock pin's slew and three reset synchronizer inputs' slew. This record
+gives what the runs decided.
 
 Stages
 ------
@@ -329,11 +331,98 @@ clock wires may carry a rule other than their own. The sign-off of
 release 1.0 found no routing or DRC violation on them; this was not
 looked at further.
 
+Routed stages to the final block
+--------------------------------
+
+With patches 90 and 95 (``0305ffb``), ``make eco-flow`` at 8 threads went
+on from ``8_1_eco`` to the GDS:
+
+================= ========= =====================================================
+Stage             Time (s)  Result
+================= ========= =====================================================
+8_1_eco           6,072     +5.2 ps setup, +2.0 ps hold, 122 route violations
+8_1_restore       16 + 79   16 clock nets' wires put back, 9 leaves kept
+8_2_eco (shift)   3,916     48 delay cells, 0 route violations, func hold +8.4 ps
+8_3_swap          384       35 swaps kept, func setup +5.4 ps, hold +8.4 ps
+8_4_fix           45        no clock pin on no net
+9_final           269       tns 0, worst hold +8.4 ps
+9_gds             19
+================= ========= =====================================================
+
+The shift ECO's route (96 changed nets) also cleared the violations that
+``8_1_eco`` left: 266 after its first pass, 0 after the fifth. The final
+block has 181,259 cells (LVT 89.0%, RVT 9.0%, SLVT 2.0%) and 33,747 um2 of
+cells and memories, 65% of the core.
+
+.. image:: images/final_eco2.png
+   :width: 400
+
+The picture shows the final block, exported from ``9_final.odb`` by
+``flow/lib/export_def.tcl`` and ``flow/lib/picture.py``.
+
+First sign-off of the final block
+---------------------------------
+
+``signoff run signoff/transport_switch_eco.toml --only timing,layout,decks
+-j 8`` on the ECO tree took 4,386 s and ended in ``SIGNOFF FAIL`` on two
+checks. Slack passed in both modes at SS, TT and FF (48 of 48 items, setup
++5.4 ps, hold +8.4 ps), as did placement, macros, grid, routing, power,
+IR drop, DRC, LVS, parasitics, corners, SDC, exceptions and constrained.
+The function, logic and project groups were not run.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 1289 s
+         fail slew/func/SS: 3 pins over; worst u_core_reset.u_stage1/D 0.3418 ns (at most 0.32),
+              u_mgmt_reset.u_stage1/D 0.3376 ns (at most 0.32)
+         (the same three pins in both modes at SS, TT and FF)
+   FAIL  clocks       14 of 16 items passed, 4002 s
+         fail slew/func/TT: 71.335 ps (at most 60), dp_tx_valid$_SDFFE_PP0P_/CLK; 1 of 25956 pins over
+   figures: cell_area_um2=25376 wire_length_um=1.2469e+06 power_mw=100.95 setup_slack_ns=0.0054
+            hold_slack_ns=0.008387
+
+``dp_tx_valid``'s clock pin hangs on a level-4 tree buffer about 95 um
+away (read on ``6_cts`` in the run above). It is the port register whose
+latency lies farthest from the mean at SS, and its clock slew is the one
+that fails. The three reset synchronizer inputs were not traced in this
+run. Both want a change on the routed block, and neither has been made.
+
+Own checks on the final block
+-----------------------------
+
+``make own-checks FLOW_THREADS=8`` in the ECO tree: the scan shift passed
+through all 16 chains (1,621 to 1,622 flops, 25,949 scan flops), the port
+register spread passed (30.1, 25.4 and 25.4 ps at SS, TT and FF against
+47.2, ``dp_tx_valid`` the farthest at SS), the SLVT share was 2.0%
+(at most 35%), and the layer RC fit passed (total capacitance -1.09%,
+every layer within 10%). The stage margins, judged both ways as design
+review finding 54 asks, fail at every stage:
+
+.. code-block:: text
+
+   5_place, margin 35 ps, routed minus estimate +2.2 ps on average
+   5_place, 89.6% routed at no less than the estimate less 35 ps
+   FAIL stage_margin 5_place: 72.8% of 1000 endpoints routed within 35 ps of the estimate, at least 95%
+   6_cts, margin 25 ps, routed minus estimate +40.1 ps on average
+   6_cts, 99.9% routed at no less than the estimate less 25 ps
+   FAIL stage_margin 6_cts: 35.9% of 1000 endpoints routed within 25 ps of the estimate, at least 95%
+   7_global_route, margin 10 ps, routed minus estimate +6.9 ps on average
+   7_global_route, 98.7% routed at no less than the estimate less 10 ps
+   FAIL stage_margin 7_global_route: 63.1% of 1000 endpoints routed within 10 ps of the estimate, at least 95%
+
+One way, as the check judged before, the shares are 89.6%, 99.9% and
+98.7%. Both ways, the tree stage's estimate is pessimistic by 40 ps on
+average, which agrees with the placement-parasitic clock latencies that
+lay about 96 ps above the extracted ones (above). No margin has been
+changed and no attempt to meet the share has been made yet, so the miss
+stands with these figures.
+
 What comes next
 ---------------
 
-The routed ECO stages (``8_1_eco`` to ``8_4_fix``), the final stage and
-views, ``make eco-signoff`` and the own checks, with the stage margins
-judged both ways, follow from the second run's ``8_detail_route.odb``. The
-final clock report decides whether the port register spread and the
-DisplayPort inputs of port 4 need a change to the tree.
+Mend the two failing sign-off items on the routed block as a scripted
+stage (the clock pin of ``dp_tx_valid`` on a nearer leaf, and the drive of
+the three reset synchronizer inputs), then the whole ``make eco-signoff``
+with the function and logic groups and the views. The stage margins need
+estimates that follow the routed block both ways, or they stay a listed
+miss.

@@ -93,7 +93,7 @@ each patch with its reason.
 | A stalled egress stops its ingress's other paths (52) | patch 40, patch 60 | `stalls` case (m): fails on 1.0, passes; the pipeline model with the source held at a stall (`HOLD_AT_STALL`) fails its liveness check |
 | A resume at the lower-numbered of two stalled egresses, which still takes no beat (55) | patch 45 | `stalls` case (s), bound 20 cycles: fails on 1.0 (314 to 368 cycles) and on the ECO without patch 45 (306 to 375 cycles in the ten rounds with that order), passes (5 cycles, once 7 behind a short packet) |
 | One-beat framing count (53) | patch 20 | `errors` case (q): fails on 1.0, passes |
-| Stage margin check judged one way (54) | `scripts/stage_margins.tcl` | a block a third faster than its estimates must fail it (`make stage-margins-case`): not yet run, since it needs a routed block |
+| Stage margin check judged one way (54) | `scripts/stage_margins.tcl` | on the ECO's final block: 72.8%, 35.9% and 63.1% within the margin both ways against 95%, a miss; the case of a block a third faster than its estimates (`make stage-margins-case`) not yet run |
 
 The bench and crossing results for findings 45 to 49 and 53 are those of
 `make test` on a clean clone of main at `4ad3206` (run record "ECO of
@@ -104,24 +104,26 @@ clone, 57.5% (21,777.6 um2 of cells after the scan swap) with patch 40,
 and 57.6% (21,855.4 um2) with patch 45 as well, by the ECO's flow on this machine. The miss is listed in `signoff/pending`
 as `eco_floorplan_utilization`, which `make eco-ci-flow` lets stand open.
 
-The ECO has not been laid out to GDS. A first run of the released flow
-reached global route with no overflow but 41 ps short of setup, and with
-global route repairing every violating endpoint (flow patch 70) 29 ps short
-on three DisplayPort inputs. Their delay cells came from hold against a
-late clock branch to port 4, and flow patch 80 moves such tree buffers to
-the centre of their loads: the port registers then sit within 44.9 ps of
-the mean (bound 47.2), and global route ends 4.0 ps short on one path, with
-no overflow and hold met (run record "ECO of release 1.0, first layout
-run"). Patch 45 then changed the RTL, and a second run of every stage
-reached global route 24.4 ps short on five DisplayPort inputs of port 4,
-with no overflow, and detailed route with no violations. Extracted, the
-routed block read -34.0 ps of setup and +1.3 ps of hold, and +5.1 and
-+3.4 ps after the routed ECO stage's flavour swaps; that stage was stopped
-in its incremental route. The own clock report on its tree fails the port
-register spread at SS by 2.1 ps (49.3 against 47.2, `dp_tx_valid`). Its
-flow runs in CI through global placement only, and the routed ECO stages,
-its sign-off in both modes at SS, TT and FF, the own checks, the stage
-margins and the views are still to come, so it is not signed off. Patch 40 mends the buffered request pipeline (findings 50
+The ECO has been laid out to GDS once, and that layout is not signed off.
+A first run of the released flow reached global route with no overflow but
+41 ps short of setup. With global route repairing every violating endpoint
+(flow patch 70) and the tree repair stage moving tree buffers to the centre
+of far loads (flow patch 80), a second run on the RTL with patch 45 was
+routed with no violations and taken through the routed ECO stages to GDS
+(flow patches 90 and 95 mend two faults of the released stages that only
+the ECO's block met; run record "ECO of release 1.0, first layout run").
+`signoff run --only timing,layout,decks` on that block passed slack in both
+modes at SS, TT and FF (setup +5.4 ps, hold +8.4 ps; paths through the
+SRAMs are estimates, since their views are typical only), routing, DRC, LVS and
+IR drop, and failed two items: the clock slew of `dp_tx_valid` at TT (71.3
+ps against 60) and the slew at three reset synchronizer inputs (0.342 ns
+against 0.32). Neither is mended yet. The function and logic groups, the
+views and the whole `make eco-signoff` have not run on it. The own checks
+on it pass the scan shift, the port register spread (30.1 ps at SS against
+47.2), the SLVT share (2.0%) and the RC fit, and fail the stage margins
+judged both ways (72.8%, 35.9% and 63.1% of the 1,000 worst endpoints
+within the margin at placement, the tree and global route, against 95%),
+which stand as a miss with those figures. Patch 40 mends the buffered request pipeline (findings 50
 to 52) in part: the priority order and the stall rule hold, but packets
 from the buffer still miss the Interface's rate, 19.57 cycles a 17-beat
 packet against 18 and 7.00 a one-beat packet against 2 (`signoff run
