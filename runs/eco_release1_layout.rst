@@ -384,8 +384,10 @@ The function, logic and project groups were not run.
 ``dp_tx_valid``'s clock pin hangs on a level-4 tree buffer about 95 um
 away (read on ``6_cts`` in the run above). It is the port register whose
 latency lies farthest from the mean at SS, and its clock slew is the one
-that fails. The three reset synchronizer inputs were not traced in this
-run. Both want a change on the routed block, and neither has been made.
+that fails. In the final netlist the first synchronizer register of
+``u_core_reset`` takes its constant D input from the net of the output
+port ``reg_rdata[29]``, which also carries a constant, so the port's load
+and wire set that pin's slew. The other two pins were not traced. Both want a change on the routed block, and neither has been made.
 
 Own checks on the final block
 -----------------------------
