@@ -8,7 +8,7 @@ CONFIG := signoff/transport_switch.toml
 all: flow
 
 # Run what CI runs
-test: lib-names lib-names-case cell-lists-check cell-lists-check-case flavours flavours-case bench mutant-proofs xcheck xcheck-case ci-flow early floorplan-check \
+test: route-memory-case lib-names lib-names-case cell-lists-check cell-lists-check-case flavours flavours-case bench mutant-proofs xcheck xcheck-case ci-flow early floorplan-check \
 	eco-bench eco-bench-case eco-regport-crossing eco-regport-crossing-case eco-xcheck eco-ci-flow
 
 # Check the RTL and the testbench

@@ -363,7 +363,10 @@ request pipeline.
        at 8, at 20% of the first iteration).
      - minor
      - The route and ECO stages check memory and swap before they start,
-       and ``make swap`` adds a swap file.
+       and add the swap file of ``make swap`` themselves as root; without
+       root they stop with a message. The router holds a quarter of the
+       block's workers at a time (run record "Router memory on a 48 GB
+       machine").
      - the stage logs' peak memory
    * - 36
      - Run 6: the ECO's incremental route stopped on DRT-1231 at a pin of a

@@ -78,8 +78,9 @@ Credits of a disabled path     Software can't read the credits still held for a 
 Memory power counted twice     The power and drop analysis adds the assumed memory power to
                                the typical-only Liberty's, so the drop figure is pessimistic
                                (Integration, Power).
-Router memory                  Detailed route needs about 58 GB, so a 48 GB machine needs the
-                               swap file of ``make swap``.
+Router memory                  Detailed route and the routed ECO need about 58 GB, so a 48 GB
+                               machine needs swap. The stages add the swap file of ``make swap``
+                               themselves when make runs as root; without root they stop.
 Weights of buffered packets    Buffered packets get one packet a turn whatever their weights,
                                at an ingress and at an egress, which the Interface's "up to
                                ``weight`` packets a turn" allows. Mutant 106 of the seed-7

@@ -97,9 +97,28 @@ run_stage = /usr/bin/time -f 'flow: $(2) took %e s, peak memory %M kB' -a -o $(B
 FLOW_ROUTE_MEMORY ?= 60
 FLOW_SWAP_FILE ?= /var/cache/flow.swap
 FLOW_SWAP_SIZE ?= 32
+# Add the swap file by itself when memory and swap are short and make runs as root (0: stop instead)
+FLOW_AUTO_SWAP ?= 1
+
+# Put a swap file of $(1) GB at FLOW_SWAP_FILE in use (as root), making it anew if it is smaller or absent
+add_swap = if swapon --show=NAME --noheadings | grep -qx '$(FLOW_SWAP_FILE)'; then \
+	    echo "flow: $(FLOW_SWAP_FILE) is already in use"; else \
+	mkdir -p $(dir $(FLOW_SWAP_FILE)) && \
+	{ [ -f $(FLOW_SWAP_FILE) ] && [ $$(stat -c %s $(FLOW_SWAP_FILE)) -ge $$(( $(1) * 1073741824 )) ] || \
+	    dd if=/dev/zero of=$(FLOW_SWAP_FILE) bs=1M count=$$(( $(1) * 1024 )) status=none || \
+	    { rm -f $(FLOW_SWAP_FILE); echo "flow: no room for $(1) GB of swap at $(FLOW_SWAP_FILE)"; false; }; } && \
+	chmod 600 $(FLOW_SWAP_FILE) && mkswap -q $(FLOW_SWAP_FILE) && swapon $(FLOW_SWAP_FILE) && \
+	echo "flow: $$(( $$(stat -c %s $(FLOW_SWAP_FILE)) / 1073741824 )) GB of swap on $(FLOW_SWAP_FILE)"; fi
 
 # Stop before a stage that the machine can't hold
-check_memory = free=$$(awk '/^(MemAvailable|SwapFree):/ { sum += $$2 } END { print int(sum / 1048576) }' /proc/meminfo); \
+# As root, the stage first adds the swap file of 'make swap' (or a larger one if that is short) and checks again.
+free_memory = awk '/^(MemAvailable|SwapFree):/ { sum += $$2 } END { print int(sum / 1048576) }' /proc/meminfo
+check_memory = free=$$($(free_memory)); \
+	if [ $$free -lt $(FLOW_ROUTE_MEMORY) ] && [ "$(FLOW_AUTO_SWAP)" = 1 ] && [ "$$(id -u)" -eq 0 ]; then \
+	    size=$$(( $(FLOW_ROUTE_MEMORY) - $$free + 4 )); [ $$size -ge $(FLOW_SWAP_SIZE) ] || size=$(FLOW_SWAP_SIZE); \
+	    echo "flow: $(1) needs about $(FLOW_ROUTE_MEMORY) GB of memory and swap, and $$free GB are free; adding swap"; \
+	    { $(call add_swap,$$size); } || true; \
+	    free=$$($(free_memory)); fi; \
 	if [ $$free -lt $(FLOW_ROUTE_MEMORY) ]; then \
 	    echo "flow: $(1) needs about $(FLOW_ROUTE_MEMORY) GB of memory and swap, and $$free GB are free; add swap with 'make swap' (as root) or stop other jobs"; \
 	    exit 1; fi; \
@@ -236,14 +255,18 @@ cell-lists-check: $(B)/tech/kit.tcl
 cell-lists-check-case: $(B)/tech/kit.tcl
 	@! $(MAKE) -s cell-lists-check CELL_LISTS_DIR=tests/cases/cell_lists_stale
 
+# Show that the memory check stops a stage when memory and swap are short, without adding swap
+.PHONY: route-memory-case
+route-memory-case: FLOW_ROUTE_MEMORY = 100000
+route-memory-case: FLOW_AUTO_SWAP = 0
+route-memory-case:
+	@if ( $(call check_memory,the memory case) ); then echo "route-memory-case: the check let a stage needing $(FLOW_ROUTE_MEMORY) GB start"; exit 1; fi; \
+	    echo "route-memory-case: the check stops a stage that the machine can't hold"
+
 # Add a swap file for detailed routing on a machine with less memory than FLOW_ROUTE_MEMORY
 .PHONY: swap
 swap:
-	@if swapon --show=NAME --noheadings | grep -qx '$(FLOW_SWAP_FILE)'; then echo "flow: $(FLOW_SWAP_FILE) is already in use"; exit 0; fi; \
-	    mkdir -p $(dir $(FLOW_SWAP_FILE)) && \
-	    { [ -f $(FLOW_SWAP_FILE) ] || dd if=/dev/zero of=$(FLOW_SWAP_FILE) bs=1M count=$$(( $(FLOW_SWAP_SIZE) * 1024 )) status=none; } && \
-	    chmod 600 $(FLOW_SWAP_FILE) && mkswap -q $(FLOW_SWAP_FILE) && swapon $(FLOW_SWAP_FILE) && \
-	    echo "flow: $(FLOW_SWAP_SIZE) GB of swap on $(FLOW_SWAP_FILE)"
+	@$(call add_swap,$(FLOW_SWAP_SIZE))
 
 # Continuous integration: the flow through global placement, held to its constraints and floorplan
 FLOW_MODES := func shift

@@ -79,3 +79,4 @@ records below explain the runs that decided something.
    release_rebuild
    eco_release1_bench
    eco_release1_layout
+   router_memory

@@ -167,9 +167,13 @@ What is open:
   have not yet run through a routed block and are not in the repository's
   flow. They were written in `ff09383`, `8df531d` and `b50565c` and taken
   out again by `0014865`.
-- Memory. Detailed routing needs about 58 GB at this size, so on a 48 GB
-  machine run `make swap` before `make flow`. The router's memory grows with
-  routed progress, not with threads.
+- Memory. Detailed routing and the routed ECO need about 58 GB at this
+  size (60 GB are checked), since the router holds a quarter of the block's
+  workers at a time, whatever the thread count. On a 48 GB machine the flow
+  adds a 32 GB swap file itself when make runs as root, which slows those
+  stages; without root, or with `FLOW_AUTO_SWAP=0`, they stop with a message
+  and `make signoff` can't finish there. No allocator setting was found that
+  fits the route into 48 GB (run record "Router memory on a 48 GB machine").
 - Size. The RTL is about three times the planned 50,000 cells at the lowest
   accepted `PATHS`, as the specification now states. The lever is the
   register count, not `PATHS` (run record "PATHS setting").
@@ -224,7 +228,8 @@ CI installs when they are missing.
 | `make eco-regport-crossing`, `make eco-regport-crossing-case` | the register port's crossings under wire skew and resets at any time (Icarus), on the mended RTL and, failing, on the released one |
 | `make eco-flow`, `make eco-signoff` | the mended block to GDS in its tree, and its sign-off with `signoff/transport_switch_eco.toml`, the own checks and the views (the sign-off needs the released floorplan database, `build/flow/3_pdn.odb`) |
 | `make eco-model` | the protocol models of the mended block |
-| `make swap` | adds a 32 GB swap file (as root); detailed route and the ECO need about 58 GB, and stop with a message when memory and swap are short |
+| `make swap` | adds a 32 GB swap file (as root), which detailed route and the routed ECO stages also add themselves as root when memory and swap are short of 60 GB; without root they stop with a message |
+| `make route-memory-case` | shows the memory check stopping a stage when memory and swap are short (no swap added) |
 | `make flow` | the whole flow to `build/flow/9_final.gds`: synthesis, floorplan, power grid, placement with scan, clock tree, global and detailed route, timing ECO in both modes with the clock wire restore, setup swaps and clock pin repair after it, fill and GDS (`FLOW_THREADS`, default and recorded runs 8) |
 | `make place`, `make cts`, `make global-route`, `make detail-route`, `make eco` | the flow up to that stage |
 | `make signoff` | `make flow`, the views beside `make own-checks`, the whole `signoff run --release` (the release bars: nothing may be open) and `make views-check`, going on past a failure; about 16.8 hours from an empty `build/` at 8 threads, 2 h 41 min of it after the flow; then `make eco-signoff` |
