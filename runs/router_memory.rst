@@ -129,3 +129,12 @@ With the default, on this machine as root:
    flow: detailed route needs about 60 GB of memory and swap, and 46 GB are free; adding swap
    flow: 32 GB of swap on /var/cache/flow.swap
    flow: 78 GB of memory and swap free for detailed route
+
+The route went on from there at 8 threads (cores 0 to 7) and was stopped
+at 20:21 UTC, so that this work could land; it did not reach its end.
+Pin access ended at about 19:24. The first iteration ended at about 19:54
+with 46,596 violations, run 7's count; the resident size stayed at 45.6
+to 47.6 GB from its second batch on, and the machine swapped. At 20:20 the
+second iteration was at 80% (14,028 violations so far) with 10.6 GB of
+swap in use. The whole stage with swap, and the routed ECO stages after
+it, were not run again in this session.
