@@ -1,20 +1,21 @@
 diff --git a/flow/lib/place.tcl b/flow/lib/place.tcl
-index 6411faa..33ab4f3 100644
+index 6411faa..f33c043 100644
 --- a/flow/lib/place.tcl
 +++ b/flow/lib/place.tcl
-@@ -5,6 +5,15 @@ source flow/lib/report_paths.tcl
+@@ -3,6 +3,16 @@
+ source flow/lib/common.tcl
+ source flow/lib/report_paths.tcl
  load_stage 4_global_place $design(main_mode)
- estimate_parasitics -placement
- 
++
 +# Give every constant pin a tie cell of its own beside it
 +# Synthesis maps each constant to one tie cell for the whole block. On the ECO's layout the constant-0 net ran
-+# from the reg_rdata[29] port to the reset synchronizers' D pins, and its slew there broke the limit.
++# from the reg_rdata[29] port to the reset synchronizers' D pins, and its slew there broke the limit. The ties go
++# in before the first parasitics estimate, which they would leave out of date.
 +foreach tie [list $kit(tie_low) $kit(tie_high)] {
 +    lassign $tie cell port
 +    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
 +    repair_tie_fanout $library/$cell/$port
 +}
-+
+ estimate_parasitics -placement
+ 
  # Buffer the ports and repair slew, capacitance and fanout
- buffer_ports -inputs -outputs
- repair_electrical
