@@ -11,7 +11,9 @@ project's later changes to the architecture (the charge fields and framing by
 Length) in the same way. Findings 27 onward come from the layout runs and
 their sign-off, each shown by the run named. Findings 45 to 55 are faults
 found at the pins of release 1.0, each shown by its input, and are mended by
-the ECO of release 1.0 (Specification, ECO of release 1.0). Where the
+the ECO of release 1.0 (Specification, ECO of release 1.0). Finding 56 is a
+fault that ECO patch 40 brought in, found at the pins of the ECO's RTL.
+Findings 57 and 58 come from the sign-off of the ECO's first layout. Where the
 project's fix differs from the plan's, the table gives the project's fix.
 
 You select a bench run with ``+test=NAME``. The message model and the
@@ -600,3 +602,37 @@ request pipeline.
        until it starts. Before, it went to the lowest-numbered waiting
        record, whose egress could still be stalled (ECO patch 45).
      - ``stalls``, case (s), every ingress
+   * - 56
+     - lane_down0 received Y (17 beats), which cut through, and lane_up then
+       received P and Q for lane_down0, which went to the buffer.
+       lane_down0_tx_ready fell for 200 cycles with Y's last beat on tx,
+       and lane_up received N for the idle lane_down1 4 cycles later. After
+       the stall, P, Q and then P again left on lane_down0. In random
+       traffic with stalls, an ingress and an egress stopped for good.
+     - serious
+     - A buffered request or a cancel counts as sent only in a cycle in
+       which it is on the request bus. A cut-through request takes the bus
+       first, so a displaced request is held and a displaced cancel is made
+       again (ECO patch 46). Before, a cancel that met N's cut-through
+       decision was dropped from the bus but counted as sent, and the egress
+       granted the cancelled request after the stall.
+     - ``stalls``, case (t), every N arrival from 0 to 24 cycles after the
+       fall and every fall from 1 to 3 beats before Y's end
+   * - 57
+     - The ECO's first layout: ``signoff`` failed the clock slew of
+       ``dp_tx_valid``'s register at TT, 71.3 ps against 60. The tree
+       builder had hung its clock pin on a level-4 BUFx24 about 95 um away.
+     - major
+     - The tree repair stage moves a register or clock gate clock pin that
+       lies more than 65 um from its driver, on a net that also drives tree
+       buffers, to the nearest leaf of its tree (ECO flow patch 96).
+     - ``signoff`` clocks group on the ECO's next layout
+   * - 58
+     - The ECO's first layout: ``signoff`` failed the slew at three reset
+       synchronizer D pins, 0.342 ns against 0.32, in every mode and corner.
+       One tie-low cell drove every constant-0 pin of the block, and its net
+       ran from the ``reg_rdata[29]`` port to those pins.
+     - major
+     - Placement gives every constant pin a tie cell of its own beside it
+       with ``repair_tie_fanout`` (ECO flow patch 97).
+     - ``signoff`` electrical group on the ECO's next layout

@@ -447,6 +447,13 @@ Patch                                Change, and the case that it answers
                                      egresses, the resume went to the lower-numbered one whether it took
                                      beats or not, so a packet at an egress that had recovered waited for
                                      the other egress and held its own locked.
+``46-request-bus-rtl``               A buffered request or a cancel counts as sent only in a cycle in
+                                     which it is on the request bus. A cut-through request takes the bus
+                                     first, so a displaced request is held and a displaced cancel is made
+                                     again. A cancel for a stalled egress that met a cut-through decision
+                                     was dropped but counted as sent, so the egress granted the
+                                     cancelled request after the stall and a packet left twice, or the
+                                     ingress and the egress waited on each other.
 ==================================== ===================================================================
 
 Packets sent from the buffer still move slower than the Interface states.
@@ -465,7 +472,7 @@ starting utilization (an estimate) in an outline that the ECO already fills
 past its starting utilization. The miss stays open (design review finding
 50).
 
-The ECO lays the block out with the released flow and four changes to it.
+The ECO lays the block out with the released flow and six changes to it.
 Patch ``70-route-repair-flow`` makes global route repair setup at every
 violating endpoint rather than at a fifth of them, because the ECO's larger
 ingress logic left 228 endpoints failing after that stage's repair. Patch
@@ -482,3 +489,12 @@ a rule other than the wire's own for some paths that it did read.
 Patch ``95-clock-fix-none-flow`` ends the clock pin repair stage with
 ``exit`` when no clock pin is on no net, since ``return`` outside a
 procedure stopped OpenROAD with an error there.
+Patch ``96-far-clock-sinks-flow`` makes the tree repair stage move a
+register or clock gate clock pin that lies more than 65 um from its driver,
+on a net that also drives tree buffers, to the nearest leaf of its tree. The
+tree builder had hung ``dp_tx_valid``'s register on a level-4 buffer about
+95 um away, and its clock slew at TT broke the 60 ps limit. Patch
+``97-tie-cells-flow`` gives every constant pin a tie cell of its own
+beside it (``repair_tie_fanout`` at placement). Synthesis maps each constant
+to one tie cell, and the constant-0 net that ran from the ``reg_rdata[29]``
+port to the reset synchronizers' D pins broke the 0.32 ns slew limit there.
