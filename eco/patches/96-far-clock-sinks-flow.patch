@@ -1,5 +1,5 @@
 diff --git a/flow/lib/clock_util.tcl b/flow/lib/clock_util.tcl
-index 5a8e819..7a79051 100644
+index 5a8e819..5858cd5 100644
 --- a/flow/lib/clock_util.tcl
 +++ b/flow/lib/clock_util.tcl
 @@ -136,6 +136,77 @@ proc centre_tree_buffers {roots limit} {
@@ -8,8 +8,8 @@ index 5a8e819..7a79051 100644
  
 +# Move each register or clock gate clock pin that lies more than limit um from its driver on a net that also drives
 +# tree buffers to the nearest leaf net of its tree
-+# The tree builder can hang a sink on an upper level's buffer. On the ECO's tree dp_tx_valid's register hung on a
-+# level-4 BUFx24 about 95 um away, and that wire broke the clock slew limit at TT. A leaf clocks it with the tree's
++# The tree builder can hang a sink on an upper level's buffer. On the ECO's tree an output port's register hung on
++# a level-4 BUFx24 about 95 um away, and that wire broke the clock slew limit at TT. A leaf clocks it with the tree's
 +# latency instead.
 +proc hang_far_sinks {roots limit} {
 +    set block [ord::get_db_block]

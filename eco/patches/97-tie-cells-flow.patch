@@ -1,5 +1,5 @@
 diff --git a/flow/lib/place.tcl b/flow/lib/place.tcl
-index 6411faa..f33c043 100644
+index 6411faa..a727e3b 100644
 --- a/flow/lib/place.tcl
 +++ b/flow/lib/place.tcl
 @@ -3,6 +3,16 @@
@@ -9,8 +9,8 @@ index 6411faa..f33c043 100644
 +
 +# Give every constant pin a tie cell of its own beside it
 +# Synthesis maps each constant to one tie cell for the whole block. On the ECO's layout the constant-0 net ran
-+# from the reg_rdata[29] port to the reset synchronizers' D pins, and its slew there broke the limit. The ties go
-+# in before the first parasitics estimate, which they would leave out of date.
++# from an output port to the reset synchronizers' D pins, and its slew there broke the limit. The ties go in
++# before the first parasitics estimate, which they would leave out of date.
 +foreach tie [list $kit(tie_low) $kit(tie_high)] {
 +    lassign $tie cell port
 +    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]

@@ -93,6 +93,7 @@ each patch with its reason.
 | A stalled egress stops its ingress's other paths (52) | patch 40, patch 60 | `stalls` case (m): fails on 1.0, passes; the pipeline model with the source held at a stall (`HOLD_AT_STALL`) fails its liveness check |
 | A resume at the lower-numbered of two stalled egresses, which still takes no beat (55) | patch 45 | `stalls` case (s), bound 20 cycles: fails on 1.0 (314 to 368 cycles) and on the ECO without patch 45 (306 to 375 cycles in the ten rounds with that order), passes (5 cycles, once 7 behind a short packet) |
 | One-beat framing count (53) | patch 20 | `errors` case (q): fails on 1.0, passes |
+| A cancel lost on the request bus, which patch 40 brought in: a packet leaves twice, or an ingress and an egress wait for good (56) | patch 46, patch 61 for the pipeline model | `stalls` case (t), 100 rounds: fails on the ECO without patch 46 (P and Q each leave twice when ready falls with Y's last beat and N arrives 4 cycles later), passes (the last packet 16 or 19 cycles after ready rises, bound 60); pipeline model 591,682 states, no error |
 | Stage margin check judged one way (54) | `scripts/stage_margins.tcl` | on the ECO's final block: 72.8%, 35.9% and 63.1% within the margin both ways against 95%, a miss; the case of a block a third faster than its estimates (`make stage-margins-case`) not yet run |
 
 The bench and crossing results for findings 45 to 49 and 53 are those of
