@@ -79,4 +79,5 @@ records below explain the runs that decided something.
    release_rebuild
    eco_release1_bench
    eco_release1_layout
+   eco_release1_layout2
    router_memory

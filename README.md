@@ -102,46 +102,52 @@ release 1.0, bench"), and the message model's of its own run (model
 README). The ECO's cells take the starting utilization past the floorplan
 check's 56% within half a point: 56.59% with patches 10 to 30 on that
 clone, 57.5% (21,777.6 um2 of cells after the scan swap) with patch 40,
-and 57.6% (21,855.4 um2) with patch 45 as well, by the ECO's flow on this machine. The miss is listed in `signoff/pending`
+and 57.6% with patch 45 (21,855.4 um2) and with patch 46 (21,842.7 um2), by the ECO's flow on this machine. The miss is listed in `signoff/pending`
 as `eco_floorplan_utilization`, which `make eco-ci-flow` lets stand open.
 
-The ECO has been laid out to GDS once, and that layout is not signed off.
-A first run of the released flow reached global route with no overflow but
-41 ps short of setup. With global route repairing every violating endpoint
-(flow patch 70) and the tree repair stage moving tree buffers to the centre
-of far loads (flow patch 80), a second run on the RTL with patch 45 was
-routed with no violations and taken through the routed ECO stages to GDS
-(flow patches 90 and 95 mend two faults of the released stages that only
-the ECO's block met; run record "ECO of release 1.0, first layout run").
-`signoff run --only timing,layout,decks` on that block passed slack in both
-modes at SS, TT and FF (setup +5.4 ps, hold +8.4 ps; paths through the
-SRAMs are estimates, since their views are typical only), routing, DRC, LVS and
-IR drop, and failed two items: the clock slew of `dp_tx_valid` at TT (71.3
-ps against 60) and the slew at three reset synchronizer inputs (0.342 ns
-against 0.32). Neither is mended yet. The function and logic groups, the
-views and the whole `make eco-signoff` have not run on it. The own checks
-on it pass the scan shift, the port register spread (30.1 ps at SS against
-47.2), the SLVT share (2.0%) and the RC fit, and fail the stage margins
-judged both ways (72.8%, 35.9% and 63.1% of the 1,000 worst endpoints
-within the margin at placement, the tree and global route, against 95%),
-which stand as a miss with those figures. Patch 40 mends the buffered request pipeline (findings 50
-to 52) in part: the priority order and the stall rule hold, but packets
-from the buffer still miss the Interface's rate, 19.57 cycles a 17-beat
-packet against 18 and 7.00 a one-beat packet against 2 (`signoff run
---only design,bench` on the ECO tree with patches 10 to 60). At
-that rate every SRAM cycle is a read or a write, and meeting it needs two
-or three words read ahead of each port's stream, about 2,500 flops or some
-3 more points of starting utilization in the outline fixed at RTL freeze
-(an estimate; Specification, ECO of release 1.0). The miss
-is listed in `signoff/pending`, and with it coverage and mutants, which
-`signoff` does not measure while a run fails. A probe of the bench without
-`backtoback` gave 100% of lines, 99.66% of branches, and 29 of 30 and 19 of
-20 mutants caught. Its survivors are 30, a proved case, and 110, which only
-delays some packets from the buffer by a cycle or two (run record "ECO of
-release 1.0, bench"). `make eco-bench` on this tree gives bench 15 of 16,
-`backtoback` failing alone, and `make eco-bench-case` still fails the
-mended bench on release 1.0 (10 of 16). Patch 40 takes the starting
-utilization to 57.5%.
+The last layout of the ECO that reached GDS is that of `da541be`: the RTL
+with patches 10 to 45, laid out with flow patches 70, 80, 90 and 95 (run
+record "ECO of release 1.0, first layout run"). It is not signed off, and
+its build no longer exists. `signoff run --only timing,layout,decks` on it
+passed slack in both modes at SS, TT and FF (setup +5.4 ps, hold +8.4 ps;
+paths through the SRAMs are estimates, since their views are typical only),
+routing, DRC, LVS and IR drop, and failed two items: the clock slew of
+`dp_tx_valid`'s register at TT (71.3 ps against 60) and the slew at three
+reset synchronizer inputs (0.342 ns against 0.32). The function and logic
+groups, the views and `make eco-signoff` did not run on it. The own checks
+on it passed the scan shift, the port register spread (30.1 ps at SS
+against 47.2), the SLVT share (2.0%) and the RC fit, and failed the stage
+margins judged both ways (72.8%, 35.9% and 63.1% of the 1,000 worst
+endpoints within the margin at placement, the tree and global route,
+against 95%), which stand as a miss with those figures.
+
+The RTL at the head of main (patches 10 to 46) has not been laid out to
+GDS. Flow patches 96 and 97 mend the two slew failures at their cause
+(design review findings 57 and 58): the tree repair stage moves a clock pin
+that hangs far from an upper-level tree buffer to the nearest leaf, and
+placement gives every constant pin its own tie cell. A layout of this RTL
+with flow patches 70 to 97 is under way in the ECO tree (run record "ECO of
+release 1.0, second layout run"). It was routed with no violations (6,141 s; the flow added its swap file itself, and at most 48.3 GB of memory and 17.8 GB of swap were in use), and `8_1_eco` ended at setup +4.9 ps and hold +0.9 ps by its own extracted timing. It was stopped in the shift-mode ECO, so the final stage, sign-off, the own checks and the views have not run on it.
+
+Patch 40 mends the buffered request pipeline (findings 50 to 52) in part:
+the priority order and the stall rule hold, but packets from the buffer
+still miss the Interface's rate, 19.57 cycles a 17-beat packet against 18
+and 7.00 a one-beat packet against 2 (`signoff run --only design,bench` on
+the ECO tree). At that rate every SRAM cycle is a read or a write, so the
+next packet's first words must be read ahead of the stream and kept in
+registers, and one-beat packets need two or three packets of an ingress in
+flight (Specification, ECO of release 1.0). A read-ahead trial of 520 flops a
+port, `eco/trials/47-buffer-read-ahead-rtl.patch`, gave 18.00 and 7.00 with
+every other run passing. It is not applied by `make eco-tree` and
+is in no layout (`eco/trials/README.rst`). The miss is listed in
+`signoff/pending`, and with it coverage and mutants, which `signoff` does
+not measure while a run fails. A probe of the bench without `backtoback`
+gave 100% of lines, 99.66% of branches, and 29 of 30 and 19 of 20 mutants
+caught. Its survivors are 30, a proved case, and 110, which only delays
+some packets from the buffer by a cycle or two (run record "ECO of release
+1.0, bench"). With patches 46 and 51, `signoff run --only design,bench`
+gives bench 15 of 16, `backtoback` failing alone, and `make eco-bench-case`
+still fails the mended bench on release 1.0 (10 of 16).
 
 ## Closed and open
 
@@ -186,8 +192,11 @@ What is open:
   it must wait for traffic to drain before reusing a disabled path's words.
   The ECO bounds the credits held per port to the buffer instead
   (Interface, section Credits).
-- Release 1.0 has the eleven faults of the section above; the ECO mends eight
-  so far, and is not laid out.
+- Release 1.0 has the eleven faults of the section above. The ECO's patches
+  mend ten of them and the rate from the buffer in part, and mend the lost
+  cancel that patch 40 brought in. None counts as mended until a layout of
+  the ECO's RTL is signed off, and the RTL at the head of main has not been
+  laid out to GDS.
 - Mutant 106 of the seed-7 draw survives the bench. It makes one queue's
   turns shorter, which the Interface's "up to `weight` packets a turn"
   allows. On the RTL itself buffered packets get one packet a turn whatever
