@@ -13,7 +13,8 @@ their sign-off, each shown by the run named. Findings 45 to 55 are faults
 found at the pins of release 1.0, each shown by its input, and are mended by
 the ECO of release 1.0 (Specification, ECO of release 1.0). Finding 56 is a
 fault that ECO patch 40 brought in, found at the pins of the ECO's RTL.
-Findings 57 and 58 come from the sign-off of the ECO's first layout. Where the
+Findings 57 and 58 come from the sign-off of the ECO's first layout, and
+finding 59 from the clock tree of its later layouts. Where the
 project's fix differs from the plan's, the table gives the project's fix.
 
 You select a bench run with ``+test=NAME``. The message model and the
@@ -636,3 +637,16 @@ request pipeline.
      - Placement gives every constant pin a tie cell of its own beside it
        with ``repair_tie_fanout`` (ECO flow patch 97).
      - ``signoff`` electrical group on the ECO's next layout
+   * - 59
+     - The ECO's tree with patch 96: two clock gates hung 62 um from their
+       leaf buffers, each with another leaf's buffer 1 to 2 um away, and
+       the placement estimate gave them 59.6 and 59.4 ps of clock slew at
+       TT against 60. Every other sink of a leaf lay within 40 um. Patch 96
+       left them alone, because it counted the tree builder's dummy loads
+       as tree buffers, so a leaf with a dummy load was judged at the 65 um
+       of an upper-level net.
+     - major
+     - The tree repair stage counts no dummy load as a tree buffer, and
+       moves a sink that lies more than 45 um from its leaf buffer to the
+       nearest leaf of its tree (ECO flow patch 98).
+     - ``signoff`` clocks group on the ECO's next layout

@@ -472,7 +472,7 @@ starting utilization (an estimate) in an outline that the ECO already fills
 past its starting utilization. The miss stays open (design review finding
 50).
 
-The ECO lays the block out with the released flow and six changes to it.
+The ECO lays the block out with the released flow and seven changes to it.
 Patch ``70-route-repair-flow`` makes global route repair setup at every
 violating endpoint rather than at a fifth of them, because the ECO's larger
 ingress logic left 228 endpoints failing after that stage's repair. Patch
@@ -498,3 +498,8 @@ tree builder had hung ``dp_tx_valid``'s register on a level-4 buffer about
 beside it (``repair_tie_fanout`` at placement). Synthesis maps each constant
 to one tie cell, and the constant-0 net that ran from the ``reg_rdata[29]``
 port to the reset synchronizers' D pins broke the 0.32 ns slew limit there.
+Patch ``98-far-leaf-sinks-flow`` makes the same stage move a sink that lies
+more than 45 um from its leaf buffer to the nearest leaf, and counts the tree
+builder's dummy loads as no tree buffers, so that a leaf with one is still
+taken as a leaf. Two clock gates had hung 62 um from their leaf buffers, with
+another leaf's buffer beside each, at 59.6 ps of estimated clock slew at TT.
