@@ -39,6 +39,12 @@ ECO 2 ECO tree, a3b2525 (patch 45) detailed    0.0        0        --    --     
 ECO 2 ECO tree, a3b2525 (patch 45) clock tree  -40.6      -0.09    -44.2 --       --  25,404      57.6 / 64 %
 ECO 2 ECO tree, a3b2525 (patch 45) global      -24.4      -0.07    +7.5  0        --  25,517      57.6 / 65 %
 ECO 2 ECO tree, 0305ffb (patch 95) final       +5.4       0        +8.4  0        0   25,376      57.6 / 65 %
+ECO 3 ECO tree, 5564a63 (patch 46) clock tree  -19.5      -0.03    -51.4 --       --  --          57.6 / 64 %
+ECO 3 ECO tree, 5564a63 (patch 46) global      -8.8       -0.01    +9.6  0        --  --          --
+ECO 3 ECO tree, 5564a63 (patch 46) routed ECO  +4.9       0        +0.9  0        --  --          --
+ECO 4 ECO tree, a2b7a86 (patch 98) detailed    0.0        0        --    --       --  23,103      57.6 / 60 %
+ECO 4 ECO tree, a2b7a86 (patch 98) clock tree  -27.5      -0.03    -51.4 --       --  25,428      57.6 / 64 %
+ECO 4 ECO tree, a2b7a86 (patch 98) global      -1.3       -0.00    +6.7  0        --  25,539      57.6 / 65 %
 ===== ============================ =========== ========== ======== ===== ======== === =========== ===============
 
 Utilization is given at the floorplan (on the netlist after the scan swap)
@@ -63,8 +69,12 @@ tree repair stage first moves tree buffers whose far loads lie more than
 65 um away (flow patch 80). ECO 2 is the same flow on the RTL with patch
 45 as well, every stage run again since the synthesis input changed. Its
 final row is sign-off's timing of the final block (``--only
-timing,layout,decks``); its hold column is the worst at any corner. The
-records below explain the runs that decided something.
+timing,layout,decks``); its hold column is the worst at any corner. ECO 3
+is the RTL with patch 46 and flow patches 96 and 97, from synthesis; its
+routed ECO row is the flow's own extracted timing after ``8_1_eco``, where
+the run was stopped. ECO 4 is the same RTL from synthesis again on a slower
+machine, with flow patch 98 from the clock tree on. The records below explain
+the runs that decided something.
 
 .. toctree::
 
@@ -80,4 +90,5 @@ records below explain the runs that decided something.
    eco_release1_bench
    eco_release1_layout
    eco_release1_layout2
+   eco_release1_layout3
    router_memory
