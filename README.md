@@ -121,13 +121,24 @@ margins judged both ways (72.8%, 35.9% and 63.1% of the 1,000 worst
 endpoints within the margin at placement, the tree and global route,
 against 95%), which stand as a miss with those figures.
 
-The RTL at the head of main (patches 10 to 46) has not been laid out to
-GDS. Flow patches 96 and 97 mend the two slew failures at their cause
-(design review findings 57 and 58): the tree repair stage moves a clock pin
-that hangs far from an upper-level tree buffer to the nearest leaf, and
-placement gives every constant pin its own tie cell. A layout of this RTL
-with flow patches 70 to 97 is under way in the ECO tree (run record "ECO of
-release 1.0, second layout run"). It was routed with no violations (6,141 s; the flow added its swap file itself, and at most 48.3 GB of memory and 17.8 GB of swap were in use), and `8_1_eco` ended at setup +4.9 ps and hold +0.9 ps by its own extracted timing. It was stopped in the shift-mode ECO, so the final stage, sign-off, the own checks and the views have not run on it.
+The RTL at the head of main (patches 10 to 46) is in no signed-off block,
+and no layout of it has reached GDS. Flow patches 96, 97 and 98 mend the
+first layout's two slew failures and a third risk at their cause (design
+review findings 57 to 59): the tree repair stage moves a clock pin that
+hangs far from an upper-level tree buffer, or more than 45 um from its leaf
+buffer, to the nearest leaf, and placement gives every constant pin its own
+tie cell. The second layout run of this RTL was routed with no violations
+and stopped in the shift-mode ECO, and its databases are gone (run record
+"ECO of release 1.0, second layout run"). The third, with flow patches 70 to
+98, ran again from synthesis on a machine about twice as slow, and reached
+global route with no overflow, setup -1.3 ps on one endpoint and hold +6.7
+ps (run record "ECO of release 1.0, third layout run"). Its detailed route
+had started when this was written. The routed ECO stages, the final stage,
+the GDS, sign-off, the own checks and the views have not run on it. On that
+machine the stages from synthesis to global route took 3.3 hours, against
+1.6 hours in the second run, and the routed stages to GDS took about 4.4
+hours on the first two runs' machine, so the layout and its sign-off need
+more than one working session there.
 
 Patch 40 mends the buffered request pipeline (findings 50 to 52) in part:
 the priority order and the stall rule hold, but packets from the buffer
@@ -138,8 +149,12 @@ next packet's first words must be read ahead of the stream and kept in
 registers, and one-beat packets need two or three packets of an ingress in
 flight (Specification, ECO of release 1.0). A read-ahead trial of 520 flops a
 port, `eco/trials/47-buffer-read-ahead-rtl.patch`, gave 18.00 and 7.00 with
-every other run passing. It is not applied by `make eco-tree` and
-is in no layout (`eco/trials/README.rst`). The miss is listed in
+every other run passing. Trial `48-buffer-rate-rtl.patch` adds to it a
+stream that waits for its grant while the next packet is taken and read, and
+gave 18.00 and 4.00 with every other run passing, at `PATHS` 32 and 64
+(524 flops a port, counted from the RTL). Neither is applied by `make
+eco-tree` or in a layout, and the pipeline model, coverage and mutants have
+not run with them (`eco/trials/README.rst`). The miss is listed in
 `signoff/pending`, and with it coverage and mutants, which `signoff` does
 not measure while a run fails. A probe of the bench without `backtoback`
 gave 100% of lines, 99.66% of branches, and 29 of 30 and 19 of 20 mutants
@@ -195,8 +210,10 @@ What is open:
 - Release 1.0 has the eleven faults of the section above. The ECO's patches
   mend ten of them and the rate from the buffer in part, and mend the lost
   cancel that patch 40 brought in. None counts as mended until a layout of
-  the ECO's RTL is signed off, and the RTL at the head of main has not been
-  laid out to GDS.
+  the ECO's RTL is signed off, and the RTL at the head of main is in no
+  signed-off block. Its layout from synthesis to GDS and sign-off takes
+  longer than a working session on a slow machine, so it goes on from kept
+  stage databases, and starts again from synthesis where they are lost.
 - Mutant 106 of the seed-7 draw survives the bench. It makes one queue's
   turns shorter, which the Interface's "up to `weight` packets a turn"
   allows. On the RTL itself buffered packets get one packet a turn whatever
