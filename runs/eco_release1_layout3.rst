@@ -81,3 +81,15 @@ ECO stage buffers each memory clock pin beside the pin, as on the earlier
 layouts. With those ten buffers added in the probe, the worst clock pin
 read 45.0 ps and neither gate nor ``dp_tx_valid`` was among the first 25.
 These are placement estimates, not sign-off figures.
+
+Detailed route
+--------------
+
+Detailed route started at 8 threads, and the flow added its 32 GB swap file
+itself before it. Pin access took about 20 minutes. The first iteration
+ended with 46,397 violations (46,596 on run 7), and the second iteration
+had reached 90% with 14,006 when the run was stopped so that the work could
+land, with 46 GB of memory and 15 GB of swap in use. A bench run of a rate
+trial shared the machine's other cores and memory during the route. The
+routed ECO stages, the final stage, the GDS, sign-off, the own checks and
+the views have not run on this layout.

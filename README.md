@@ -133,7 +133,7 @@ and stopped in the shift-mode ECO, and its databases are gone (run record
 98, ran again from synthesis on a machine about twice as slow, and reached
 global route with no overflow, setup -1.3 ps on one endpoint and hold +6.7
 ps (run record "ECO of release 1.0, third layout run"). Its detailed route
-had started when this was written. The routed ECO stages, the final stage,
+was stopped in its second iteration so that the work could land. The routed ECO stages, the final stage,
 the GDS, sign-off, the own checks and the views have not run on it. On that
 machine the stages from synthesis to global route took 3.3 hours, against
 1.6 hours in the second run, and the routed stages to GDS took about 4.4
@@ -152,7 +152,11 @@ port, `eco/trials/47-buffer-read-ahead-rtl.patch`, gave 18.00 and 7.00 with
 every other run passing. Trial `48-buffer-rate-rtl.patch` adds to it a
 stream that waits for its grant while the next packet is taken and read, and
 gave 18.00 and 4.00 with every other run passing, at `PATHS` 32 and 64
-(524 flops a port, counted from the RTL). Neither is applied by `make
+(524 flops a port, counted from the RTL). Trial `49-buffer-one-beat-rtl.patch`
+also starts the scout in the cycle in which a packet is taken and checks a
+buffered request's credits while it is on the bus, and gave 18.00 and 3.40
+with every other run passing (`signoff run --only design,bench`, `PATHS` 32).
+None is applied by `make
 eco-tree` or in a layout, and the pipeline model, coverage and mutants have
 not run with them (`eco/trials/README.rst`). The miss is listed in
 `signoff/pending`, and with it coverage and mutants, which `signoff` does
